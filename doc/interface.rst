@@ -1,0 +1,185 @@
+.. ==========================================================================
+.. interface.rst: ports, registers and ordering of Piautos-CCE
+.. ==========================================================================
+
+=============================
+Piautos-CCE Interface
+=============================
+
+1. Ports
+========
+
+The ports of ``piautos_cce`` are listed below. Inputs on ``clk`` are sampled
+on its rising edge, inputs on ``apb_clk`` on that clock's rising edge.
+
+.. table:: Ports
+
+   ======================  ====  =====  ===========  =================================================
+   Port                    Dir   Width  Clock        Description
+   ======================  ====  =====  ===========  =================================================
+   ``clk``                 in    1                   Core clock, 1.0 GHz
+   ``rst_n``               in    1      async        Core reset, active low
+   ``apb_clk``             in    1                   APB clock, 200 MHz, asynchronous to ``clk``
+   ``apb_rst_n``           in    1      async        APB reset, active low
+   ``frag_valid``          in    1      ``clk``      Beat valid
+   ``frag_ready``          out   1      ``clk``      Beat accepted when both are high
+   ``frag_data``           in    272    ``clk``      Two pixels (specification, section 4.1)
+   ``frag_addr``           in    32     ``clk``      Tile base address, sampled on beat 0
+   ``frag_last``           in    1      ``clk``      Last beat of the tile (beat 63)
+   ``wb_valid``            out   1      ``clk``      Word valid
+   ``wb_ready``            in    1      ``clk``      Word taken when both are high
+   ``wb_data``             out   256    ``clk``      Staging word
+   ``wb_addr``             out   32     ``clk``      Byte address of this word: base + 32 x word index
+   ``wb_size``             out   8      ``clk``      [6:0] tile word count (1 to 64), [7] uncompressed
+   ``apb_psel``            in    1      ``apb_clk``  APB4 select
+   ``apb_penable``         in    1      ``apb_clk``  APB4 enable
+   ``apb_pwrite``          in    1      ``apb_clk``  APB4 write
+   ``apb_paddr``           in    12     ``apb_clk``  Byte address, bits [1:0] ignored
+   ``apb_pwdata``          in    32     ``apb_clk``  Write data
+   ``apb_pstrb``           in    4      ``apb_clk``  Write strobes
+   ``apb_pprot``           in    3      ``apb_clk``  Ignored
+   ``apb_prdata``          out   32     ``apb_clk``  Read data
+   ``apb_pready``          out   1      ``apb_clk``  Transfer ends when high in the access phase
+   ``apb_pslverr``         out   1      ``apb_clk``  Error, valid with ``apb_pready``
+   ``scan_en``             in    1                   Scan shift enable, 0 in functional mode
+   ``scan_in``             in    16                  Scan chain inputs
+   ``scan_out``            out   16                  Scan chain outputs (0 in the RTL)
+   ======================  ====  =====  ===========  =================================================
+
+2. Fragment input
+=================
+
+A beat is taken at a rising edge of ``clk`` where ``frag_valid`` and
+``frag_ready`` are both high. ``frag_ready`` comes from a flop. It may be
+high while ``frag_valid`` is low, and the blend unit may hold ``frag_valid``
+low between any two beats. A beat's ``frag_data``, ``frag_addr`` and
+``frag_last`` are sampled only with the beat.
+
+Beats are counted from 0 within a tile. ``frag_addr`` is taken on beat 0,
+and its bits [4:0] should be 0. A well-formed tile is 64 beats with
+``frag_last`` high on beat 63 and low on the others.
+
+.. table:: Malformed tiles
+
+   ===========================================  ===================================================
+   Case                                         Outcome
+   ===========================================  ===================================================
+   ``frag_last`` on beat k < 63 (short tile)    Tile dropped. The next beat is beat 0 of a new tile.
+   No ``frag_last`` on beat 63 (long tile)      Tile dropped. Further beats are discarded up to and
+                                                including the next beat with ``frag_last``, and the
+                                                beat after it is beat 0 of a new tile.
+   ===========================================  ===================================================
+
+Each dropped tile sets ``STATUS.MALFORMED``. A dropped tile produces no
+writeback words and does not change the order or content of the tiles
+around it.
+
+``frag_ready`` is low while ``CTRL.ENABLE`` (as the core holds it) is 0 and
+no tile is part-way in, while the core is in reset, and while the input has
+no room. A tile whose beat 0 was accepted is accepted to its end even when
+the encoder is disabled meanwhile. Sustained input is accepted at the rate
+of specification section 6.
+
+3. Writeback
+============
+
+A word is taken at a rising edge of ``clk`` where ``wb_valid`` and
+``wb_ready`` are both high. Once ``wb_valid`` is high, it stays high and
+``wb_data``, ``wb_addr`` and ``wb_size`` stay unchanged until the word is
+taken, except through a core reset. ``wb_ready`` may be held low for any
+number of cycles. Tiles leave in the order in which their first beats were
+accepted, and a tile's words leave in order, word 0 first.
+
+``wb_addr`` of word w of a tile is the tile's ``frag_addr`` plus 32 x w,
+modulo 2^32. ``wb_size`` is the same on every word of a tile.
+
+4. Registers
+============
+
+The registers are 32 bits wide on ``apb_clk``. Unlisted addresses read as 0
+and ignore writes, with ``apb_pslverr`` low. ``apb_pstrb`` selects the bytes
+written, except on ``TABLE_ROW``.
+
+.. table:: Register map
+
+   ======  ==============  ======  ============  ==============================================
+   Offset  Name            Access  Reset         Fields
+   ======  ==============  ======  ============  ==============================================
+   0x000   ``CTRL``        RW      0x0000_0000   [0] ENABLE, [1] FORCE_RAW
+   0x004   ``STATUS``      RO/W1C  0x0000_0000   [0] CORE_ENABLED, [1] BUSY, [2] MALFORMED (W1C)
+   0x008   ``ESCAPE``      RW      0x0000_08FF   [7:0] PREFIX, [11:8] LENGTH (1 to 8)
+   0x00C   ``TABLE_ROW``   RW      0x0000_0000   [5:0] ROW; a write commits the holding register
+   0x020   ``TABLE_DATA0`` RW      0x0000_0000   Holding register bits [31:0]
+   ...     ...             ...     ...           ...
+   0x03C   ``TABLE_DATA7`` RW      0x0000_0000   Holding register bits [255:224]
+   ======  ==============  ======  ============  ==============================================
+
+``STATUS.CORE_ENABLED`` is the core's copy of ``CTRL.ENABLE`` seen through a
+synchronizer. ``STATUS.BUSY`` is set while a tile is in scan, encode or
+drain, or while a configuration transfer to the core is pending.
+``STATUS.MALFORMED`` is sticky and cleared by writing 1 to bit 2.
+
+A write to ``ESCAPE`` whose resulting LENGTH is 0 or above 8 ends with
+``apb_pslverr`` and changes nothing.
+
+Every transfer ends in its first access cycle, except a write to
+``TABLE_ROW``, which holds ``apb_pready`` low until the core has answered.
+
+4.1 Table row commit
+--------------------
+
+A write to ``TABLE_ROW`` asks for ``TABLE_DATA0`` to ``TABLE_DATA7`` to be
+written to row ROW of both code tables. It succeeds, with ``apb_pslverr``
+low, only when all of the following hold, and then both tables hold the row
+when the transfer ends.
+
+1. No entry of the holding register has a length field above 12.
+2. ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0 at the access phase.
+3. In the core, the enable is clear and no tile is in scan or encode when
+   the request arrives.
+4. Neither reset is asserted before the core's answer returns.
+
+Otherwise it ends with ``apb_pslverr`` high and no table row changes.
+``TABLE_ROW`` reads back the ROW of the last write.
+
+5. Ordering
+===========
+
+The table below gives the outcome wherever requests meet on one address or
+resource.
+
+.. table:: Meeting requests
+
+   ===================================================  ==========================================================
+   Case                                                 Outcome
+   ===================================================  ==========================================================
+   Table commit while the core has a tile in scan or    Refused with PSLVERR. No row changes. The tile is coded
+   encode, or its enable set                            with the rows that were there at its beat 0.
+   ``CTRL.ENABLE`` set, then a commit before the        Refused with PSLVERR by rule 3 if the core has accepted
+   core's status returns                                beat 0 by the time the request arrives, else written.
+   ``CTRL`` or ``ESCAPE`` written with tiles in flight  Tiles already started keep the settings sampled with their
+                                                        beat 0. The first tile whose beat 0 the core accepts after
+                                                        it has taken the change uses the new setting.
+   ``CTRL.ENABLE`` cleared during a tile's scan         That tile is accepted to its end and written back. No
+                                                        further beat 0 is accepted.
+   Two register writes in a row                         Both take effect in order. The core takes the last value
+                                                        within 12 ``apb_clk`` cycles after the last write.
+   ``rst_n`` asserted with traffic on every port        ``frag_ready`` and ``wb_valid`` fall with ``rst_n``. No
+                                                        beat or word is exchanged while ``rst_n`` is low, and
+                                                        ``wb_valid`` stays low after release until a new tile
+                                                        is complete. Tiles in flight are lost, including the rest of
+                                                        a tile part-way out on writeback, so fewer words than
+                                                        ``wb_size`` appear for it. Words that did appear carry
+                                                        their own addresses. A pending table commit ends with
+                                                        PSLVERR. After release the core is disabled until the
+                                                        configuration is sent again, within 12 ``apb_clk``
+                                                        cycles after both resets are released.
+   ``apb_rst_n`` asserted with traffic on every port    ``apb_pready`` falls with ``apb_rst_n`` and no transfer
+                                                        ends until after release. The registers take their reset
+                                                        values. Tiles in flight are finished under their own
+                                                        settings. No new tile is accepted once the core has the
+                                                        reset values.
+   Access in the first cycle after a reset ends         Served normally: a beat may be accepted, or an APB
+                                                        transfer end, in the first cycle in which ``frag_ready``
+                                                        or ``apb_pready`` is high again.
+   ===================================================  ==========================================================

@@ -1,0 +1,545 @@
+.. ==========================================================================
+.. specification.rst: Piautos-CCE block specification
+.. ==========================================================================
+
+===================================
+Piautos-CCE Encoder Specification
+===================================
+
+1. Design
+=========
+
+Piautos-CCE is the multisample color compression encoder of one render
+backend. It takes 16x8-pixel tiles at 4x MSAA from the blend unit, two pixels
+per beat, and writes each tile to the color cache slice either coded or
+uncompressed. The block is one flat level, ``piautos_cce``, built on ASAP7 at
+1.0 GHz at SS (0.63 V, 100 C), with about 48,000 standard cells and eight
+SRAM macros.
+
+A tile passes through three phases, each on its own buffer, so three tiles
+are in flight at once.
+
+1. Scan (tile N+1). Beats are written into a color buffer and a pointer-map
+   buffer while the channel minimum and maximum are collected.
+2. Encode (tile N). The pointer coder and the residual path read those
+   buffers, and the packer writes 256-bit words into a staging buffer.
+3. Drain (tile N-1). The writeback port reads the other staging buffer.
+
+The encoder accepts one tile every 64 cycles, plus one cycle for each pixel
+pair whose coded output exceeds 256 bits (section 6).
+
+2. Units
+========
+
+The RTL is split into the units below, one module per file under ``rtl/``.
+Instance names are fixed, because the floorplan and scan scripts find
+objects by them.
+
+.. table:: Units
+
+   ==================  ======================  ===================================================
+   Instance            Module                  Function
+   ==================  ======================  ===================================================
+   ``u_frag_in``       ``cce_frag_in``         Input register, skid entries, beat count, ``frag_ready``
+   ``u_scan``          ``cce_scan``            Pointer renumbering, fragment permutation, counts, min/max
+   ``u_tile_ctrl``     ``cce_tile_ctrl``       Buffer ownership, handoff, raw decision, encode sequencing, tile queue
+   ``u_ptr_coder``     ``cce_ptr_coder``       Two-lane coding step, table read issue, escape codes
+   ``u_residual``      ``cce_residual``        ``RESIDUAL_LANES`` subtractors, width compaction, concatenation
+   ``u_packer``        ``cce_packer``          512-bit accumulator, tail register, staging writes, size count
+   ``u_raw_expand``    ``cce_raw_expand``      Sample expansion of a pair for uncompressed tiles
+   ``u_wb_out``        ``cce_wb_out``          Staging read, three-entry output queue, address and size
+   ``u_apb_regs``      ``cce_apb_regs``        APB4 slave, registers, table holding register
+   ``u_cfg_cdc``       ``cce_cfg_cdc``         Configuration, table row and status crossings, table write commit
+   (several)           ``cce_sram_64x256``     Wrapper of fakeram7_64x256
+   (several)           ``cce_sram_64x21``      Wrapper of fakeram7_64x21
+   (several)           ``cce_clock_gate``      Wrapper of the kit's ICG cell
+   (several)           ``cce_sync``            Two-flop synchronizer
+   (four)              ``cce_reset_sync``      Reset synchronizer
+   ==================  ======================  ===================================================
+
+``RESIDUAL_LANES`` (fragments subtracted per cycle) is a parameter of the
+top, legal from 6 to 8, planned at 8.
+
+3. Memories
+===========
+
+Every memory is a kit macro behind a wrapper. All are single-port, so each
+macro serves one owner in any cycle, as the table below gives.
+
+.. table:: Macros and owners
+
+   ===================================  ===============  ===============================================  ===============================
+   Instances                            Macro            Contents                                         Owner
+   ===================================  ===============  ===============================================  ===============================
+   ``u_color_buf0``, ``u_color_buf1``   fakeram7_64x256  Row k: the eight renumbered fragments of pair k  Scan writes, encode reads
+   ``u_map_buf0``, ``u_map_buf1``       fakeram7_64x21   Row k: patterns, maps and total of pair k        Scan writes, encode reads
+   ``u_code_tab0``, ``u_code_tab1``     fakeram7_64x256  Code table of lane 0 and lane 1, equal contents  Table commit while idle, coder reads
+   ``u_stage_buf0``, ``u_stage_buf1``   fakeram7_64x256  Coded or raw tile, word 0 first                  Packer writes, writeback reads
+   ===================================  ===============  ===============================================  ===============================
+
+The macro instances sit inside their wrappers as ``u_color_buf0/u_macro``
+and so on. A macro's read data is valid for one cycle only, in the cycle
+after a read with ``ce_in`` high. The design never relies on read data after
+a cycle with ``ce_in`` low. A held pipeline reads the same row again.
+
+3.1 Color buffer row
+--------------------
+
+Row k holds pair k (pixels 2k and 2k+1). Bits ``[32j+31:32j]`` hold
+renumbered fragment j of pixel 2k, and bits ``[128+32j+31:128+32j]`` those of
+pixel 2k+1, for j = 0 to 3. A slot beyond a pixel's fragment count is zero.
+
+3.2 Pointer-map buffer row
+--------------------------
+
+Row k holds the fields below. Pixel 0 is pixel 2k and pixel 1 is pixel 2k+1.
+
+.. table:: Pointer-map row
+
+   =========  ==============================================================
+   Bits       Field
+   =========  ==============================================================
+   [3:0]      Pattern index of pixel 0 (0 to 14)
+   [4]        Renumbered pointer of sample 1 of pixel 0 (0 or 1)
+   [6:5]      Renumbered pointer of sample 2 of pixel 0 (0 to 2)
+   [8:7]      Renumbered pointer of sample 3 of pixel 0 (0 to 3)
+   [17:9]     The same fields for pixel 1
+   [20:18]    Fragment total of the pair minus two (0 to 6)
+   =========  ==============================================================
+
+A pixel's fragment count is one more than its largest renumbered pointer.
+
+3.3 Code table row
+------------------
+
+Both tables hold the same 64 rows. Row ``{left_count - 1, pattern}`` (six
+bits, left count in bits 5:4) holds sixteen 16-bit entries, one for each
+adaptation state. Entry s lies in bits ``[16s+15:16s]`` and holds
+``{length[3:0], code[11:0]}``. A length from 1 to 12 gives a code of that
+many bits, the low ``length`` bits of ``code``. A length of 0 marks an escape
+(section 4.4). Lengths 13 to 15 never reach the tables, because the
+registers refuse them.
+
+4. Coding
+=========
+
+4.1 Pixel order and input format
+--------------------------------
+
+A tile has 128 pixels, numbered ``i = 16y + x`` (x = 0 to 15, y = 0 to 7).
+Beat k (0 to 63) carries pixels 2k (pixel 0 of the beat) and 2k+1 (pixel 1).
+A beat's ``frag_data`` holds pixel 0 in bits [135:0] and pixel 1 in bits
+[271:136]. Within a pixel's 136 bits, fragment f lies in bits
+``[32f+31:32f]`` and the pointer map in bits [135:128], with the pointer of
+sample s in bits ``[2s+1:2s]`` of the map. A color is RGBA8 with R in bits
+[7:0], G in [15:8], B in [23:16] and A in [31:24].
+
+4.2 Renumbering
+---------------
+
+The scan unit renumbers each pixel's four pointers in order of first
+appearance. Sample 0 always points at renumbered fragment 0, and each
+pointer value not seen before gets the next number. Renumbered fragment j is
+the input fragment at the pointer value that received number j. An input
+fragment that no sample points at is dropped. The fragment count n is the
+number of distinct pointers (1 to 4).
+
+The renumbered maps are the 15 restricted growth strings of length four.
+Their pattern index is their rank in lexical order of (s0, s1, s2, s3), as
+the table below gives.
+
+.. table:: Pattern index
+
+   =====  =======  =====  =====  =======  =====  =====  =======  =====
+   Index  s0..s3   n      Index  s0..s3   n      Index  s0..s3   n
+   =====  =======  =====  =====  =======  =====  =====  =======  =====
+   0      0000     1      5      0100     2      10     0112     3
+   1      0001     2      6      0101     2      11     0120     3
+   2      0010     2      7      0102     3      12     0121     3
+   3      0011     2      8      0110     2      13     0122     3
+   4      0012     3      9      0111     2      14     0123     4
+   =====  =======  =====  =====  =======  =====  =====  =======  =====
+
+4.3 Code selection and adaptation
+---------------------------------
+
+Each pixel is coded by the entry of row ``{left_count - 1, pattern}`` at the
+current adaptation state. The left count is the fragment count of the pixel
+to the left (pixel i-1). A pixel in column 0 uses a left count of 1. Lane 0
+codes pixel 2k and lane 1 codes pixel 2k+1 in the same cycle.
+
+The adaptation state is four bits. It is 0 for the first pixel of every
+tile, and after each coded pixel it steps by the length field L of the entry
+just selected, as the table below gives. An escape steps with L = 0, not
+with its emitted length. Lane 0 selects by the current state and passes its
+next state to lane 1 within the cycle, and lane 1's next state is the state
+of the next pair's lane 0.
+
+.. table:: Next adaptation state
+
+   ============  =======================
+   Length L      Next state
+   ============  =======================
+   0 (escape)    min(state + 4, 15)
+   1 to 3        max(state - 1, 0)
+   4 to 6        state
+   7 to 12       min(state + 1, 15)
+   ============  =======================
+
+4.4 Escape codes
+----------------
+
+An entry of length 0 is an escape. Its code is formed arithmetically from the
+tile's escape setting, a prefix of P bits (1 to 8) followed by the 4-bit
+pattern index, so the emitted length is P + 4 and the emitted value is
+``(pattern << P) | prefix``. No emitted code is longer than 12 bits.
+
+4.5 Residuals
+-------------
+
+For each channel c the scan unit collects the minimum and maximum over the
+tile's renumbered fragments (slots beyond a pixel's count are not counted).
+The width ``w_c`` is the number of bits that ``max_c - min_c`` needs: 0 when
+they are equal, else ``floor(log2(max_c - min_c)) + 1``. The residual of a
+fragment is ``c - min_c`` for R, G, B and A in that order, each in ``w_c``
+bits, so a fragment takes ``b = w_R + w_G + w_B + w_A`` bits (0 to 32),
+constant over the tile.
+
+4.6 Coded tile format
+---------------------
+
+A coded tile is one bit stream. Every field is placed with its bit 0 at its
+lowest stream position, and stream bit ``256w + j`` is bit j of staging word
+w. The stream is the header followed by the chunks of pairs 0 to 63.
+
+.. table:: Coded tile header
+
+   ========  =====================================
+   Bits      Field
+   ========  =====================================
+   [7:0]     Minimum of R
+   [15:8]    Minimum of G
+   [23:16]   Minimum of B
+   [31:24]   Minimum of A
+   [35:32]   w_R
+   [39:36]   w_G
+   [43:40]   w_B
+   [47:44]   w_A
+   ========  =====================================
+
+The chunk of pair k is the code of pixel 2k, the code of pixel 2k+1, the
+residuals of pixel 2k's fragments in renumbered order, and then those of
+pixel 2k+1. A chunk is at most 24 + 8 x 32 = 280 bits. The last word is
+padded with zeros, and the tile's word count is the stream length divided
+by 256, rounded up.
+
+4.7 Uncompressed tile format
+----------------------------
+
+An uncompressed tile is exactly 64 words, word k holding pair k. Bits
+``[32s+31:32s]`` hold the color of sample s of pixel 2k, and bits
+``[128+32s+31:128+32s]`` that of pixel 2k+1, each sample taking the color of
+the fragment its pointer names.
+
+4.8 Coded or uncompressed
+-------------------------
+
+A tile goes out uncompressed when the mode register asks for it, or when
+
+    48 + 128 x 12 + F x b > 16,128
+
+where F is the tile's fragment total (128 to 512). The right side is 63
+words. The left side bounds the coded size, because no emitted code exceeds
+12 bits, so every tile that is coded fits in 63 staging words. The cap of 63
+words leaves one spare staging cycle at the tile boundary, where the tail
+write of a coded tile meets the drain of the one before. The decision is
+made from the scan's figures before the first pair reaches the packer, so
+both kinds of tile take one encode pass.
+
+5. Per-tile settings
+====================
+
+The mode (``CTRL.force_raw``) and escape setting (``ESCAPE``) in force in
+the core when a tile's first beat is accepted are sampled with that beat and
+travel with the tile through scan and encode. A change made while a tile is
+in flight therefore applies from the next tile whose first beat is accepted
+after the core has taken the change. The same holds after an APB reset alone,
+whose reset values reach the core as a change. The code tables are not
+sampled, because the core writes a table row only while no tile is in scan
+or encode.
+
+6. Rate
+=======
+
+The encoder accepts one tile every 64 cycles under sustained input with
+writeback always ready, plus extra cycles by the rule below. A pair's chunk
+length is ``len0 + len1 + (n0 + n1) x b``.
+
+.. table:: Rate rule
+
+   ==================================================  ===============
+   Tile and pair                                       Extra cycles
+   ==================================================  ===============
+   Uncompressed tile                                   0
+   Coded tile, pair with chunk over 256 bits           1
+   Coded tile, pair with n0 + n1 > RESIDUAL_LANES      1
+   ==================================================  ===============
+
+The allowed cycles of a tile are 64 plus its extra cycles. A pair that meets
+both rows may take two extra cycles, and the design takes at most one for
+it, because one merge over two cycles serves both.
+
+At full rate every color, map and staging port is busy in every cycle. The
+encode issues its first map and color reads in the cycle after the scan's
+last write of the tile, and the next tile's first write into that buffer
+follows the encode's last read in the next cycle. The tile minimum, widths
+and raw decision are registered while the first pairs are in the read
+pipeline, and reach the residual path, raw expander and packer before those
+pairs do.
+
+7. Encode pipeline
+==================
+
+The stages below run on ``clk``. Cycle R is the cycle in which pair k's map
+and color rows are read.
+
+.. table:: Encode stages
+
+   =========  ===========================================================================
+   Cycle      Work
+   =========  ===========================================================================
+   R          Map and color read of row k (address from ``u_tile_ctrl``)
+   R+1        Table addresses from the map row, code table reads issued, color row registered
+   R+2        Coding step: two lanes, 16:1 entry select, escape, next state, registered
+   R+2..R+4   Residual subtraction, width compaction, concatenation by fragment count
+   R+5        Chunk registered with its length
+   R+6        Merge into the 512-bit accumulator, staging write when 256 bits are present
+   =========  ===========================================================================
+
+The exact stage counts of the residual path may differ by one; the coded
+results are delayed to match. A chunk over 256 bits, or a pair with more
+fragments than ``RESIDUAL_LANES``, is merged over two cycles. The stage that
+needs the second cycle raises a hold from a flop, and every stage before it,
+read addresses included, keeps its value for that cycle. The macros are read
+again at the held address, so their data stays valid.
+
+At a tile boundary the bits of the old tile that remain after its last full
+word move into a 256-bit tail register, which is written to the old staging
+buffer in the next cycle, whatever follows. The accumulator restarts at bit 0
+with the new tile's header and first chunk, so a tile costs no cycle beyond
+its pairs.
+
+8. Unit boundaries
+==================
+
+The signals below join the units. All are on ``clk`` unless noted, and
+``rst_sync_n`` resets them synchronously.
+
+.. table:: Scan to tile control
+
+   ======================  =====  ===========================================================
+   Signal                  Width  Meaning
+   ======================  =====  ===========================================================
+   ``scan_wr_ce``          2      Write of the color and map buffer pair selected (one-hot)
+   ``scan_wr_row``         6      Row written
+   ``scan_color_wd``       256    Color row (to both color buffers' write data)
+   ``scan_map_wd``         21     Map row (to both map buffers' write data)
+   ``scan_handoff``        1      Pulse with the last write (row 63) of a well-formed tile
+   ``scan_desc_valid``     1      Pulse when the descriptor below is valid, at most 2 cycles after ``scan_handoff``
+   ``scan_min``            32     Channel minimums, R in [7:0]
+   ``scan_max``            32     Channel maximums
+   ``scan_frag_total``     10     Fragment total F (128 to 512)
+   ``scan_tile_addr``      32     ``frag_addr`` of beat 0
+   ``scan_force_raw``      1      Mode sampled with beat 0
+   ``scan_esc_prefix``     8      Escape prefix sampled with beat 0
+   ``scan_esc_len``        4      Escape prefix length P sampled with beat 0
+   ``scan_busy``           1      A tile is in scan (beat 0 accepted, not yet handed off or dropped)
+   ``scan_drop``           1      Pulse when a malformed tile is dropped
+   ======================  =====  ===========================================================
+
+.. table:: Tile control to scan and input
+
+   ======================  =====  ===========================================================
+   Signal                  Width  Meaning
+   ======================  =====  ===========================================================
+   ``scan_buf``            1      Buffer pair that the scan writes next
+   ``scan_buf_free``       1      That pair may be written in this cycle
+   ======================  =====  ===========================================================
+
+``scan_buf_free`` rises in the cycle after the encode's last read of the
+pair. ``u_frag_in`` holds beats in its skid entries while it is low, so the
+first write of a tile can follow that read with no idle cycle.
+
+.. table:: Tile control to writeback
+
+   ======================  =====  ===========================================================
+   Signal                  Width  Meaning
+   ======================  =====  ===========================================================
+   ``drain_start``         1      Pulse: a tile is complete in a staging buffer
+   ``drain_stage``         1      Its staging buffer
+   ``drain_words``         7      Word count (1 to 64)
+   ``drain_raw``           1      Uncompressed flag
+   ``drain_addr``          32     Tile base address
+   ``drain_done``          1      From ``u_wb_out``: pulse with the last staging read of a tile
+   ======================  =====  ===========================================================
+
+``u_wb_out`` reads a staging buffer with its own ``stage_rd_ce`` (2 bits)
+and ``stage_rd_addr`` (6 bits). The packer writes with ``stage_wr_ce``,
+``stage_wr_addr`` and ``stage_wd``. The top joins them, and the two never
+meet in one cycle.
+
+.. table:: Configuration crossing to the core
+
+   ======================  =====  ===========================================================
+   Signal                  Width  Meaning
+   ======================  =====  ===========================================================
+   ``cfg_enable``          1      Encoder enable, core copy (0 after a core reset)
+   ``cfg_force_raw``       1      Mode
+   ``cfg_esc_prefix``      8      Escape prefix
+   ``cfg_esc_len``         4      Escape prefix length P
+   ``tab_we``              1      Pulse: write ``tab_wd`` to row ``tab_row`` of both tables
+   ``tab_row``             6      Row
+   ``tab_wd``              256    Row contents
+   ``core_idle``           1      To ``u_cfg_cdc``: no tile in scan or encode
+   ``core_drop``           1      To ``u_cfg_cdc``: pulse per dropped malformed tile
+   ======================  =====  ===========================================================
+
+The core commits a table row (``tab_we``) only while ``cfg_enable`` is 0
+and ``core_idle`` is 1, and otherwise refuses it. The code table macros are
+read by ``u_ptr_coder`` only during an encode, so a commit never meets a
+read.
+
+9. Interfaces
+=============
+
+doc/interface.rst gives every port and register, with the outcome wherever
+requests meet on one resource.
+
+.. table:: Interfaces
+
+   ==============  =========================================================  ===========  =====
+   Interface       Ports                                                      Clock        Edge
+   ==============  =========================================================  ===========  =====
+   Fragment input  ``frag_valid``, ``frag_ready``, ``frag_data[271:0]``,      ``clk``      West
+                   ``frag_addr[31:0]``, ``frag_last``
+   Writeback       ``wb_valid``, ``wb_ready``, ``wb_data[255:0]``,            ``clk``      East
+                   ``wb_addr[31:0]``, ``wb_size[7:0]``
+   APB4            ``apb_psel``, ``apb_penable``, ``apb_pwrite``,             ``apb_clk``  North
+                   ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+                   ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``,
+                   ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+   Scan            ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``         both         North
+   Clocks, resets  ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``                          North
+   ==============  =========================================================  ===========  =====
+
+``wb_addr`` is each word's own byte address, the tile base plus 32 times the
+word index, so the cache slice needs no word count to place data.
+``wb_size[6:0]`` is the tile's word count and ``wb_size[7]`` is set for an
+uncompressed tile.
+
+10. Clocks, resets and modes
+============================
+
+.. table:: Modes
+
+   =========  ==========  ================================  ===============
+   Mode       ``clk``     ``apb_clk``                       Case analysis
+   =========  ==========  ================================  ===============
+   ``func``   1.000 ns    5.000 ns, asynchronous to clk     ``scan_en = 0``
+   ``shift``  10.0 ns     10.0 ns, asynchronous to clk      ``scan_en = 1``
+   =========  ==========  ================================  ===============
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock in both
+modes, with 5% OCV, and 10% on the typical-only fakeram views. Clock gates are
+ICG cells behind ``cce_clock_gate``, one per register bank with a common
+enable, with the test enable on ``scan_en``. There are no generated clocks.
+
+Each reset input is synchronized in each clock domain by ``cce_reset_sync``,
+four instances in all. Each has two outputs.
+
+.. table:: Reset synchronizer outputs
+
+   ==================  ===========================================================================
+   Output              Use
+   ==================  ===========================================================================
+   ``rst_async_n``     Asserts with the input, releases after two clocks. Gates the port handshakes.
+   ``rst_sync_n``      ``rst_async_n`` registered once more, so it asserts and releases on an edge.
+                       Resets every other flop synchronously.
+   ==================  ===========================================================================
+
+The two synchronizer stages are the only non-scan flops. Every other flop
+resets synchronously from ``rst_sync_n``, because no ASAP7 scan flop has an
+asynchronous reset, and because an asynchronous assertion reaching the D
+logic of synchronous-reset flops would arrive at different times and could
+start a table commit from a half-reset handshake.
+
+``frag_ready``, ``wb_valid`` and ``apb_pready`` are gated by their domain's
+``rst_async_n``, so no handshake completes from the moment a reset input
+falls.
+
+.. table:: Reset of one domain alone
+
+   ==================  ===============================================================================
+   Reset               Outcome
+   ==================  ===============================================================================
+   ``rst_n`` alone     Every tile in flight is dropped. ``frag_ready`` and ``wb_valid`` stay low until
+                       release. The APB registers and the macro contents are kept. A table commit in
+                       progress ends with PSLVERR. The core's configuration resets to disabled, and
+                       the APB side sends the whole configuration again once the core is out of reset.
+   ``apb_rst_n`` alone The registers return to their reset values (encoder disabled) and ``apb_pready``
+                       stays low until release. The core finishes the tiles in flight under their own
+                       settings and then stops taking tiles.
+   ==================  ===============================================================================
+
+Both ends of every handshake in ``cce_cfg_cdc`` are held clear while either
+reset is asserted, and start again only when both domains are out of reset,
+so a reset of one side can neither create nor lose a transfer.
+
+11. Floorplan
+=============
+
+The outline is 2:1 and sized for 48% utilization, counted as standard cells
+plus macros over the core, and fixed at RTL freeze. Macros follow the data
+flow from west to east.
+
+::
+
+    north: apb_*, scan_*, clk, apb_clk, resets
+    +------------+-------------------------------------------+------------+
+    | color_buf1 |        code_tab0 | coder | code_tab1       | stage_buf1 |
+    | pins east  |        pins east |       | pins west       | pins west  |
+    +------------+          scan, residual, packer,          +------------+
+    | frag_* in  |          control, map buffers              | out queue  |-> wb_*
+    +------------+                                           +------------+
+    | color_buf0 |                                           | stage_buf0 |
+    | pins east  |                                           | pins west  |
+    +------------+-------------------------------------------+------------+
+
+The color buffers sit at the west corners, mirrored so that their pins face
+the scan and residual logic, and the fragment input pins use the west edge
+between them. The code tables sit at the north edge in the middle, facing
+each other across a channel that holds the coder. The staging buffers sit at
+the east corners with their pins facing the packer, and the output queue
+sits between them next to the writeback pins. Macros block M1 to M4, so
+buses cross them on M5 to M7. Signals use M1 to M7, and M8 and M9 carry
+power only.
+
+12. Power
+=========
+
+The grid is M1 and M2 followpins, M5 and M6 straps, M7 straps, and M8 and M9
+straps of 1.6 um, with the block's supply pins on M9. Static IR drop is at
+most 2% of the supply on each rail, taking 6 mW for each 64x256 macro and
+1 mW for each 64x21. The kit's Liberty already gives every fakeram 2.69 mW
+at 1 GHz from its clock pin, so the drop analysis adds 3.31 mW to each 64x256
+and nothing to each 64x21. SRAM clocks are never gated. The parent grid is
+taken to join each M9 strap at least every 40 um.
+
+13. Test
+========
+
+Full scan uses 16 chains, 15 on ``clk`` and 1 on ``apb_clk``, so no chain
+crosses domains. Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement. No chain ends on a
+synchronizer's first stage. The scan ports are declared in the RTL, outputs
+tied low.
