@@ -1,0 +1,156 @@
+.. ==========================================================================
+.. design_review.rst: review findings and their coverage
+.. ==========================================================================
+
+=============================
+Piautos-CCE Design Review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again by a second reading of the plan later.
+Every finding below was shown with a failing case, and the specification
+carries its fix. The table gives the case, its severity, the fix and the test
+or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each single-port color or map buffer does 64 writes and 64 reads per
+       128 cycles. Waiting for the raw decision before the first encode read
+       idled each buffer for 2 cycles a handoff, so one-fragment tiles took 65
+       cycles each.
+     - High
+     - The encode reads from the cycle after the scan's last write, and the
+       next scan writes from the cycle after the encode's last read. Minimum,
+       widths and decision reach the later stages ahead of the pairs.
+       ``frag_ready`` anticipates the release.
+     - ``rate_coded``, ``rate_raw`` and ``workload`` rate checks on 100 or
+       more back-to-back tiles.
+   * - R2
+     - Four fragments per pixel, b = 28 and 6-bit codes leave 305 bits after
+       the last merge. The new tile's header and first chunk then need 541
+       bits of a 512-bit accumulator.
+     - High
+     - A 256-bit tail register takes the old tile's remainder and is written
+       one cycle later. Coded tiles are capped at 63 words.
+     - ``boundary`` and ``directed`` runs at the worst fills, with RTL
+       assertions on the fill (at most 511) and on staging access.
+   * - R3
+     - A tile's last partial word was written with the next tile's first
+       chunk, so with idle input it never left.
+     - Medium
+     - The tail is written in the cycle after the last merge, whatever
+       follows.
+     - ``boundary`` run: one tile, then idle input, all words within a fixed
+       latency.
+   * - R4
+     - After a core reset alone the two ends of a toggle handshake differed,
+       so the core saw a phantom write of a half-loaded table row. An even
+       count of configuration writes left the core disabled while ``CTRL``
+       read enabled.
+     - High
+     - Each reset is synchronized into the other domain, both ends of every
+       handshake are held clear while either reset is asserted, and the whole
+       configuration is sent again after a core reset. The core commits a row
+       only while idle.
+     - ``reset_core`` and ``reset_apb`` runs after odd and even write counts.
+   * - R5
+     - ``rst_n`` falling just after an edge let ``frag_ready`` and
+       ``wb_valid``, reset synchronously, complete one more handshake.
+     - High
+     - ``frag_ready``, ``wb_valid`` and ``apb_pready`` are gated by the
+       domain's asynchronously asserted reset.
+     - ``reset_core`` and ``reset_apb`` runs, resets asserted 0.3 ns and
+       0.9 ns after an edge, with an access in the first cycle after release.
+   * - R6
+     - A 4-bit table length can hold 15. A tile that the 12-bit bound called
+       coded then took 66 words and wrapped the staging address.
+     - Medium
+     - Rows with any length above 12, and escape prefixes above 8 bits, are
+       refused with PSLVERR.
+     - ``tables`` run: refused rows, then tiles at and just over the decision
+       bound, with an RTL assertion that the staging address never wraps.
+   * - R7
+     - ``frag_last`` on beat 40 made the next tile's beats complete the old
+       one, and every later tile was misframed.
+     - Medium
+     - A tile ends at ``frag_last`` or after beat 63. A malformed tile is
+       dropped and counted, and the beat after ``frag_last`` starts the next.
+     - ``malformed`` and ``directed`` runs.
+   * - R8
+     - Sign-off adds ``macro_mw`` to the Liberty power of each macro, which
+       already gives 2.69 mW, so the drop analysis would count 60 mW of macro
+       power against 38.
+     - Medium
+     - 3.31 mW is added to each 64x256 and nothing to each 64x21. SRAM clocks
+       are never gated.
+     - Sign-off ``power`` and ``ir`` checks (``power/instances.tsv``).
+   * - R9
+     - One select flop through a buffer tree to 296 mux bits took about
+       295 ps of the 320 ps writeback budget, and 335 ps with the port
+       registers 40 ps late.
+     - Medium
+     - The output queue's one-hot select is held in replicated flops, each
+       driving about 32 mux bits.
+     - Sign-off ``wb_*`` output paths at SS and port skew after the tree.
+   * - R10
+     - A tile announcing 40 words is cut by a core reset after 15. With only a
+       base address on the port, the cache slice takes the next tile's first
+       25 words as the rest of the cut one and stays misframed.
+     - High
+     - ``wb_addr`` is each word's own byte address (base + 32 x word index).
+     - ``reset_core`` run: the words of a cut tile carry their own addresses.
+   * - R11
+     - ``rst_n`` falling just before an edge reached the D logic of
+       synchronous-reset flops at different times, so a handshake's two ends
+       differed for one cycle and could commit a half-filled table row.
+     - High
+     - The reset synchronizer gives a second output registered once more,
+       which asserts and releases on an edge and resets every synchronous
+       flop. The asynchronous one gates only the port handshakes.
+     - ``reset_core`` run (no table row changes without an OKAY commit) and
+       the four-state reset check.
+   * - R12
+     - "Next tile boundary" did not say which tile first uses a new escape or
+       mode, and an APB reset alone could code a tile already accepted with
+       the reset values.
+     - Medium
+     - Mode and escape setting are sampled with a tile's first accepted beat
+       and travel with the tile.
+     - ``random`` run (settings changed between tiles) and ``reset_apb``.
+   * - R13
+     - The adaptation step was not defined, and an escape had two possible
+       lengths to step with (the table field 0 or the emitted P + 4).
+     - Medium
+     - The specification gives the whole next-state table, and an escape
+       steps with length 0.
+     - Model unit tests of the table, and every coded run, bit-exact against
+       the reference model.
+   * - R14
+     - With enable written just before a table row commit, the APB side still
+       saw the core disabled and idle, the core was scanning its first tile,
+       and the row changed under that tile.
+     - Medium
+     - The core commits a row only while its own enable is clear and no tile
+       is in scan or encode, and otherwise refuses with PSLVERR.
+     - ``tables`` run: commit racing ``CTRL.ENABLE``.
+
+2. Notes
+========
+
+The budget notes of the review are carried by the specification and the
+flow: the coder channel between the code tables with explicit halos of about
+3 um, the kit's delay cells in the hold-fixing list with SRAM clock pins on
+the register tree, and the budgets that were checked and found sound (the
+output queue at full rate, the writeback ready path, the coder chain, the
+packer merge, pin counts, scan chain lengths and the uncompressed bound).
