@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile: build of piautos_cce
+# ============================================================================
+
+PROJECT_DIR    := $(CURDIR)
+BUILD_DIR      := $(CURDIR)/build
+STAMPS         := $(BUILD_DIR)/stamps
+TOP            := piautos_cce
+RESIDUAL_LANES ?= 8
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC       := constraints/func.sdc
+PYTHON         ?= python3
+FLOW_HOME      ?= /opt/orfs/flow
+KIT_DIR        := $(FLOW_HOME)/platforms/asap7
+
+# Cell area at RTL freeze (um2). Empty: the outline follows the netlist.
+FLOORPLAN_CELL_AREA ?=
+
+include tools/tools.mk
+
+.PHONY: all tech synth synth-counts floorplan place clean-layout FORCE
+all: place
+
+# ---------------------------------------------------------------- content stamps
+# A stamp holds the hash of its inputs' contents and is rewritten only when
+# that hash changes, so every stage follows content, not file dates.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(1)"; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+# ---------------------------------------------------------------- technology
+KIT_FILES := $(wildcard $(KIT_DIR)/lef/asap7*.lef $(KIT_DIR)/lef/fakeram7_64x*.lef \
+                        $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*VT_*.lib* $(KIT_DIR)/lib/NLDM/fakeram7_64x*.lib \
+                        $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds)
+
+$(STAMPS)/tech.sha: FORCE
+	$(call content_stamp,$(KIT_DIR),tech/make_tech.py tech/asap7.toml $(KIT_FILES))
+
+$(BUILD_DIR)/tech/tech.mk: $(STAMPS)/tech.sha
+	$(PYTHON) tech/make_tech.py --settings tech/asap7.toml --out $(BUILD_DIR)/tech --platform-dir $(KIT_DIR)
+	@touch $@
+
+tech: $(BUILD_DIR)/tech/tech.mk
+
+-include $(BUILD_DIR)/tech/tech.mk
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+
+$(STAMPS)/synth.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	$(call content_stamp,$(TOP) $(RESIDUAL_LANES) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/*.sdc $(STAMPS)/tech.sha)
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha $(BUILD_DIR)/tech/tech.mk
+	$(call synthesize,$(SYNTH_DIR),$(RESIDUAL_LANES))
+	$(PYTHON) flow/count_cells.py $@ --lef $(TECH_LEF_CELLS) --label "RESIDUAL_LANES=$(RESIDUAL_LANES)" \
+	    --json $(SYNTH_DIR)/$(TOP).counts.json > $(SYNTH_DIR)/$(TOP).cell_report.txt
+	@head -12 $(SYNTH_DIR)/$(TOP).cell_report.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Each legal RESIDUAL_LANES value, counted apart from the main netlist.
+synth-counts: $(BUILD_DIR)/tech/tech.mk
+	@for lanes in 6 7 8; do \
+	    $(MAKE) --no-print-directory synth-lanes LANES=$$lanes || exit 1; \
+	done
+	@printf "%-16s %10s %10s %12s %8s\n" RESIDUAL_LANES cells flops "area (um2)" "SLVT %"
+	@for lanes in 6 7 8; do \
+	    $(PYTHON) -c "import json,sys; c=json.load(open(sys.argv[1])); \
+	    print(f\"{sys.argv[2]:<16} {c['cells']:>10} {c['flops']:>10} {c['cell_area_um2']:>12.1f} {c['slvt_pct']:>8.1f}\")" \
+	    $(SYNTH_DIR)/lanes_$$lanes/$(TOP).counts.json $$lanes; \
+	done
+
+synth-lanes:
+	$(call synthesize,$(SYNTH_DIR)/lanes_$(LANES),$(LANES))
+	$(PYTHON) flow/count_cells.py $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).v --lef $(TECH_LEF_CELLS) \
+	    --label "RESIDUAL_LANES=$(LANES)" --json $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).counts.json \
+	    > $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).cell_report.txt
+
+# ---------------------------------------------------------------- floorplan inputs
+LAYOUT_DIR := $(BUILD_DIR)/flow
+
+$(LAYOUT_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py
+	$(PYTHON) flow/floorplan.py --counts $(SYNTH_DIR)/$(TOP).counts.json --lef $(TECH_LEF_CELLS) \
+	    --out $(LAYOUT_DIR) $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA))
+	@touch $@
+
+# ---------------------------------------------------------------- layout
+# The flow's own make follows dates, so its results are cleared here when
+# the content of a stage's inputs changes, and its synthesis step is held
+# off with -o: the netlist comes from the synthesis above.
+RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
+LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+           WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base \
+           TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" \
+           $(LAYOUT_TOOL_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v constraints/*.sdc flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
+                   flow/scan_common.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/macro_place.tcl \
+                   $(LAYOUT_DIR)/pin_place.tcl tools/tools.mk $(STAMPS)/tech.sha
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl
+
+$(STAMPS)/floorplan.sha: $(LAYOUT_DIR)/floorplan.mk FORCE
+	$(call content_stamp,floorplan,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.sha: FORCE
+	$(call content_stamp,place,$(PLACE_INPUTS))
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/floorplan.sha
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v
+	$(LAYOUT) floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT) place
+
+place: $(RESULTS)/3_place.odb
+	@sed -n '/report_worst_slack -max/,/report_tns/p;/^tns/p;/^worst slack/p;/Design area/p' \
+	    $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/3_place_timing.rpt | head -8
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha

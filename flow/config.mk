@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk: layout flow settings of piautos_cce
+# ============================================================================
+# PROJECT_DIR and BUILD_DIR come from the top-level Makefile.
+
+export DESIGN_NAME         = piautos_cce
+export DESIGN_NICKNAME     = piautos_cce
+export PLATFORM            = asap7
+export ASAP7_USE_VT        = LVT
+
+# ---------------------------------------------------------------- inputs
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/piautos_cce.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+
+# ---------------------------------------------------------------- technology
+include $(BUILD_DIR)/tech/tech.mk
+export SC_LEF              = $(TECH_LEF_CELLS)
+export ADDITIONAL_LEFS     =
+export CORNER              = WC
+export WC_NLDM_LIB_FILES   = $(TECH_LIB_SS)
+export ADDITIONAL_GDS      = $(filter-out %_L_220121a.gds,$(TECH_GDS))
+export FILL_CELLS          = $(TECH_FILL)
+export TAP_CELL_NAME       = $(TECH_TAP)
+export TIEHI_CELL_AND_PORT = $(TECH_TIE_HIGH)
+export TIELO_CELL_AND_PORT = $(TECH_TIE_LOW)
+export HOLD_BUF_CELL       = BUFx2_ASAP7_75t_R
+export CTS_BUF_LIST        = $(filter BUF%,$(TECH_CLOCK_TREE))
+
+# ---------------------------------------------------------------- floorplan
+include $(BUILD_DIR)/flow/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/flow/macro_place.tcl
+export IO_CONSTRAINTS      = $(BUILD_DIR)/flow/pin_place.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# ---------------------------------------------------------------- repair margins
+# Setup and hold margins of the timing repairs in ps, as derived in the
+# Piautos-CCE Implementation Flow, section 4.
+export SETUP_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN   = 10
+
+# ---------------------------------------------------------------- routing layers
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY       = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/place_report.tcl
