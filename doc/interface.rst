@@ -116,14 +116,19 @@ written, except on ``TABLE_ROW``.
 
 ``STATUS.CORE_ENABLED`` is the core's copy of ``CTRL.ENABLE`` seen through a
 synchronizer. ``STATUS.BUSY`` is set while a tile is in scan, encode or
-drain, or while a configuration transfer to the core is pending.
+drain, or while a configuration transfer to the core is pending. After a
+transfer it stays set until two status words have come back from the core,
+so ``STATUS.CORE_ENABLED`` is current once ``STATUS.BUSY`` reads 0.
 ``STATUS.MALFORMED`` is sticky and cleared by writing 1 to bit 2.
 
 A write to ``ESCAPE`` whose resulting LENGTH is 0 or above 8 ends with
 ``apb_pslverr`` and changes nothing.
 
 Every transfer ends in its first access cycle, except a write to
-``TABLE_ROW``, which holds ``apb_pready`` low until the core has answered.
+``TABLE_ROW`` that passes rules 1 and 2 below, which holds ``apb_pready``
+low until the core has answered (about three wait states), and the first
+transfer after an APB reset whose setup phase fell while the slave was
+still in reset (up to two wait states).
 
 4.1 Table row commit
 --------------------
@@ -139,8 +144,12 @@ when the transfer ends.
    the request arrives.
 4. Neither reset is asserted before the core's answer returns.
 
-Otherwise it ends with ``apb_pslverr`` high and no table row changes.
-``TABLE_ROW`` reads back the ROW of the last write.
+Otherwise it ends with ``apb_pslverr`` high. A row refused by rules 1 to 3
+never changes. When a reset falls after the core has written the row but
+before its answer returns (rule 4), the row holds the complete new contents
+and the transfer ends with ``apb_pslverr`` (core reset) or is ended by the
+APB reset itself. A row never holds part of the old and part of the new
+contents. ``TABLE_ROW`` reads back the ROW of the last write.
 
 5. Ordering
 ===========
