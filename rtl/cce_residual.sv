@@ -1,0 +1,411 @@
+// ============================================================================
+// cce_residual.sv: residual lanes, width compaction and chunk assembly
+// ============================================================================
+
+module cce_residual #(
+  parameter int RESIDUAL_LANES = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // read issue from tile control
+  input  logic              rd_buf,
+
+  // pipeline holds
+  input  logic              hold_split,
+  input  logic              hold_stage,
+
+  // color buffers
+  input  logic [255:0]      color_rd0,
+  input  logic [255:0]      color_rd1,
+
+  // gather step from the pointer coder
+  input  logic              gather_valid,
+  input  logic              gather_first,
+  input  logic              gather_buf,
+  input  logic              gather_raw,
+  input  logic [2:0]        gather_count0,
+
+  // raw expander
+  output logic [255:0]      expand_row,
+  input  logic [255:0]      expand_word,
+
+  // coded pair from the pointer coder
+  input  logic              pair_valid,
+  input  logic              pair_first,
+  input  logic              pair_last,
+  input  logic              pair_buf,
+  input  logic              pair_raw,
+  input  logic              pair_split,
+  input  logic [3:0]        pair_count,
+  input  logic [23:0]       pair_codes,
+  input  logic [4:0]        pair_code_bits,
+  input  logic [8:0]        pair_bits_head,
+  input  logic [8:0]        pair_bits_tail,
+
+  // tile settings by buffer pair
+  input  logic [1:0][31:0]  tile_min,
+  input  logic [1:0][15:0]  tile_width,
+
+  // chunk to the packer
+  output logic              chunk_valid,
+  output logic              chunk_first,
+  output logic              chunk_last,
+  output logic              chunk_raw,
+  output logic              chunk_buf,
+  output logic [8:0]        chunk_bits,
+  output logic [255:0]      chunk_data
+);
+
+  localparam int LANES       = RESIDUAL_LANES;
+  localparam int SPLIT_FRAGS = (LANES < 7) ? LANES : 7;
+
+  logic freeze;
+
+  assign freeze = hold_split | hold_stage;
+
+  // ==========================================================================
+  // Log-depth shifts
+  // ==========================================================================
+
+  function automatic logic [31:0] shift32(input logic [31:0] value, input logic [4:0] amount);
+    for (int i = 0; i < 5; i++)
+      if (amount[i])
+        value = value << (1 << i);
+    return value;
+  endfunction
+
+  function automatic logic [63:0] shift64(input logic [63:0] value, input logic [5:0] amount);
+    for (int i = 0; i < 6; i++)
+      if (amount[i])
+        value = value << (1 << i);
+    return value;
+  endfunction
+
+  function automatic logic [127:0] shift128(input logic [127:0] value, input logic [6:0] amount);
+    for (int i = 0; i < 7; i++)
+      if (amount[i])
+        value = value << (1 << i);
+    return value;
+  endfunction
+
+  function automatic logic [255:0] shift256(input logic [255:0] value, input logic [7:0] amount);
+    for (int i = 0; i < 8; i++)
+      if (amount[i])
+        value = value << (1 << i);
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Color rows
+  // ==========================================================================
+
+  logic         row_buf;
+  logic [255:0] row_fetch;
+  logic [255:0] row_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      row_buf <= 1'b0;
+    else if (!freeze)
+      row_buf <= rd_buf;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      row_fetch <= row_buf ? color_rd1 : color_rd0;
+      row_step  <= row_fetch;
+    end
+  end
+
+  assign expand_row = row_step;
+
+  // ==========================================================================
+  // Fragment list
+  // ==========================================================================
+
+  // Pixel 1's fragments follow pixel 0's count, and slots past either
+  // pixel's count read as zero.
+  logic [7:0][31:0] row_slots;
+  logic [7:0][31:0] gathered;
+  logic [7:0][31:0] frag_list;
+
+  assign row_slots = row_step;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      gathered[j] = 32'd0;
+      for (int n = 1; n <= 4; n++)
+        if (gather_count0 == 3'(n)) begin
+          if (j < n)
+            gathered[j] = row_slots[j];
+          else if (j - n < 4)
+            gathered[j] = row_slots[4 + j - n];
+        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze)
+      frag_list <= gather_raw ? expand_word : gathered;
+  end
+
+  // ==========================================================================
+  // Subtraction settings
+  // ==========================================================================
+
+  // Uncompressed tiles pass through the lanes with a zero minimum and full
+  // widths, so each lane returns its sample color unchanged.
+  logic [15:0]     width_now;
+  logic [31:0]     sub_min;
+  logic [3:0][7:0] sub_mask;
+  logic [3:0]      sub_offset_g;
+  logic [4:0]      sub_offset_b;
+  logic [4:0]      sub_offset_a;
+  logic [5:0]      sub_bits;
+
+  assign width_now = gather_raw ? 16'h8888 : tile_width[gather_buf];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sub_min      <= 32'd0;
+      sub_mask     <= '0;
+      sub_offset_g <= 4'd0;
+      sub_offset_b <= 5'd0;
+      sub_offset_a <= 5'd0;
+      sub_bits     <= 6'd0;
+    end else if (!freeze && gather_valid && gather_first) begin
+      sub_min      <= gather_raw ? 32'd0 : tile_min[gather_buf];
+      for (int c = 0; c < 4; c++)
+        sub_mask[c] <= 8'(~(9'h1ff << width_now[4*c +: 4]));
+      sub_offset_g <= width_now[3:0];
+      sub_offset_b <= {1'b0, width_now[3:0]} + {1'b0, width_now[7:4]};
+      sub_offset_a <= {1'b0, width_now[3:0]} + {1'b0, width_now[7:4]} + {1'b0, width_now[11:8]};
+      sub_bits     <= {2'd0, width_now[3:0]} + {2'd0, width_now[7:4]}
+                    + {2'd0, width_now[11:8]} + {2'd0, width_now[15:12]};
+    end
+  end
+
+  // ==========================================================================
+  // Residual lanes
+  // ==========================================================================
+
+  logic             second;
+  logic             tail_part;
+  logic [3:0]       lane_count;
+  logic [7:0][31:0] lane_value;
+
+  // second cycle of a pair that is merged in two parts
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      second <= 1'b0;
+    else if (!hold_stage)
+      second <= hold_split;
+  end
+
+  assign tail_part = pair_split && second;
+
+  always_comb begin
+    if (pair_raw)
+      lane_count = 4'd8;
+    else if (!pair_split)
+      lane_count = pair_count;
+    else if (second)
+      lane_count = pair_count - 4'(SPLIT_FRAGS);
+    else
+      lane_count = 4'(SPLIT_FRAGS);
+  end
+
+  always_comb begin
+    lane_value = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic [31:0]     source;
+      logic [3:0][7:0] difference;
+      source = frag_list[i];
+      if (tail_part)
+        source = (SPLIT_FRAGS + i < 8) ? frag_list[(SPLIT_FRAGS + i) % 8] : 32'd0;
+      for (int c = 0; c < 4; c++)
+        difference[c] = (source[8*c +: 8] - sub_min[8*c +: 8]) & sub_mask[c];
+      if (4'(i) < lane_count)
+        lane_value[i] = {24'd0, difference[0]}
+                      | shift32({24'd0, difference[1]}, {1'b0, sub_offset_g})
+                      | shift32({24'd0, difference[2]}, sub_offset_b)
+                      | shift32({24'd0, difference[3]}, sub_offset_a);
+    end
+  end
+
+  logic             lane_valid;
+  logic             lane_first;
+  logic             lane_last;
+  logic             lane_raw;
+  logic             lane_buf;
+  logic [8:0]       lane_bits;
+  logic [23:0]      lane_codes;
+  logic [4:0]       lane_code_bits;
+  logic [7:0][31:0] lane_result;
+  logic [5:0]       lane_frag_bits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+      lane_first <= 1'b0;
+      lane_last  <= 1'b0;
+      lane_raw   <= 1'b0;
+      lane_buf   <= 1'b0;
+    end else if (!hold_stage) begin
+      lane_valid <= pair_valid;
+      lane_first <= pair_first && !tail_part;
+      lane_last  <= pair_last && (!pair_split || second);
+      lane_raw   <= pair_raw;
+      lane_buf   <= pair_buf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_stage) begin
+      lane_bits      <= tail_part ? pair_bits_tail : pair_bits_head;
+      lane_codes     <= tail_part ? 24'd0 : pair_codes;
+      lane_code_bits <= tail_part ? 5'd0  : pair_code_bits;
+    end
+  end
+
+  // Slots above RESIDUAL_LANES are used only by uncompressed tiles, which
+  // take every slot unchanged.
+  always_ff @(posedge clk) begin
+    if (!hold_stage)
+      for (int i = 0; i < 8; i++)
+        lane_result[i] <= (i < LANES) ? lane_value[i] : (pair_raw ? frag_list[i] : 32'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_frag_bits <= 6'd0;
+    else if (!hold_stage && pair_valid && pair_first)
+      lane_frag_bits <= sub_bits;
+  end
+
+  // ==========================================================================
+  // Concatenation, first two levels
+  // ==========================================================================
+
+  logic [3:0][63:0]  pairs_joined;
+  logic [1:0][127:0] quads_joined;
+  logic [7:0][31:0]  tree_lanes;
+
+  // lanes above RESIDUAL_LANES join at fixed places in the last level
+  always_comb begin
+    tree_lanes = '0;
+    for (int i = 0; i < LANES; i++)
+      tree_lanes[i] = lane_result[i];
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      pairs_joined[j] = {32'd0, tree_lanes[2*j]} | shift64({32'd0, tree_lanes[2*j+1]}, lane_frag_bits);
+    for (int k = 0; k < 2; k++)
+      quads_joined[k] = {64'd0, pairs_joined[2*k]} | shift128({64'd0, pairs_joined[2*k+1]}, {lane_frag_bits, 1'b0});
+  end
+
+  logic              tree_valid;
+  logic              tree_first;
+  logic              tree_last;
+  logic              tree_raw;
+  logic              tree_buf;
+  logic [8:0]        tree_bits;
+  logic [23:0]       tree_codes;
+  logic [4:0]        tree_code_bits;
+  logic [1:0][127:0] tree_quads;
+  logic [5:0]        tree_frag_bits;
+  logic [255:0]      tree_raw_lanes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tree_valid <= 1'b0;
+      tree_first <= 1'b0;
+      tree_last  <= 1'b0;
+      tree_raw   <= 1'b0;
+      tree_buf   <= 1'b0;
+    end else if (!hold_stage) begin
+      tree_valid <= lane_valid;
+      tree_first <= lane_first;
+      tree_last  <= lane_last;
+      tree_raw   <= lane_raw;
+      tree_buf   <= lane_buf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_stage) begin
+      tree_bits      <= lane_bits;
+      tree_codes     <= lane_codes;
+      tree_code_bits <= lane_code_bits;
+      tree_quads     <= quads_joined;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tree_frag_bits <= 6'd0;
+    else if (!hold_stage && lane_valid && lane_first)
+      tree_frag_bits <= lane_frag_bits;
+  end
+
+  if (LANES < 8) begin : g_raw_tree
+    logic [255:32*LANES] raw_lanes;
+
+    always_ff @(posedge clk) begin
+      if (!hold_stage)
+        raw_lanes <= lane_result[7:LANES];
+    end
+
+    assign tree_raw_lanes = {raw_lanes, {(32*LANES){1'b0}}};
+  end else begin : g_no_raw_tree
+    assign tree_raw_lanes = 256'd0;
+  end
+
+  // ==========================================================================
+  // Concatenation, last level and codes
+  // ==========================================================================
+
+  logic [255:0] residuals;
+  logic [255:0] assembled;
+
+  assign residuals = {128'd0, tree_quads[0]}
+                   | shift256({128'd0, tree_quads[1]}, {tree_frag_bits, 2'b00})
+                   | tree_raw_lanes;
+  assign assembled = {232'd0, tree_codes} | shift256(residuals, {3'd0, tree_code_bits});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_valid <= 1'b0;
+      chunk_first <= 1'b0;
+      chunk_last  <= 1'b0;
+      chunk_raw   <= 1'b0;
+      chunk_buf   <= 1'b0;
+    end else if (!hold_stage) begin
+      chunk_valid <= tree_valid;
+      chunk_first <= tree_first;
+      chunk_last  <= tree_last;
+      chunk_raw   <= tree_raw;
+      chunk_buf   <= tree_buf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_stage) begin
+      chunk_bits <= tree_bits;
+      chunk_data <= assembled;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  chunk_fits_word: assert property (@(posedge clk) disable iff (!rst_n)
+    tree_valid |-> (tree_bits >= 9'd1 && tree_bits <= 9'd256));
+
+  lanes_cover_pair: assert property (@(posedge clk) disable iff (!rst_n)
+    (pair_valid && !pair_raw && sub_bits != 6'd0) |-> (lane_count <= 4'(LANES)));
+
+endmodule

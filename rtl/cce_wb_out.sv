@@ -1,0 +1,232 @@
+// ============================================================================
+// cce_wb_out.sv: staging drain and writeback output queue
+// ============================================================================
+
+module cce_wb_out (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_async_n,
+
+  // Drain requests from tile control
+  input  logic         drain_start,
+  input  logic         drain_stage,
+  input  logic [6:0]   drain_words,
+  input  logic         drain_raw,
+  input  logic [31:0]  drain_addr,
+  output logic         drain_done,
+
+  // Staging buffer reads
+  output logic [1:0]   stage_rd_ce,
+  output logic [5:0]   stage_rd_addr,
+  input  logic [255:0] stage_rd0,
+  input  logic [255:0] stage_rd1,
+
+  // Writeback port
+  output logic         wb_valid,
+  input  logic         wb_ready,
+  output logic [255:0] wb_data,
+  output logic [31:0]  wb_addr,
+  output logic [7:0]   wb_size
+);
+
+  localparam int DEPTH         = 3;
+  localparam int WORD_BITS     = 256 + 32 + 8;
+  localparam int SELECT_GROUP  = 32;
+  localparam int SELECT_COPIES = (WORD_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+
+  // ==========================================================================
+  // Drain sequencing
+  // ==========================================================================
+
+  logic        active;
+  logic        active_stage;
+  logic        active_raw;
+  logic [6:0]  active_words;
+  logic [5:0]  last_index;
+  logic [31:0] active_base;
+  logic        pending;
+  logic        pending_stage;
+  logic        pending_raw;
+  logic [6:0]  pending_words;
+  logic [31:0] pending_addr;
+  logic [2:0]  fill;
+  logic        in_flight;
+  logic        issue;
+  logic        last_read;
+  logic        start;
+  logic [31:0] issue_addr;
+
+  // A read is issued only when its word is sure of an entry two cycles on,
+  // counting the word already on the macro outputs.
+  assign issue = active & !fill[2] & !(fill[1] & in_flight);
+  assign last_read = issue & (stage_rd_addr == last_index);
+  assign start = !active | last_read;
+  assign drain_done = last_read;
+  assign stage_rd_ce[0] = issue & !active_stage;
+  assign stage_rd_ce[1] = issue & active_stage;
+  assign issue_addr = {active_base[31:5] + {21'd0, stage_rd_addr}, active_base[4:0]};
+
+  // A drain requested during another waits as pending, and the next one
+  // starts in the cycle after the last read, to keep the staging port busy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      pending <= 1'b0;
+      stage_rd_addr <= 6'd0;
+    end else begin
+      if (start) begin
+        active <= pending | drain_start;
+        pending <= pending & drain_start;
+        stage_rd_addr <= 6'd0;
+      end else begin
+        pending <= pending | drain_start;
+        if (issue) begin
+          stage_rd_addr <= stage_rd_addr + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      if (pending) begin
+        active_stage <= pending_stage;
+        active_raw <= pending_raw;
+        active_words <= pending_words;
+        last_index <= pending_words[5:0] - 6'd1;
+        active_base <= pending_addr;
+      end else begin
+        active_stage <= drain_stage;
+        active_raw <= drain_raw;
+        active_words <= drain_words;
+        last_index <= drain_words[5:0] - 6'd1;
+        active_base <= drain_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start && (pending || !start)) begin
+      pending_stage <= drain_stage;
+      pending_raw <= drain_raw;
+      pending_words <= drain_words;
+      pending_addr <= drain_addr;
+    end
+  end
+
+  // ==========================================================================
+  // Read in flight
+  // ==========================================================================
+
+  logic        read_stage;
+  logic [31:0] read_addr;
+  logic [7:0]  read_size;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 1'b0;
+    end else begin
+      in_flight <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_stage <= active_stage;
+      read_addr <= issue_addr;
+      read_size <= {active_raw, active_words};
+    end
+  end
+
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+
+  logic [WORD_BITS-1:0] entry [DEPTH];
+  logic [DEPTH-1:0]     write_select;
+  logic [DEPTH-1:0]     read_select [SELECT_COPIES];
+  logic                 take;
+
+  // Entries load straight from the macro outputs, in the one cycle that
+  // their read data is valid.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (in_flight && write_select[k]) begin
+        entry[k] <= {read_size, read_addr, read_stage ? stage_rd1 : stage_rd0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= 3'b001;
+    end else if (in_flight) begin
+      write_select <= {write_select[1:0], write_select[2]};
+    end
+  end
+
+  // wb_ready reaches only the fill count and the select copies.
+  assign wb_valid = fill[0] & rst_async_n;
+  assign take = wb_valid & wb_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 3'b000;
+    end else if (in_flight && !take) begin
+      fill <= {fill[1:0], 1'b1};
+    end else if (take && !in_flight) begin
+      fill <= {1'b0, fill[2:1]};
+    end
+  end
+
+  // Each copy of the one-hot select drives at most 32 bits of the output
+  // mux, so the port paths need no buffer tree behind the select flops.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SELECT_COPIES; g++) begin
+      if (!rst_n) begin
+        read_select[g] <= 3'b001;
+      end else if (take) begin
+        read_select[g] <= {read_select[g][1:0], read_select[g][2]};
+      end
+    end
+  end
+
+  logic [WORD_BITS-1:0] word_out;
+
+  always_comb begin
+    for (int i = 0; i < WORD_BITS; i++) begin
+      word_out[i] = |(read_select[i / SELECT_GROUP] & {entry[2][i], entry[1][i], entry[0][i]});
+    end
+  end
+
+  assign wb_data = word_out[255:0];
+  assign wb_addr = word_out[287:256];
+  assign wb_size = word_out[295:288];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  assert property (@(posedge clk) !rst_async_n |-> !wb_valid)
+    else $error("word offered while the core reset is asserted");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   wb_valid && !wb_ready |=> !rst_async_n || (wb_valid && $stable(wb_data) && $stable(wb_addr) && $stable(wb_size)))
+    else $error("writeback word changed before it was taken");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   issue && stage_rd_addr != 6'd0 |-> issue_addr == read_addr + 32'd32)
+    else $error("staging words read out of order");
+
+  assert property (@(posedge clk) disable iff (!rst_n) drain_start |-> !pending)
+    else $error("drain requested with two tiles already in staging");
+
+  assert property (@(posedge clk) disable iff (!rst_n) drain_start |-> drain_words != 7'd0 && drain_words <= 7'd64)
+    else $error("drain word count out of range");
+
+  for (genvar g = 1; g < SELECT_COPIES; g++) begin : g_select_check
+    assert property (@(posedge clk) disable iff (!rst_n) read_select[g] == read_select[0])
+      else $error("output select copies disagree");
+  end
+
+endmodule
