@@ -25,4 +25,23 @@ endef
 
 # ---------------------------------------------------------------- layout
 # The layout flow is OpenROAD-flow-scripts with the router as its OpenROAD.
-LAYOUT_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+LAYOUT_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+                   GRT_ESTIMATE_TCL=$(PROJECT_DIR)/tools/estimate_rules.tcl
+
+# ---------------------------------------------------------------- extraction
+# $(call extract_routed,RESULTS_DIR,OUT_DIR) extracts the routed DEF with the
+# kit's rules in OpenROAD, whose extraction sign-off uses, and times the
+# routed database on it with the router's timer, which made the estimates.
+RCX_EXE ?= openroad
+
+define extract_routed
+	@mkdir -p $(2)
+	RCX_LEF=$(TECH_LEF_MERGED) RCX_DEF=$(1)/6_final.def RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	RCX_OUT=$(2) RCX_TOP=$(TOP) \
+	$(RCX_EXE) -no_init -exit -threads $(FLOW_THREADS) rcx/extract.tcl > $(2)/extract.log 2>&1 \
+	    || { tail -20 $(2)/extract.log; exit 1; }
+	CORNERS="slow fast" SLOW_LIB_FILES="$(TECH_LIB_SS)" FAST_LIB_FILES="$(TECH_LIB_FF)" \
+	RCX_RESULTS=$(1) RCX_OUT=$(2) RCX_TOP=$(TOP) RCX_FLOW_DIR=$(PROJECT_DIR)/flow \
+	$(PNR_EXE) -threads $(FLOW_THREADS) -exit rcx/time_extracted.tcl > $(2)/time.log 2>&1 \
+	    || { tail -20 $(2)/time.log; exit 1; }
+endef
