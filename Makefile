@@ -18,8 +18,9 @@ FLOORPLAN_CELL_AREA ?=
 
 include tools/tools.mk
 
-.PHONY: all tech synth synth-counts floorplan place clean-layout FORCE
-all: place
+.PHONY: all tech synth synth-counts floorplan place cts grt route finish gds rc-correlation early power-sources \
+        clean-layout FORCE
+all: finish
 
 # ---------------------------------------------------------------- content stamps
 # A stamp holds the hash of its inputs' contents and is rewritten only when
@@ -92,6 +93,7 @@ $(LAYOUT_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py
 # the content of a stage's inputs changes, and its synthesis step is held
 # off with -o: the netlist comes from the synthesis above.
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
+REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
 LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
            WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base \
@@ -101,13 +103,30 @@ LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v constraints/*.sdc flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
                    flow/scan_common.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/macro_place.tcl \
                    $(LAYOUT_DIR)/pin_place.tcl tools/tools.mk $(STAMPS)/tech.sha
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/stage_report.tcl rcx/layer_rc.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable_tree.tcl \
+                   flow/clock_report.tcl flow/stage_report.tcl
+GRT_INPUTS       = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/endpoint_dump.tcl tools/estimate_rules.tcl
+ROUTE_INPUTS     = flow/route.mk
+FINISH_INPUTS    = flow/finish.mk flow/final_pre.tcl flow/final_post.tcl
 
 $(STAMPS)/floorplan.sha: $(LAYOUT_DIR)/floorplan.mk FORCE
 	$(call content_stamp,floorplan,$(FLOORPLAN_INPUTS))
 
 $(STAMPS)/place.sha: FORCE
 	$(call content_stamp,place,$(PLACE_INPUTS))
+
+$(STAMPS)/cts.sha: FORCE
+	$(call content_stamp,cts,$(CTS_INPUTS))
+
+$(STAMPS)/grt.sha: FORCE
+	$(call content_stamp,grt,$(GRT_INPUTS))
+
+$(STAMPS)/route.sha: FORCE
+	$(call content_stamp,route,$(ROUTE_INPUTS))
+
+$(STAMPS)/finish.sha: FORCE
+	$(call content_stamp,finish,$(FINISH_INPUTS))
 
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/floorplan.sha
 	@mkdir -p $(RESULTS)
@@ -126,7 +145,65 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 
 place: $(RESULTS)/3_place.odb
 	@sed -n '/report_worst_slack -max/,/report_tns/p;/^tns/p;/^worst slack/p;/Design area/p' \
-	    $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/3_place_timing.rpt | head -8
+	    $(REPORTS)/3_place_timing.rpt | head -8
+
+# ---------------------------------------------------------------- clock tree to GDS
+# Each stage starts from the database of the one before and clears every
+# later result, so a changed input restarts the chain at its own stage.
+LOGS    := $(LAYOUT_DIR)/logs/asap7/$(TOP)/base
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT) do-cts
+	@cat $(REPORTS)/4_cts_stage.rpt
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT) do-5_1_grt
+	@cat $(REPORTS)/5_1_grt_stage.rpt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@last=$$(grep -h "Number of violations" $(LOGS)/5_2_route.log | tail -1); echo "$$last"; \
+	case "$$last" in *"= 0.") ;; *) rm -f $(RESULTS)/5_route.odb; echo "route: violations left"; exit 1;; esac
+
+route: $(RESULTS)/5_route.odb
+
+# The final report writes the DEF that sign-off reads, since the router's
+# own database is not readable by the open tools.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha
+	rm -f $(RESULTS)/6_*
+	$(LAYOUT) do-finish
+	$(LAYOUT) do-gds
+	@cat $(REPORTS)/6_final_stage.rpt
+
+finish: $(RESULTS)/6_final.gds
+gds: finish
+
+# ---------------------------------------------------------------- RC correlation
+RCX_DIR := $(BUILD_DIR)/rcx
+
+rc-correlation: $(RESULTS)/6_final.gds
+	$(call extract_routed,$(RESULTS),$(RCX_DIR))
+	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
+	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
+	    --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
+
+# ---------------------------------------------------------------- sign-off inputs
+# The parent grid's feed points on the M9 straps, written into the sign-off
+# configuration from the placed grid.
+power-sources: $(RESULTS)/3_place.odb
+	$(PYTHON) flow/power_sources.py --def $(RESULTS)/3_place.def --toml signoff/$(TOP).toml
+
+# ---------------------------------------------------------------- early sign-off
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha
+	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha \
+	    $(STAMPS)/grt.sha $(STAMPS)/route.sha $(STAMPS)/finish.sha

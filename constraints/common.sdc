@@ -15,9 +15,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The fakeram views are typical only, so their arcs and checks carry 10%.
+# Both setup and hold times grow, since a smaller hold time would help.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_*]
 
 # ---------------------------------------------------------------- clock crossings

@@ -22,15 +22,26 @@ decide a rebuild.
 
 .. table:: Make targets
 
-   =================  ======================================  ==========================================
-   Target             Inputs                                  Results (under build/)
-   =================  ======================================  ==========================================
-   ``tech``           tech/asap7.toml, the kit                tech/: LEF, Liberty, cell lists, tech.mk
-   ``synth``          rtl/\*.sv, constraints/, tech           synth/piautos_cce.v, cell report, stages
-   ``synth-counts``   as ``synth``, each RESIDUAL_LANES       synth/lanes_6, lanes_7, lanes_8
-   ``floorplan``      netlist, floorplan, grid and scan swap  flow/results/.../2_floorplan.odb
-   ``place``          floorplan, scan stitch                  flow/results/.../3_place.odb and .def
-   =================  ======================================  ==========================================
+   ==================  ======================================  ==========================================
+   Target              Inputs                                  Results (under build/)
+   ==================  ======================================  ==========================================
+   ``tech``            tech/asap7.toml, the kit                tech/: LEF, Liberty, cell lists, tech.mk
+   ``synth``           rtl/\*.sv, constraints/, tech           synth/piautos_cce.v, cell report, stages
+   ``synth-counts``    as ``synth``, each RESIDUAL_LANES       synth/lanes_6, lanes_7, lanes_8
+   ``floorplan``       netlist, floorplan, grid and scan swap  flow/results/.../2_floorplan.odb
+   ``place``           floorplan, scan stitch, RC table        3_place.odb and .def
+   ``cts``             flow/cts.mk and its hooks               4_cts.odb, clock and stage reports
+   ``grt``             flow/grt.mk and its hooks               5_1_grt.odb, endpoint estimates
+   ``route``           flow/route.mk                           5_route.odb, routed and filled
+   ``finish``          flow/finish.mk and its hooks            6_final.odb, .def, .spef, .gds
+   ``rc-correlation``  the routed block                        rcx/: extraction, endpoint timing
+   ``power-sources``   the placed DEF                          feed points in signoff/piautos_cce.toml
+   ``early``           the placed DEF                          signoff/early: early sign-off run
+   ==================  ======================================  ==========================================
+
+``finish`` is the default target, and ``gds`` is another name for it. A
+stage clears the results of every later stage before it runs, so a change
+restarts the chain at the first stage whose inputs changed.
 
 ``RESIDUAL_LANES`` (6, 7 or 8, default 8) is a make variable of ``synth``.
 ``FLOORPLAN_CELL_AREA`` freezes the outline at RTL freeze (section 5).
@@ -127,6 +138,13 @@ macro grid.
 The two cut pitches keep the deck's via spacing above M6. Signals route on
 M2 to M7, so M8 and M9 carry power only.
 
+The parent grid is taken to join each M9 strap at least every 40 um.
+flow/power_sources.py reads the straps from the placed DEF and writes feed
+points at both ends of each strap and at equal steps of at most 40 um
+between them into the ``[power]`` table of the sign-off configuration
+(``make power-sources``). The points must be written again whenever the
+outline or the grid changes.
+
 3.4 Placement
 -------------
 
@@ -144,12 +162,83 @@ detailed placement. flow/place_report.tcl writes the SS timing report
 (3_place_timing.rpt) with scan flops, clock gates, 5% OCV and 30 ps of
 uncertainty in, and the DEF of the placed block.
 
+3.5 Clock tree
+--------------
+
+Before the tree is built, flow/scan_enable_tree.tcl replaces whatever
+buffers the placement repair left on ``scan_en`` with a tree of its own.
+The functional SDC holds ``scan_en`` at 0, so no repair step buffers it.
+Sinks are cut into vertical strips and runs of at most 24 by height, with
+BUFx4 (RVT) at the leaves, BUFx8 above them and BUFx12 up to a single
+buffer on the port. The same hook takes the clock pins of the eight macros
+off their nets, because the tree builder would otherwise give them a macro
+tree of their own, clocked well ahead of the registers that feed them.
+
+The trees for ``clk`` and ``apb_clk`` use BUFx12 (LVT) with a BUFx24 root,
+leaf clusters of 24 and a skew bound of 30 ps. Clock wires are estimated
+with the fitted R and C of M5. After the tree, flow/cts_post.tcl finds
+the leaf net nearest to each macro clock pin among those of its own clock
+that drive registers and have no clock gate on their way. The macro gets a
+BUFx12 leaf buffer of its own beside its pin, driven from the net above
+that leaf, so it is clocked with the registers around it. A macro pin
+joined to a register leaf directly slowed the leaf's edge to 86 ps at TT,
+against sign-off's limit of 60 ps. The hook then reads the functional SDC
+again with ``clock_tree_built`` set, so that port budgets count from the
+mean register arrival. Setup and hold repair follow at both corners, with
+detailed placement. The stock repair after the tree is switched off,
+because it would time the ports against the ideal clock.
+
+flow/clock_report.tcl gives insertion delay and skew for all registers,
+for the registers on port paths and for the macro clock pins, after the
+tree and after routing. Late figures are the slow corner's latest arrivals
+and early figures the fast corner's earliest, each with its derate.
+
+3.6 Routing
+-----------
+
+Global routing keeps signals on M2 to M7 and clocks on M4 to M7, so M8 and
+M9 carry power only. The capacity adjustments are set in the hook before
+global routing, because the placer reads the same settings and would
+spread cells for them.
+
+.. table:: Global routing capacity adjustment
+
+   ======  ==========  ================================================
+   Layer   Adjustment  Reason
+   ======  ==========  ================================================
+   M2      0.50        Cell pins and the followpin vias
+   M3      0.35        Pin access from M2
+   M4      0.25        Macro pins and the macro power rails
+   M5      0.25        Macro straps every 2.7 um over the macros
+   M6      0.20        Power straps every 5.4 um
+   M7      0.20        Power straps every 10.8 um
+   ======  ==========  ================================================
+
+Global-route estimates take the kit's extraction rules (section 7), and
+repair at this stage runs on them. The endpoint arrival times at both
+corners are written for the correlation. Detailed routing runs up to 64
+iterations and must end with no violation. Filler and decap cells from the
+generated fill list fill every row.
+
+3.7 Final report and stream-out
+-------------------------------
+
+The final report extracts the block with the kit's rules and reads the
+SPEF once for each corner, because one read leaves fast-corner hold a few
+ps off. M8 and M9 have no resistance in the technology LEF, which stops the
+power grid analysis, so they get the rules' 8.4e-3 and 8.9e-3 kohm per um
+before it. The routed block is written as DEF (6_final.def), which sign-off
+reads, because the router's database cannot be read by the open tools. The
+GDS is merged by KLayout from that DEF.
+
 4. Stage Margins
 ================
 
 Each stage must show the setup slack below against the functional SDC,
 which already holds 30 ps of uncertainty and 5% derates. The repair steps
-of the layout flow take a setup margin of 20 ps and a hold margin of 10 ps.
+take a setup margin of 20 ps and a hold margin of 10 ps. Every stage writes
+its slack at both corners into reports/.../STAGE_stage.rpt with the verdict
+against this table.
 
 .. table:: Setup margin by stage
 
@@ -159,17 +248,40 @@ of the layout flow take a setup margin of 20 ps and a hold margin of 10 ps.
    Synthesis         0 ps or more     Wires and the clock tree are estimated, and scan is not yet in.
    Placement         -50 ps or more   5% of the period, which the tree and repair recover. A longer miss
                                       is fixed in the RTL, because repair then spends area and power.
-   Clock tree        20 ps or more    Propagated clocks. Routing detours remain, and the global-route
-                                      estimates may differ from extraction by up to 5%.
+   Clock tree        20 ps or more    Data wires are still placement estimates. From here to the
+                                      extracted block the worst slack moved by -10 to +9 ps over three
+                                      runs.
    Global route      15 ps or more    An endpoint that meets this margin may not miss sign-off by more
-                                      than 15 ps.
+                                      than 15 ps. The estimates read 1 to 4% late against extraction,
+                                      and no endpoint under 100 ps lost slack on extraction.
    Detailed route    0 ps or more     The sign-off limit, on extracted parasitics.
    ================  ===============  ==================================================================
 
 The hold margin of 10 ps covers flat timing inside the block, which reads
 4 to 6 ps worse than the block alone, on top of the 8 ps hold uncertainty.
-Every fakeram input needs 50 ps of hold, which the delay cells on the hold
-list cover.
+Routing took about 1 ps of it, and sign-off read fast-corner hold 0.7 to
+2.3 ps below the flow's own final figure over two runs. Every fakeram input
+needs 50 ps of hold, which the delay cells on the hold list cover.
+
+The figures below are from the last full run of the RTL at
+``RESIDUAL_LANES`` = 8 (31,948 cells and 5,999 flops after synthesis). The
+final row is timed on the flow's own extraction. The fakeram views are
+typical only, so every figure on a macro path is an estimate.
+
+.. table:: Slack by stage, last full run (ps)
+
+   ================  ==========  ==========  ==========  ==========
+   Stage             Setup SS    Setup FF    Hold SS     Hold FF
+   ================  ==========  ==========  ==========  ==========
+   Placement         46.8        179.1       22.3        -10.2
+   Clock tree        24.0        171.2       24.5        10.0
+   Global route      26.7        167.6       29.5        10.6
+   Final (routed)    32.7        170.3       26.9        9.3
+   ================  ==========  ==========  ==========  ==========
+
+Placement is timed with ideal clocks, so its hold figure only shows what
+the tree and repair must mend. Hold repair added 1,026 buffers after the
+tree and 472 at global route.
 
 5. Floorplan Sizes
 ==================
@@ -256,12 +368,73 @@ The layout flow times the functional mode. The exceptions are the
 crossings between the two clocks and the two reset inputs, each bounded by
 ``set_max_delay 1000 -ignore_clock_latency`` without a hold check.
 
-7. Status
+7. RC Correlation
+=================
+
+rcx/layer_rc.tcl holds the per-layer R and C and the via resistance that
+every stage reads for its estimates. ``make rc-correlation`` extracts the
+routed DEF with the kit's rules in OpenROAD, as sign-off does, and times
+the routed database on that SPEF in the flow's own timer. rcx/correlate.py
+then fits, over every routed net, total capacitance to capacitance per um
+of each layer and summed resistance to resistance per um and per via, by
+least squares on the relative error with no negative value. Layers with
+under 1% of the wire are not fitted. It compares the fit with the table in
+force and the global-route arrival of the 200 endpoints with least
+extracted slack with their extracted arrival, writes the record to
+rcx/correlation.rst and fails when either is more than 5% off.
+``make rc-correlation RC_FIT=--write`` writes the fitted values into the
+table, which restarts the flow at placement.
+
+With the fitted table alone, global-route arrivals read 3 to 5% late at
+SS and 4 to 6% at FF, most of it in the clock network (227 ps against
+211 ps at one endpoint). The fitted table holds one capacitance per layer,
+while the tree's upper nets carry double spacing, which the extraction
+sees. Global-route estimates therefore read the kit's extraction rules,
+which the router's estimate model takes in place of the table. The table
+still serves placement and the clock tree.
+
+.. table:: Correlation of the last full run
+
+   ==============================  ==============================
+   Figure                          Value
+   ==============================  ==============================
+   Per-layer C, table against fit  within 4.4% (M7), others 1.9%
+   Per-layer R, table against fit  within 0.1%
+   Endpoints at SS, mean and max   +1.4%, +3.3%
+   Endpoints at FF, mean and max   +0.9%, +3.1%
+   ==============================  ==============================
+
+M7 carries 8% of the wire, and its fitted capacitance moves by about 5%
+from one placement to the next, so it is the first layer to leave the
+limit. The table is written again when the record shows that.
+
+8. Status
 =========
 
-The flow has run from ``make tech`` to ``make place`` on a bring-up top with
-the block's ports, its eight macros and about 9,300 cells, because the top
-of the RTL is not yet in the repository. Those runs check the scripts, not
-the design's timing. Clock tree synthesis, routing, the second corner, the
-shift mode in the flow and the fitted per-layer RC are not yet part of the
-flow.
+The whole chain has run from ``make synth`` to ``make finish`` and
+``make rc-correlation`` on the RTL, in about a minute of layout time on
+four threads, with no router violation and no global-route overflow. The
+early sign-off run on the placed DEF passes. Sign-off's timing group
+(``--only timing``) passes on the routed DEF, with the figures below.
+
+.. table:: Sign-off timing of the last full run
+
+   ==========================  ==========  ==========
+   Figure                      Sign-off    Flow
+   ==========================  ==========  ==========
+   Setup slack, SS (ps)        37.7        32.7
+   Setup slack, FF (ps)        172.8       170.3
+   Hold slack, SS (ps)         26.6        26.9
+   Hold slack, FF (ps)         8.6         9.3
+   Clock latency, SS (ps)      203         213
+   Clock skew (ps)             17.4        17.6
+   Port register skew (ps)     10.7        9.7
+   Clock slew, TT (ps)         23.0        --
+   ==========================  ==========  ==========
+
+The flow's figures are its own extraction, which reads about 5 ps more
+setup pessimism than sign-off's. The other sign-off groups (function,
+logic, layout and decks) have not been run on the routed block. The shift
+mode is timed by sign-off and not by the flow. IR drop is analysed by the
+final report without the parent's feed points, which only sign-off
+applies.

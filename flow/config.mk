@@ -19,6 +19,9 @@ export SC_LEF              = $(TECH_LEF_CELLS)
 export ADDITIONAL_LEFS     =
 export CORNER              = WC
 export WC_NLDM_LIB_FILES   = $(TECH_LIB_SS)
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(TECH_LIB_SS)
+export FAST_LIB_FILES      = $(TECH_LIB_FF)
 export ADDITIONAL_GDS      = $(filter-out %_L_220121a.gds,$(TECH_GDS))
 export FILL_CELLS          = $(TECH_FILL)
 export TAP_CELL_NAME       = $(TECH_TAP)
@@ -26,6 +29,10 @@ export TIEHI_CELL_AND_PORT = $(TECH_TIE_HIGH)
 export TIELO_CELL_AND_PORT = $(TECH_TIE_LOW)
 export HOLD_BUF_CELL       = BUFx2_ASAP7_75t_R
 export CTS_BUF_LIST        = $(filter BUF%,$(TECH_CLOCK_TREE))
+
+# Per-layer R and C fitted to extraction of this block. The fit writes it,
+# and every stage's estimates read it in place of the platform's values.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/rcx/layer_rc.tcl
 
 # ---------------------------------------------------------------- floorplan
 include $(BUILD_DIR)/flow/floorplan.mk
@@ -52,3 +59,9 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/place_report.tcl
+
+# ---------------------------------------------------------------- later stages
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/grt.mk
+include $(PROJECT_DIR)/flow/route.mk
+include $(PROJECT_DIR)/flow/finish.mk

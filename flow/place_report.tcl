@@ -16,3 +16,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 
 # A DEF of the placed block serves the early sign-off run.
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# Slack at both corners against the placement margin
+set ::report_stage 3_place
+source [file join [file dirname [info script]] stage_report.tcl]

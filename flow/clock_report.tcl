@@ -1,0 +1,91 @@
+# ============================================================================
+# clock_report.tcl: insertion delay and skew at port registers and macros
+# ============================================================================
+# Late figures are the slow corner's latest arrival and early figures the
+# fast corner's earliest, each with its derate.
+
+set report_file $::env(REPORTS_DIR)/${::report_stage}_clock.rpt
+set report [open $report_file w]
+
+proc clock_figures {pins} {
+    set late  [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set early [lmap pin $pins { get_property $pin arrival_min_rise }]
+    set figures {}
+    foreach {side values} [list late $late early $early] {
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        set spread [expr {max($high - $mean, $mean - $low)}]
+        lappend figures $side $mean [expr {$high - $low}] $spread
+    }
+    return $figures
+}
+
+proc pin_clock {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} { return "" }
+    return [get_full_name [lindex $clocks 0]]
+}
+
+proc clock_line {report label pins} {
+    if {[llength $pins] == 0} {
+        puts $report [format "%-28s %6d   (none)" $label 0]
+        return
+    }
+    lassign [clock_figures $pins] - late_mean late_skew late_spread - early_mean early_skew early_spread
+    puts $report [format "%-28s %6d %9.1f %8.1f %8.1f %9.1f %8.1f %8.1f" $label [llength $pins] \
+        $late_mean $late_skew $late_spread $early_mean $early_skew $early_spread]
+}
+
+# ---------------------------------------------------------------- port registers
+# Registers that capture from an input port or launch to an output port.
+set data_inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in {clk apb_clk rst_n apb_rst_n}} continue
+    set port
+}]
+set port_clock_pins {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+    set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+    if {[llength $clock_pin] && [get_property $clock_pin is_register_clock]} {
+        lappend port_clock_pins [get_full_name $clock_pin]
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} { lappend port_clock_pins [get_full_name $pin] }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+
+puts $report "Clock insertion and skew after $::report_stage (ps)"
+puts $report ""
+puts $report [format "%-28s %6s %9s %8s %8s %9s %8s %8s" group pins late skew spread early skew spread]
+foreach clock {clk apb_clk} {
+    set all_registers [get_pins -quiet [lmap pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock] && [pin_clock $pin] eq $clock} {
+            get_full_name $pin
+        } else continue
+    }]]
+    set port_registers [lmap name $port_clock_pins {
+        set pin [get_pins $name]
+        if {[pin_clock $pin] eq $clock} { set pin } else continue
+    }]
+    clock_line $report "$clock all registers" $all_registers
+    clock_line $report "$clock port registers" $port_registers
+}
+
+# ---------------------------------------------------------------- macros
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_pins [get_pins "[$inst getName]/clk"] }
+}
+clock_line $report "clk macro clock pins" $macro_pins
+puts $report ""
+puts $report [format "%-28s %9s %9s" "macro clock pin" late early]
+foreach pin $macro_pins {
+    puts $report [format "%-28s %9.1f %9.1f" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $report
+
+report_clock_latency >> $report_file
+report_clock_skew    >> $report_file
+puts "clock_report: $report_file"

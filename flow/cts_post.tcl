@@ -1,0 +1,111 @@
+# ============================================================================
+# cts_post.tcl: macro clocks, constraints and repair after the tree
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir scan_common.tcl]
+
+# ---------------------------------------------------------------- register leaves
+# The port behind a clock net through buffers and inverters only, or an
+# empty string where a clock gate lies on the way.
+proc ungated_root {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} { return "" }
+        return [ungated_root [[$inst findITerm A] getNet]]
+    }
+    return ""
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set block  [ord::get_db_block]
+set leaves {}
+foreach net [$block getNets] {
+    set drives_register 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" \
+            && [[$iterm getInst] findITerm D] ne "NULL"} { set drives_register 1 }
+    }
+    if {!$drives_register || $driver eq "NULL"} continue
+
+    # Only buffered leaves, so that a buffer on the net above keeps polarity.
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set root [ungated_root $net]
+    if {$root eq ""} continue
+    dict lappend leaves $root [list $net {*}[pin_center $driver]]
+}
+
+# ---------------------------------------------------------------- macro clocks
+# Each macro gets a leaf buffer of its own beside its clock pin, driven from
+# the net above the nearest ungated register leaf of its clock. The macro
+# is then clocked with the registers around it, and a macro pin never adds
+# its load to a register leaf, whose slew it would spoil.
+set report [open $::env(REPORTS_DIR)/4_macro_clocks.txt w]
+puts $report [format "%-28s %-10s %-36s %10s" macro clock "tree net" "distance (um)"]
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $::env(CCE_MACRO_CLOCK_BUFFER)]
+if {$master eq "NULL"} { error "cts_post: no cell $::env(CCE_MACRO_CLOCK_BUFFER)" }
+set index 0
+dict for {name old_net} $::macro_clock_nets {
+    set inst  [$block findInst $name]
+    set pin   [$inst findITerm clk]
+    set old   [$block findNet $old_net]
+    if {$old eq "NULL"} { error "cts_post: clock net $old_net of $name is gone" }
+    set root  [scan::clock_root $old]
+    if {![dict exists $leaves $root]} { error "cts_post: no ungated leaf of clock '$root' for $name" }
+    lassign [pin_center $pin] pin_x pin_y
+    set best {}
+    set best_distance inf
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    set net    [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set box [$inst getBBox]
+    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts $report [format "%-28s %-10s %-36s %10.1f" $name $root [$parent getName] [expr {double($best_distance) / $dbu}]]
+    incr index
+}
+close $report
+
+# ---------------------------------------------------------------- constraints
+# Port budgets count from the mean register clock arrival, which exists
+# only now, so the SDC is read again with the tree marked as built.
+set ::clock_tree_built 1
+source $::env(CCE_SDC_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- reports
+set ::report_stage 4_cts
+source [file join $flow_dir clock_report.tcl]
+source [file join $flow_dir stage_report.tcl]

@@ -1,0 +1,8 @@
+# ============================================================================
+# final_pre.tcl: settings ahead of the final report
+# ============================================================================
+# The technology LEF gives M8 and M9 no resistance, which stops the power
+# grid analysis. The values per um are those of the kit's extraction rules.
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------------
+# piautos_cce.toml: sign-off configuration of piautos_cce
+# ----------------------------------------------------------------------------
+
+include = "signoff/piautos_cce.limits.toml"
+design  = "design.json"
+
+# ---------------------------------------------------------------- layout
+# The router's own database is not readable by the open tools, so the
+# routed block is handed over as DEF.
+[files]
+synth = "build/synth/piautos_cce.v"
+def   = "build/flow/results/asap7/piautos_cce/base/6_final.def"
+gds   = "build/flow/results/asap7/piautos_cce/base/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- ports
+# Budgets that the specification leaves to the project: the scan chains and
+# the clock and reset inputs in functional mode, and every port in shift.
+[[timing.port]]
+name      = "scan_in[15]"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[15]"
+modes     = ["func"]
+output_ns = [0.0, 2.5]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*rst_n"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------- macros
+# The kit ships no model for fakeram7_64x256, so both come from tb/models.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after the first placement"
+
+# ---------------------------------------------------------------- power
+# The parent grid is taken to join each M9 strap at least every 40 um.
+[power]
+# ---- feed points: written by flow/power_sources.py
+sources.VDD = [
+    ["M9", 7.360, 2.151],
+    ["M9", 7.360, 32.395],
+    ["M9", 7.360, 62.640],
+    ["M9", 7.360, 92.885],
+    ["M9", 7.360, 123.129],
+    ["M9", 28.960, 2.151],
+    ["M9", 28.960, 32.395],
+    ["M9", 28.960, 62.640],
+    ["M9", 28.960, 92.885],
+    ["M9", 28.960, 123.129],
+    ["M9", 50.560, 2.151],
+    ["M9", 50.560, 32.395],
+    ["M9", 50.560, 62.640],
+    ["M9", 50.560, 92.885],
+    ["M9", 50.560, 123.129],
+    ["M9", 72.160, 2.151],
+    ["M9", 72.160, 32.395],
+    ["M9", 72.160, 62.640],
+    ["M9", 72.160, 92.885],
+    ["M9", 72.160, 123.129],
+    ["M9", 93.760, 2.151],
+    ["M9", 93.760, 32.395],
+    ["M9", 93.760, 62.640],
+    ["M9", 93.760, 92.885],
+    ["M9", 93.760, 123.129],
+    ["M9", 115.360, 2.151],
+    ["M9", 115.360, 32.395],
+    ["M9", 115.360, 62.640],
+    ["M9", 115.360, 92.885],
+    ["M9", 115.360, 123.129],
+    ["M9", 136.960, 2.151],
+    ["M9", 136.960, 32.395],
+    ["M9", 136.960, 62.640],
+    ["M9", 136.960, 92.885],
+    ["M9", 136.960, 123.129],
+    ["M9", 158.560, 2.151],
+    ["M9", 158.560, 32.395],
+    ["M9", 158.560, 62.640],
+    ["M9", 158.560, 92.885],
+    ["M9", 158.560, 123.129],
+    ["M9", 180.160, 2.151],
+    ["M9", 180.160, 32.395],
+    ["M9", 180.160, 62.640],
+    ["M9", 180.160, 92.885],
+    ["M9", 180.160, 123.129],
+    ["M9", 201.760, 2.151],
+    ["M9", 201.760, 32.395],
+    ["M9", 201.760, 62.640],
+    ["M9", 201.760, 92.885],
+    ["M9", 201.760, 123.129],
+    ["M9", 223.360, 2.151],
+    ["M9", 223.360, 32.395],
+    ["M9", 223.360, 62.640],
+    ["M9", 223.360, 92.885],
+    ["M9", 223.360, 123.129],
+]
+sources.VSS = [
+    ["M9", 4.160, 2.151],
+    ["M9", 4.160, 32.395],
+    ["M9", 4.160, 62.640],
+    ["M9", 4.160, 92.885],
+    ["M9", 4.160, 123.129],
+    ["M9", 25.760, 2.151],
+    ["M9", 25.760, 32.395],
+    ["M9", 25.760, 62.640],
+    ["M9", 25.760, 92.885],
+    ["M9", 25.760, 123.129],
+    ["M9", 47.360, 2.151],
+    ["M9", 47.360, 32.395],
+    ["M9", 47.360, 62.640],
+    ["M9", 47.360, 92.885],
+    ["M9", 47.360, 123.129],
+    ["M9", 68.960, 2.151],
+    ["M9", 68.960, 32.395],
+    ["M9", 68.960, 62.640],
+    ["M9", 68.960, 92.885],
+    ["M9", 68.960, 123.129],
+    ["M9", 90.560, 2.151],
+    ["M9", 90.560, 32.395],
+    ["M9", 90.560, 62.640],
+    ["M9", 90.560, 92.885],
+    ["M9", 90.560, 123.129],
+    ["M9", 112.160, 2.151],
+    ["M9", 112.160, 32.395],
+    ["M9", 112.160, 62.640],
+    ["M9", 112.160, 92.885],
+    ["M9", 112.160, 123.129],
+    ["M9", 133.760, 2.151],
+    ["M9", 133.760, 32.395],
+    ["M9", 133.760, 62.640],
+    ["M9", 133.760, 92.885],
+    ["M9", 133.760, 123.129],
+    ["M9", 155.360, 2.151],
+    ["M9", 155.360, 32.395],
+    ["M9", 155.360, 62.640],
+    ["M9", 155.360, 92.885],
+    ["M9", 155.360, 123.129],
+    ["M9", 176.960, 2.151],
+    ["M9", 176.960, 32.395],
+    ["M9", 176.960, 62.640],
+    ["M9", 176.960, 92.885],
+    ["M9", 176.960, 123.129],
+    ["M9", 198.560, 2.151],
+    ["M9", 198.560, 32.395],
+    ["M9", 198.560, 62.640],
+    ["M9", 198.560, 92.885],
+    ["M9", 198.560, 123.129],
+    ["M9", 220.160, 2.151],
+    ["M9", 220.160, 32.395],
+    ["M9", 220.160, 62.640],
+    ["M9", 220.160, 92.885],
+    ["M9", 220.160, 123.129],
+    ["M9", 241.760, 2.151],
+    ["M9", 241.760, 32.395],
+    ["M9", 241.760, 62.640],
+    ["M9", 241.760, 92.885],
+    ["M9", 241.760, 123.129],
+]
+# ---- end of feed points
