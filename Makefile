@@ -204,6 +204,61 @@ power-sources: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
 
+# ---------------------------------------------------------------- project checks
+include tools/equiv.mk
+
+.PHONY: test-model check-floorplan scan-shift reset-xcheck signoff-function signoff ci ci-steps \
+        ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-reset
+
+test-model:
+	$(PYTHON) -m pytest -q tests/
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py
+
+scan-shift: $(PLACED_NETLIST)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
+
+# ---------------------------------------------------------------- sign-off
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function
+
+# The whole sign-off of the routed block, then the project's own checks.
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP)
+	$(MAKE) --no-print-directory scan-shift reset-xcheck check-floorplan rc-correlation
+
+# ---------------------------------------------------------------- continuous integration
+# Every step runs, and the first failure fails the whole.
+ci:
+	$(MAKE) --no-print-directory -k ci-steps
+
+ci-steps: ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-reset
+
+ci-model:
+	$(MAKE) --no-print-directory test-model
+
+ci-function:
+	$(MAKE) --no-print-directory signoff-function
+
+ci-place:
+	$(MAKE) --no-print-directory place
+
+ci-equiv: ci-place
+	$(MAKE) --no-print-directory equiv
+
+ci-early: ci-place
+	$(MAKE) --no-print-directory early
+
+ci-floorplan: ci-place
+	$(MAKE) --no-print-directory check-floorplan scan-shift
+
+ci-reset:
+	$(MAKE) --no-print-directory reset-xcheck
+
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha \
 	    $(STAMPS)/grt.sha $(STAMPS)/route.sha $(STAMPS)/finish.sha
