@@ -185,6 +185,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha
 finish: $(RESULTS)/6_final.gds
 gds: finish
 
+# ---------------------------------------------------------------- picture
+# The README's layout picture, written into doc/images from the routed DEF.
+picture: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(TECH_LEF_MERGED) PICTURE_DEF=$(RESULTS)/6_final.def \
+	PICTURE_RESOLUTION=0.4 PICTURE_OUT=$(PROJECT_DIR)/doc/images \
+	openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
 # ---------------------------------------------------------------- RC correlation
 RCX_DIR := $(BUILD_DIR)/rcx
 

@@ -24,7 +24,7 @@ Y_GRID        = 2.16          # common multiple of the row (0.27) and M4 pitch (
 # coder keeps the channel.
 CODER_CHANNEL = 30.0          # code table to code table (um)
 MAP_OFFSET    = 25.0          # color buffer east edge to map buffers (um)
-MAP_GAP       = 6.0           # between the two map buffers (um)
+MAP_GAP       = 6.0           # map buffer 0 east edge to map buffer 1 (um)
 
 MACROS = [
     # wrapper         macro              corner         orient  halo W  S    E    N
@@ -34,8 +34,8 @@ MACROS = [
     ("u_stage_buf1",  "fakeram7_64x256", "north-east",  "R0",  (6.0, 2.0, 0.0, 0.0)),
     ("u_code_tab0",   "fakeram7_64x256", "north-left",  "MY",  (2.0, 2.0, 3.0, 0.0)),
     ("u_code_tab1",   "fakeram7_64x256", "north-right", "R0",  (3.0, 2.0, 2.0, 0.0)),
-    ("u_map_buf0",    "fakeram7_64x21",  "map-low",     "R0",  (4.0, 2.0, 2.0, 2.0)),
-    ("u_map_buf1",    "fakeram7_64x21",  "map-high",    "R0",  (4.0, 2.0, 2.0, 2.0)),
+    ("u_map_buf0",    "fakeram7_64x21",  "map-west",    "R0",  (4.0, 2.0, 2.0, 2.0)),
+    ("u_map_buf1",    "fakeram7_64x21",  "map-east",    "R0",  (4.0, 2.0, 2.0, 2.0)),
 ]
 
 # ---------------------------------------------------------------- pins
@@ -103,8 +103,8 @@ def check_overlaps(places, core):
 def place_macros(sizes, core):
     x0, y0, x1, y1 = core
     center_x = (x0 + x1) / 2
-    center_y = (y0 + y1) / 2
-    color_w = sizes["fakeram7_64x256"][0]
+    color_w, color_h = sizes["fakeram7_64x256"]
+    channel_y = (y0 + color_h + snap_down(y1 - color_h, Y_GRID)) / 2
     places = {}
     for wrapper, macro, corner, orient, halo in MACROS:
         width, height = sizes[macro]
@@ -120,10 +120,13 @@ def place_macros(sizes, core):
             x, y = snap_down(center_x - CODER_CHANNEL / 2 - width, X_GRID), snap_down(y1 - height, Y_GRID)
         elif corner == "north-right":
             x, y = snap_up(center_x + CODER_CHANNEL / 2, X_GRID), snap_down(y1 - height, Y_GRID)
-        elif corner == "map-low":
-            x, y = snap_up(x0 + color_w + MAP_OFFSET, X_GRID), snap_down(center_y - MAP_GAP / 2 - height, Y_GRID)
-        elif corner == "map-high":
-            x, y = snap_up(x0 + color_w + MAP_OFFSET, X_GRID), snap_up(center_y + MAP_GAP / 2, Y_GRID)
+        elif corner == "map-west":
+            x, y = snap_up(x0 + color_w + MAP_OFFSET, X_GRID), snap_down(channel_y - height / 2, Y_GRID)
+        elif corner == "map-east":
+            # The two map buffers sit side by side at the height of the input
+            # channel, because stacked they are taller than the channel.
+            west = snap_up(x0 + color_w + MAP_OFFSET, X_GRID)
+            x, y = snap_up(west + width + MAP_GAP, X_GRID), snap_down(channel_y - height / 2, Y_GRID)
         places[wrapper] = {"macro": macro, "x": round(x, 3), "y": round(y, 3), "orient": orient,
                            "width": width, "height": height, "halo": halo}
     return places

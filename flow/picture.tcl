@@ -1,23 +1,13 @@
 # ============================================================================
-# picture.tcl: layout and congestion pictures of the routed block
+# picture.tcl: layout picture of the routed block
 # ============================================================================
 
 read_lef $::env(PICTURE_LEF)
 read_def $::env(PICTURE_DEF)
 
-# ---------------------------------------------------------------- layout
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Layers/V8" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)/layout.png
-
-# ---------------------------------------------------------------- placement
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)/placement.png
+# The M8 and M9 straps cover the block, so supply nets are left out.
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(PICTURE_OUT)/layout.png

@@ -101,8 +101,14 @@ module cce_scan (
           rank[s] = rank[t];
         end
       end
+      // The source slot is chosen by case. Synthesis read an indexed
+      // part-select into this struct field differently from simulation.
       if (!seen) begin
-        result.source[2*next[1:0] +: 2] = pointer[s];
+        case (next[1:0])
+          2'd1:    result.source[3:2] = pointer[s];
+          2'd2:    result.source[5:4] = pointer[s];
+          default: result.source[7:6] = pointer[s];
+        endcase
         next = next + 3'd1;
       end
     end
@@ -112,6 +118,16 @@ module cce_scan (
     result.count = next;
     result.pattern = pattern_index(rank[1][0], rank[2], rank[3]);
     return result;
+  endfunction
+
+  // Fragment select
+  function automatic logic [31:0] fragment(input logic [127:0] colors, input logic [1:0] index);
+    case (index)
+      2'd0:    fragment = colors[31:0];
+      2'd1:    fragment = colors[63:32];
+      2'd2:    fragment = colors[95:64];
+      default: fragment = colors[127:96];
+    endcase
   endfunction
 
   renumber_t      pixel [2];
@@ -125,7 +141,7 @@ module cce_scan (
       for (int j = 0; j < 4; j++) begin
         used_slots[4*p+j] = (j < pixel[p].count);
         if (used_slots[4*p+j]) begin
-          color_row[128*p+32*j +: 32] = beat_data[136*p+32*pixel[p].source[2*j +: 2] +: 32];
+          color_row[128*p+32*j +: 32] = fragment(beat_data[136*p +: 128], pixel[p].source[2*j +: 2]);
         end else begin
           color_row[128*p+32*j +: 32] = 32'd0;
         end
