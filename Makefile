@@ -13,8 +13,9 @@ PYTHON         ?= python3
 FLOW_HOME      ?= /opt/orfs/flow
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
 
-# Cell area at RTL freeze (um2). Empty: the outline follows the netlist.
-FLOORPLAN_CELL_AREA ?=
+# Cell area of the first synthesis at RESIDUAL_LANES = 8 (um2), which fixed
+# the outline at RTL freeze: die 246.240 x 125.280 um.
+FLOORPLAN_CELL_AREA ?= 4486
 
 include tools/tools.mk
 
@@ -201,6 +202,31 @@ rc-correlation: $(RESULTS)/6_final.gds
 	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
 	    --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed block,
+# gathered in build/handoff. The SPEF is the extraction with the kit's
+# rules, which has one set for every corner.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+handoff: rc-correlation
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
+	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/$(TOP).gds
+	cp $(RCX_DIR)/$(TOP).spef $(HANDOFF_DIR)/spef/$(TOP).spef
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	for corner in SS TT FF; do \
+	    libs="$(TECH_LIB_SS)"; \
+	    [ $$corner = TT ] && libs="$(TECH_LIB_TT)"; \
+	    [ $$corner = FF ] && libs="$(TECH_LIB_FF)"; \
+	    HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) \
+	    HANDOFF_LEF=$(TECH_LEF_MERGED) HANDOFF_DEF=$(RESULTS)/6_final.def HANDOFF_SDC=constraints/func.sdc \
+	    HANDOFF_SPEF=$(RCX_DIR)/$(TOP).spef \
+	    openroad -no_init -exit flow/handoff.tcl > $(HANDOFF_DIR)/view_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/view_$$corner.log; exit 1; }; \
+	done
+	ls -R $(HANDOFF_DIR)
 
 # ---------------------------------------------------------------- sign-off inputs
 # The parent grid's feed points on the M9 straps, written into the sign-off

@@ -5,7 +5,11 @@
 # their clocks and case analysis.
 
 # ---------------------------------------------------------------- environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A block timing view for the parent is written without the driving cell,
+# because the parent times its own driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # ---------------------------------------------------------------- derates

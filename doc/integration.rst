@@ -1,0 +1,110 @@
+.. ==========================================================================
+.. integration.rst: chip integration notes of piautos_cce
+.. ==========================================================================
+
+==================================
+Piautos-CCE Integration Notes
+==================================
+
+1. Block
+========
+
+``piautos_cce`` is handed over as one flat hardened block on ASAP7, one
+copy per render backend. The views below are built by ``make handoff``
+from a clean checkout and are never committed.
+
+.. table:: Hand-off views
+
+   ===========================  ===================================================
+   View                         Contents
+   ===========================  ===================================================
+   GDS                          Routed block with fill, macros as their kit views
+   LEF                          Abstract with pins, obstructions on M1 to M7, and
+                                the M9 supply straps as pins
+   Liberty (SS, TT, FF)         Timing views, one written per corner in a session
+                                of its own, from constraints without driving cells
+   Netlist                      Final Verilog netlist with scan
+   SPEF (SS, TT, FF)            Extracted parasitics of the routed block
+   SDC                          ``func`` and ``shift`` constraints
+   ===========================  ===================================================
+
+The outline is 246.240 x 125.280 um, fixed at RTL freeze. The figures in
+this document come from the run recorded in runs/ and named in the README.
+
+2. Pins
+=======
+
+Pins are placed by edge, following the data flow, on M4 to M7.
+
+.. table:: Pin edges
+
+   ============  ==================================================================
+   Edge          Pins
+   ============  ==================================================================
+   West          ``frag_*`` (307), between the two color buffers
+   East          ``wb_*`` (298), between the two staging buffers
+   North         ``apb_p*``, ``scan_*``, ``clk``, ``apb_clk``, ``rst_n``,
+                 ``apb_rst_n`` (125)
+   ============  ==================================================================
+
+The parent must drive every input with a cell no stronger than BUFx2 and
+load every output with at most 4 fF, as the budgets below assume. A larger
+load or a longer wire eats into the budget of that interface.
+
+3. Clocks and resets
+====================
+
+``clk`` runs at 1.0 GHz and ``apb_clk`` at 200 MHz, asynchronous to each
+other. The block's own trees start at the pins. The parent should balance
+its tree to the block's insertion delay at the port registers, which the
+sign-off run reports per corner (``clock_arrival_*`` figures in
+runs/signoff.csv).
+
+``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and synchronized
+inside the block in both clock domains. Either may be asserted at any time.
+What each reset alone does is given in the Piautos-CCE Interface, section 5.
+
+4. Timing budgets
+=================
+
+The interface budgets are counted from the mean clock arrival at the port
+registers.
+
+.. table:: Port budgets
+
+   ===================  ===========  ====================  ====================
+   Interface            Clock        Input delay (max)     Output delay (max)
+   ===================  ===========  ====================  ====================
+   ``frag_*``           ``clk``      450 ps                450 ps
+   ``wb_*``             ``clk``      650 ps                650 ps
+   ``apb_p*``           ``apb_clk``  2.5 ns                2.5 ns
+   ===================  ===========  ====================  ====================
+
+Minimum delays are 0 on every port. In ``shift`` mode both clocks run at
+100 MHz and the scan ports are timed against them.
+
+5. Power
+========
+
+The supplies are VDD and VSS on M9 straps, 1.6 um wide at a pitch of
+21.6 um for each net. The parent grid must join every M9 strap of each
+net at least every 40 um along it. The block's static IR drop was
+analysed with feed points at that spacing (``power.sources`` in
+signoff/piautos_cce.toml), with 6 mW for each 64x256 macro and 1 mW for
+each 64x21. The drop limit of 2% per rail is the block's whole share. The
+parent's own drop down to the M9 straps adds to it, so the chip budget
+must leave the block its 2% or the block must be analysed again with the
+parent's real feed points.
+
+SRAM clocks are never gated, so the macros draw their clock power in every
+cycle that ``clk`` runs.
+
+6. Test
+=======
+
+Full scan uses 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` high for shift. Chains 0 to 14 are on ``clk`` and chain 15 on
+``apb_clk``. ASAP7's scan flop has only an inverted output, so a chain may
+invert its data. The chain order is written by the flow
+(``scan_chains.txt``) and checked by ``make scan-shift``. The eight
+reset synchronizer stages are the only flops not on a chain.

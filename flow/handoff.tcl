@@ -1,0 +1,30 @@
+# ============================================================================
+# handoff.tcl: abstract, netlist and timing view of the routed block
+# ============================================================================
+# One session for each corner, so that a view never takes another corner's
+# delays. HANDOFF_CORNER names the corner and HANDOFF_LIBS its Liberty.
+
+set corner $::env(HANDOFF_CORNER)
+set out    $::env(HANDOFF_OUT)
+set top    $::env(HANDOFF_TOP)
+
+read_lef $::env(HANDOFF_LEF)
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(HANDOFF_DEF)
+
+# ---------------------------------------------------------------- constraints
+# The view is written after the clock tree, without the driving cells.
+set ::clock_tree_built 1
+set ::timing_view 1
+read_sdc $::env(HANDOFF_SDC)
+read_spef $::env(HANDOFF_SPEF)
+
+# ---------------------------------------------------------------- views
+write_timing_model -library_name ${top}_${corner} $out/lib/${top}_${corner}.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/lef/${top}.lef
+    write_verilog $out/netlist/${top}.v
+}
