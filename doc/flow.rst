@@ -295,19 +295,20 @@ macros over the core, with an aspect ratio of 2:1. The height is rounded to
     core area = (cell area + macro area) / 0.48
 
 The macro area is 6 x 33.25 x 46.8 + 2 x 5.51 x 11.2 = 9,460 um2. The cell
-area comes from the netlist of the first synthesis of the full RTL and is
-frozen with ``FLOORPLAN_CELL_AREA``. Until that netlist exists, the planned
-6,000 um2 gives the sizes below.
+area is that of the first synthesis of the full RTL at RESIDUAL_LANES = 8,
+4,486 um2, frozen at RTL freeze with ``FLOORPLAN_CELL_AREA``. It gives the
+outline below.
 
-.. table:: Outline from 6,000 um2 of cells
+.. table:: Outline at RTL freeze
 
    ======================  ======================
    Quantity                Value
    ======================  ======================
-   Core area needed        32,208 um2
-   Core                    254.880 x 127.440 um
-   Die                     259.200 x 131.760 um
-   Utilization             47.6%
+   Core area needed        29,054 um2
+   Core                    241.920 x 120.960 um
+   Die                     246.240 x 125.280 um
+   Core aspect ratio       2.00
+   Utilization at sizing   47.7%
    ======================  ======================
 
 The macros follow the data flow from west to east, as the table below gives.
@@ -322,14 +323,14 @@ track off the M4 grid.
    ================  =========  ===========  ======  ================
    Instance          x (um)     y (um)       Orient  Keep-out W S E N
    ================  =========  ===========  ======  ================
-   u_color_buf0        2.160      2.160      MY      0 0 6 2
-   u_color_buf1        2.160     82.080      MY      0 2 6 0
-   u_code_tab0        81.216     82.080      MY      2 2 3 0
-   u_code_tab1       144.720     82.080      R0      3 2 2 0
-   u_stage_buf0      223.776      2.160      R0      6 0 0 2
-   u_stage_buf1      223.776     82.080      R0      6 2 0 0
-   u_map_buf0         60.480     49.680      R0      4 2 2 2
-   u_map_buf1         60.480     69.120      R0      4 2 2 2
+   u_color_buf0        2.160       2.160      MY      0 0 6 2
+   u_color_buf1        2.160      75.600      MY      0 2 6 0
+   u_code_tab0        74.736      75.600      MY      2 2 3 0
+   u_code_tab1       138.240      75.600      R0      3 2 2 0
+   u_stage_buf0      210.816       2.160      R0      6 0 0 2
+   u_stage_buf1      210.816      75.600      R0      6 2 0 0
+   u_map_buf0         60.480      56.160      R0      4 2 2 2
+   u_map_buf1         72.144      56.160      R0      4 2 2 2
    ================  =========  ===========  ======  ================
 
 The pins are placed by edge as below. Horizontal pins use M4 and M6, and
@@ -340,8 +341,8 @@ vertical pins M5 and M7.
    ================================  ======  ===================================
    Ports                             Edge    Span (um)
    ================================  ======  ===================================
-   ``frag_*`` (307)                  West    48.96 to 82.08, between color buffers
-   ``wb_*`` (298)                    East    48.96 to 82.08, between staging buffers
+   ``frag_*`` (307)                  West    48.96 to 75.60, between color buffers
+   ``wb_*`` (298)                    East    48.96 to 75.60, between staging buffers
    ``apb_*``, ``scan_*``, clocks,    North   Whole edge
    resets (125)
    ================================  ======  ===================================

@@ -102,17 +102,17 @@ written, except on ``TABLE_ROW``.
 
 .. table:: Register map
 
-   ======  ==============  ======  ============  ==============================================
-   Offset  Name            Access  Reset         Fields
-   ======  ==============  ======  ============  ==============================================
-   0x000   ``CTRL``        RW      0x0000_0000   [0] ENABLE, [1] FORCE_RAW
-   0x004   ``STATUS``      RO/W1C  0x0000_0000   [0] CORE_ENABLED, [1] BUSY, [2] MALFORMED (W1C)
-   0x008   ``ESCAPE``      RW      0x0000_08FF   [7:0] PREFIX, [11:8] LENGTH (1 to 8)
-   0x00C   ``TABLE_ROW``   RW      0x0000_0000   [5:0] ROW; a write commits the holding register
-   0x020   ``TABLE_DATA0`` RW      0x0000_0000   Holding register bits [31:0]
-   ...     ...             ...     ...           ...
-   0x03C   ``TABLE_DATA7`` RW      0x0000_0000   Holding register bits [255:224]
-   ======  ==============  ======  ============  ==============================================
+   ======  ===============  ======  ============  ==============================================
+   Offset  Name             Access  Reset         Fields
+   ======  ===============  ======  ============  ==============================================
+   0x000   ``CTRL``         RW      0x0000_0000   [0] ENABLE, [1] FORCE_RAW
+   0x004   ``STATUS``       RO/W1C  0x0000_0000   [0] CORE_ENABLED, [1] BUSY, [2] MALFORMED (W1C)
+   0x008   ``ESCAPE``       RW      0x0000_08FF   [7:0] PREFIX, [11:8] LENGTH (1 to 8)
+   0x00C   ``TABLE_ROW``    RW      0x0000_0000   [5:0] ROW; a write commits the holding register
+   0x020   ``TABLE_DATA0``  RW      0x0000_0000   Holding register bits [31:0]
+   ...     ...              ...     ...           ...
+   0x03C   ``TABLE_DATA7``  RW      0x0000_0000   Holding register bits [255:224]
+   ======  ===============  ======  ============  ==============================================
 
 ``STATUS.CORE_ENABLED`` is the core's copy of ``CTRL.ENABLE`` seen through a
 synchronizer. ``STATUS.BUSY`` is set while a tile is in scan, encode or

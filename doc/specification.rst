@@ -479,17 +479,17 @@ falls.
 
 .. table:: Reset of one domain alone
 
-   ==================  ===============================================================================
-   Reset               Outcome
-   ==================  ===============================================================================
-   ``rst_n`` alone     Every tile in flight is dropped. ``frag_ready`` and ``wb_valid`` stay low until
-                       release. The APB registers and the macro contents are kept. A table commit in
-                       progress ends with PSLVERR. The core's configuration resets to disabled, and
-                       the APB side sends the whole configuration again once the core is out of reset.
-   ``apb_rst_n`` alone The registers return to their reset values (encoder disabled) and ``apb_pready``
-                       stays low until release. The core finishes the tiles in flight under their own
-                       settings and then stops taking tiles.
-   ==================  ===============================================================================
+   ===================  ===============================================================================
+   Reset                Outcome
+   ===================  ===============================================================================
+   ``rst_n`` alone      Every tile in flight is dropped. ``frag_ready`` and ``wb_valid`` stay low until
+                        release. The APB registers and the macro contents are kept. A table commit in
+                        progress ends with PSLVERR. The core's configuration resets to disabled, and
+                        the APB side sends the whole configuration again once the core is out of reset.
+   ``apb_rst_n`` alone  The registers return to their reset values (encoder disabled) and ``apb_pready``
+                        stays low until release. The core finishes the tiles in flight under their own
+                        settings and then stops taking tiles.
+   ===================  ===============================================================================
 
 Both ends of every handshake in ``cce_cfg_cdc`` are held clear while either
 reset is asserted, and start again only when both domains are out of reset,
