@@ -14,6 +14,7 @@ import numpy as np
 LAYER_TOLERANCE    = 0.05     # per-layer R and C, table against fit
 ENDPOINT_TOLERANCE = 0.05     # global-route arrival against extracted
 WORST_ENDPOINTS    = 200
+MARGIN_MISS        = 15.0     # ps by which an endpoint that met its margin may miss
 MIN_LAYER_SHARE    = 0.01     # a layer with less of the wire is not fitted
 MIN_NET_LENGTH     = 2.0      # um
 METALS = [f"M{index}" for index in range(1, 10)]
@@ -192,6 +193,17 @@ def compare_endpoints(estimate_path, extracted_path):
     return errors, len(common)
 
 
+def margin_losses(estimate_path, extracted_path, margin):
+    estimates = read_endpoints(estimate_path)
+    extracted = read_endpoints(extracted_path)
+    met = [name for name in extracted if name in estimates and estimates[name][1] >= margin]
+    if not met:
+        return 0, 0.0, 0.0, ""
+    worst = min(met, key=lambda name: extracted[name][1])
+    loss = max(met, key=lambda name: estimates[name][1] - extracted[name][1])
+    return (len(met), extracted[worst][1], estimates[loss][1] - extracted[loss][1], loss)
+
+
 # ---------------------------------------------------------------- output
 def table_text(layers, vias, signal, source):
     lines = [
@@ -231,6 +243,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--write", action="store_true", help="write the fitted values into the table")
+    parser.add_argument("--grt-margin", type=float, default=15.0, help="setup margin of global route (ps)")
     options = parser.parse_args()
 
     nets = routed_lengths(options.def_path, options.tech_lef)
@@ -354,6 +367,27 @@ def main():
     for error, name, estimate, arrival, _, slack in worst:
         lines.append(f"   {100 * error:>+7.2f}%  {estimate:>9.1f}  {arrival:>9.1f}  {slack:>9.1f}  {name}")
     lines += ["   ========  =========  =========  =========  ==========================================", ""]
+    # Endpoints that met the global-route margin, against extraction
+    lines += [f"Endpoints that met the global-route setup margin of {options.grt_margin:g} ps are held to",
+              f"miss the extracted timing by no more than {MARGIN_MISS:g} ps.", "",
+              ".. table:: Endpoints that met the global-route margin", "",
+              "   ======  =========  ===============  ============  ==========================================",
+              "   Corner  Endpoints  Worst slack      Largest loss  Endpoint of the largest loss",
+              "   ======  =========  ===============  ============  =========================================="]
+    margin_fail = []
+    for corner in options.corners.split():
+        count, worst_slack, loss, name = margin_losses(
+            Path(options.estimates) / f"5_1_grt_endpoints_{corner}.tsv",
+            Path(options.extracted) / f"extracted_endpoints_{corner}.tsv", options.grt_margin)
+        if count == 0:
+            margin_fail.append(f"{corner}: no endpoint met the margin")
+            continue
+        if worst_slack < -MARGIN_MISS:
+            margin_fail.append(f"{corner}: {worst_slack:.1f} ps")
+        lines.append(f"   {corner:<6}  {count:>9}  {worst_slack:>12.1f} ps  {loss:>9.1f} ps  {name}")
+    lines += ["   ======  =========  ===============  ============  ==========================================", ""]
+    endpoint_fail += margin_fail
+
     verdict = "within" if not layer_fail and not endpoint_fail else "outside"
     lines += ["3. Result", "=" * 9, "",
               f"The run is {verdict} the 5% limits."]
