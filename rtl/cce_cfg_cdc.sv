@@ -159,7 +159,8 @@ module cce_cfg_cdc (
 
     // A status word sampled before the core took a configuration can still be
     // in flight when that transfer is acknowledged, so BUSY stays set until a
-    // second word has arrived.
+    // second word has arrived. BUSY also covers the acknowledge cycle itself,
+    // before the wait count is loaded.
     always_ff @(posedge apb_clk) begin
         if (!link_up) begin
             status_acknowledge <= 1'b0;
@@ -182,7 +183,7 @@ module cce_cfg_cdc (
         end
     end
 
-    assign status_busy = status_core_busy | cfg_dirty | cfg_pending | (status_wait != 2'd0);
+    assign status_busy = status_core_busy | cfg_dirty | cfg_pending | cfg_finished | (status_wait != 2'd0);
 
     // ========================================================================
     // Core domain
