@@ -241,7 +241,7 @@ early: $(RESULTS)/3_place.odb
 # ---------------------------------------------------------------- project checks
 include tools/equiv.mk
 
-.PHONY: test-model check-floorplan scan-shift reset-xcheck signoff-function signoff ci ci-steps \
+.PHONY: test-model check-floorplan scan-shift scan-shift-final reset-xcheck signoff-function signoff ci ci-steps \
         ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-reset
 
 test-model:
@@ -253,6 +253,9 @@ check-floorplan: $(RESULTS)/3_place.odb
 scan-shift: $(PLACED_NETLIST)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
 
+scan-shift-final: $(RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
+
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
 
@@ -263,7 +266,7 @@ signoff-function:
 # The whole sign-off of the routed block, then the project's own checks.
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP)
-	$(MAKE) --no-print-directory scan-shift reset-xcheck check-floorplan rc-correlation
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan rc-correlation
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, and the first failure fails the whole.
