@@ -104,7 +104,7 @@ LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v constraints/*.sdc flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
                    flow/scan_common.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/macro_place.tcl \
                    $(LAYOUT_DIR)/pin_place.tcl tools/tools.mk $(STAMPS)/tech.sha
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/stage_report.tcl rcx/layer_rc.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl rcx/layer_rc.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable_tree.tcl \
                    flow/clock_report.tcl flow/stage_report.tcl
 GRT_INPUTS       = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/endpoint_dump.tcl tools/estimate_rules.tcl
