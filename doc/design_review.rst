@@ -94,7 +94,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - Medium
      - 3.31 mW is added to each 64x256 and nothing to each 64x21. SRAM clocks
        are never gated.
-     - Sign-off ``power`` and ``ir`` checks (``power/instances.tsv``).
+     - Sign-off ``power`` and ``ir`` checks. ``power/instances.tsv`` gives
+       each macro's Liberty share (2.8 to 3.6 mW), and the macro power of
+       the run (44.4 mW) adds 3.31 mW to each 64x256 only.
    * - R9
      - One select flop through a buffer tree to 296 mux bits took about
        295 ps of the 320 ps writeback budget, and 335 ps with the port

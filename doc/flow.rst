@@ -412,30 +412,10 @@ limit. The table is written again when the record shows that.
 8. Status
 =========
 
-The whole chain has run from ``make synth`` to ``make finish`` and
-``make rc-correlation`` on the RTL, in about a minute of layout time on
-four threads, with no router violation and no global-route overflow. The
-early sign-off run on the placed DEF passes. Sign-off's timing group
-(``--only timing``) passes on the routed DEF, with the figures below.
-
-.. table:: Sign-off timing of the last full run
-
-   ==========================  ==========  ==========
-   Figure                      Sign-off    Flow
-   ==========================  ==========  ==========
-   Setup slack, SS (ps)        37.7        32.7
-   Setup slack, FF (ps)        172.8       170.3
-   Hold slack, SS (ps)         26.6        26.9
-   Hold slack, FF (ps)         8.6         9.3
-   Clock latency, SS (ps)      203         213
-   Clock skew (ps)             17.4        17.6
-   Port register skew (ps)     10.7        9.7
-   Clock slew, TT (ps)         23.0        --
-   ==========================  ==========  ==========
-
-The flow's figures are its own extraction, which reads about 5 ps more
-setup pessimism than sign-off's. The other sign-off groups (function,
-logic, layout and decks) have not been run on the routed block. The shift
-mode is timed by sign-off and not by the flow. IR drop is analysed by the
-final report without the parent's feed points, which only sign-off
-applies.
+The whole chain runs from ``make synth`` to ``make finish`` in about five
+minutes on eight threads, with no router violation. The block's sign-off
+figures, the run behind each and what is still open are kept in the README
+and in runs/, and the last RC correlation in rcx/correlation.rst. The flow's
+own final report reads about 5 ps more setup pessimism than sign-off's
+extraction. The flow times the functional mode only, and sign-off times
+both modes.

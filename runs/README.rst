@@ -16,7 +16,21 @@ this folder under the run's name.
 
 .. table:: Runs
 
-   ====  ==========  ==================  =======  ========  ======  ==========  =====  ========  ============================
-   Run   Commit      Stage reached       WNS      TNS       Hold    Overflow    DRC    Area      Record
-   ====  ==========  ==================  =======  ========  ======  ==========  =====  ========  ============================
-   ====  ==========  ==================  =======  ========  ======  ==========  =====  ========  ============================
+   ==============  ==========  ===================  =======  ========  ======  ==========  =====  ========  ==================
+   Run             Commit      Stage reached        WNS      TNS       Hold    Overflow    DRC    Area      Record
+   ==============  ==========  ===================  =======  ========  ======  ==========  =====  ========  ==================
+   synth_lanes     5fc56a8     synthesis            --       --        --      --          --     4,486     synth_lanes.rst
+   layout_first    67056e4     GDS                  +32.7    0         +9.3    3 gcells    0      5,304     layout_first.rst
+   signoff_first   67056e4     sign-off (partial)   +37.7    0         +8.6    --          0      5,304     signoff_first.rst
+   mutants_first   e72d90e     function sign-off    --       --        --      --          --     --        mutants_first.rst
+   floorplan_map   db23919     GDS                  +43.5    0         +10.3   --          0      5,296     floorplan_map.rst
+   signoff_full    f8875a1     sign-off (FAIL: ir)  +42.5    0         +8.8    --          0      5,296     signoff_full.rst
+   ir_grid         fe74d17     sign-off power, ir   +26.3    0         +9.7    few gcells  0      --        ir_grid.rst
+   signoff_full    1e40066     sign-off PASS        +39.2    0         +10.0   few gcells  0      5,304     signoff_full.rst
+   ==============  ==========  ===================  =======  ========  ======  ==========  =====  ========  ==================
+
+WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
+sign-off where the run reached it and from the flow's final report
+otherwise. Overflow is the global route's, counted in gcells over their
+adjusted capacity, all of which the detailed router cleared. Area is the
+standard-cell area after routing (at synthesis for synth_lanes).
