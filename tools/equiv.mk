@@ -63,3 +63,11 @@ equiv: $(PLACED_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	    status=$$?; grep "Verdict:" equiv.log | tail -1; \
 	    if [ $$status -ne 0 ]; then echo "equiv: placed netlist not proved equal to the RTL (exit $$status)"; exit 1; fi
 	@echo "equiv: placed netlist proved equal to the RTL"
+
+# ---------------------------------------------------------------- four-state bench
+# The testbench's runs in the four-state simulator (tb/run.sh --four-state).
+BENCH_SIM4 = $(SIM_EXE) sim -f {files} --top piautos_cce_tb --seed {seed} --threads 4
+
+.PHONY: bench-four-state
+bench-four-state:
+	BENCH_SIM4='$(BENCH_SIM4)' BENCH_BUILD=$(BUILD_DIR)/tb4 tb/run.sh --four-state
