@@ -6,9 +6,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The four-state simulator's command comes from BENCH_SIM4, with {files}
+# and {seed} in it; make bench-four-state sets it.
 simulator=verilator
-if [ "${1:-}" = "--poppy" ]; then
-  simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  simulator=four-state
+  if [ -z "${BENCH_SIM4:-}" ]; then
+    echo "FAIL  four-state runs need BENCH_SIM4 (make bench-four-state)"
+    exit 1
+  fi
 fi
 out=${BENCH_BUILD:-build/tb}
 mkdir -p "$out"
@@ -45,8 +51,8 @@ while read -r args; do
     "$out/obj/Vpiautos_cce_tb" $args +period_ns=1 > "$log" 2>&1
   else
     seed=$(echo "$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
-    poppy sim -f "$out/files.f" --top piautos_cce_tb --seed "${seed:-1}" --threads 4 \
-      $args +period_ns=1 > "$log" 2>&1
+    command=$(echo "$BENCH_SIM4" | sed "s#{files}#$out/files.f#; s#{seed}#${seed:-1}#")
+    $command $args +period_ns=1 > "$log" 2>&1
   fi
   code=$?
   seconds=$(( $(date +%s) - start ))
