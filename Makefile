@@ -261,7 +261,7 @@ reset-xcheck:
 
 # ---------------------------------------------------------------- sign-off
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 # The whole sign-off of the routed block, then the project's own checks.
 signoff: $(RESULTS)/6_final.gds
