@@ -76,7 +76,9 @@ around it.
 
 ``frag_ready`` is low while ``CTRL.ENABLE`` (as the core holds it) is 0 and
 no tile is part-way in, while the core is in reset, and while the input has
-no room. A tile whose beat 0 was accepted is accepted to its end even when
+no room. Because ``frag_ready`` comes from a flop, it follows the core's
+enable one cycle late, so a beat 0 can still be accepted in the cycle after
+the enable clears. A tile whose beat 0 was accepted is accepted to its end even when
 the encoder is disabled meanwhile. Sustained input is accepted at the rate
 of specification section 6.
 
