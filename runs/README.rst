@@ -27,6 +27,7 @@ this folder under the run's name.
    signoff_full    f8875a1     sign-off (FAIL: ir)  +42.5    0         +8.8    --          0      5,296     signoff_full.rst
    ir_grid         fe74d17     sign-off power, ir   +26.3    0         +9.7    few gcells  0      --        ir_grid.rst
    signoff_full    1e40066     sign-off PASS        +39.2    0         +10.0   few gcells  0      5,304     signoff_full.rst
+   signoff_clean   fc09f8b     sign-off PASS        +39.2    0         +10.0   few gcells  0      5,304     signoff_full.rst
    ==============  ==========  ===================  =======  ========  ======  ==========  =====  ========  ==================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from

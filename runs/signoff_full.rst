@@ -9,9 +9,12 @@ Run signoff_full: whole sign-off
 1. Runs
 =======
 
-Three whole sign-off runs (``signoff run signoff/piautos_cce.toml``) were
-made on routed blocks built from a clean flow. The last one is the
-block's sign-off.
+Four whole sign-off runs (``signoff run signoff/piautos_cce.toml``) were
+made on routed blocks. The last one is ``make signoff`` from a clean
+checkout, which rebuilt the block from the RTL and the kit, ran the whole
+sign-off and then the project's own checks. It gave the same figures as the
+run at commit 1e40066, and its record check found them within 2% of
+runs/signoff.csv.
 
 .. table:: Whole runs
 
@@ -21,6 +24,7 @@ block's sign-off.
    f8875a1     SIGNOFF FAIL, 27 passed     ir (3.1% on VDD; run ir_grid)
    2f48997     stopped after the failure   electrical (frag_valid without a buffer)
    1e40066     SIGNOFF PASS, 28 passed     none
+   fc09f8b     SIGNOFF PASS, 29 passed     none (``make signoff``, clean checkout)
    ==========  ==========================  ==========================================
 
 2. The port buffer
