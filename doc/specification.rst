@@ -450,9 +450,42 @@ uncompressed tile.
    =========  ==========  ================================  ===============
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock in both
-modes, with 5% OCV, and 10% on the typical-only fakeram views. Clock gates are
-ICG cells behind ``cce_clock_gate``, one per register bank with a common
-enable, with the test enable on ``scan_en``. There are no generated clocks.
+modes, with 5% OCV, and 10% on the typical-only fakeram views. There are no
+generated clocks.
+
+Clock gates are ICG cells behind ``cce_clock_gate``, one per register bank
+with a common load enable, with the test enable on ``scan_en``. A bank with a
+synchronous reset takes ``~rst_sync_n`` into its gate enable, so it is clocked
+through reset. The gate sits ahead of the clock tree and sees an earlier edge
+than its flops, so every enable is decoded from flops in at most six cells,
+or from ``frag_valid`` in two. Where the load condition is deeper (the
+staging records in ``u_tile_ctrl`` and the pending drain in ``u_wb_out``),
+the gate takes a wider enable from flops and the bank keeps its select. The
+fragment input register and the scan unit's pair figures have no load
+enable of their own and are gated by the valid bit of the data they carry,
+because nothing reads them while it is low.
+
+The synthesized netlist holds 38 gates on ``clk`` and 33 on ``apb_clk``. Of
+the 5,651 flops on ``clk``, 5,465 (96.7%) are clocked through a gate
+(scripts/clock_gate_count.py counts them). The ``clk`` banks of eight bits
+or more that stay ungated are listed below.
+
+.. table:: Ungated banks on clk
+
+   =================  ================================================  ====  =========================================================
+   Unit               Registers                                         Bits  Reason
+   =================  ================================================  ====  =========================================================
+   ``u_wb_out``       ``read_select`` (ten copies)                      30    Enabled by ``wb_ready``, which arrives 650 ps into the
+                                                                              cycle, and launches the writeback output paths
+   ``u_ptr_coder``    ``issue_ce``, ``issue_addr0``, ``issue_addr1``    13    Loads every cycle (table address of a held repeat read)
+   ``u_tile_ctrl``    ``issued_ce``, ``issued_addr``                    8     Loads every cycle (buffer address of a held repeat read)
+   ``u_tile_ctrl``    ``scan_buf``, ``scan_buf_free``, ``pair_*``       8     Buffer pair state, updated every cycle
+   ``u_wb_out``       ``active``, ``pending``, ``stage_rd_addr``        8     Drain state, updated in every cycle of a drain
+   =================  ================================================  ====  =========================================================
+
+The other 119 ungated flops are control registers of one to seven bits
+(valid flags, counters, holds and the reset and crossing synchronizers), for
+which a gate would cost about as much as it saves.
 
 Each reset input is synchronized in each clock domain by ``cce_reset_sync``,
 four instances in all. Each has two outputs.

@@ -26,6 +26,7 @@ module cce_cfg_cdc (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         apb_rst_core_n,
+    input  logic         scan_en,
     input  logic         core_idle,
     input  logic         core_drain_busy,
     input  logic         core_drop,
@@ -214,13 +215,22 @@ module cce_cfg_cdc (
 
     // The core's copy resets with the core alone. An APB reset reaches it as
     // a new configuration once the registers are sent again.
-    always_ff @(posedge clk) begin
+    logic cfg_clk;
+
+    cce_clock_gate u_cfg_gate (
+        .clk     (clk),
+        .en      (~rst_n | cfg_take),
+        .test_en (scan_en),
+        .gclk    (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk) begin
         if (!rst_n) begin
             cfg_enable     <= 1'b0;
             cfg_force_raw  <= 1'b0;
             cfg_esc_prefix <= 8'hff;
             cfg_esc_len    <= 4'd8;
-        end else if (cfg_take) begin
+        end else begin
             cfg_enable     <= cfg_hold[0];
             cfg_force_raw  <= cfg_hold[1];
             cfg_esc_prefix <= cfg_hold[9:2];

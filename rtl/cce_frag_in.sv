@@ -6,6 +6,7 @@ module cce_frag_in (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_async_n,
+  input  logic         scan_en,
 
   // Fragment port
   input  logic         frag_valid,
@@ -74,13 +75,20 @@ module cce_frag_in (
   // Per-tile settings
   // Only one well-formed tile can have its beat 0 inside this unit, so one
   // register serves. A later beat 0 overwrites it only behind a short tile.
-  always_ff @(posedge clk) begin
-    if (accept && !tile_open) begin
-      beat_tile_addr <= frag_addr;
-      beat_force_raw <= cfg_force_raw;
-      beat_esc_prefix <= cfg_esc_prefix;
-      beat_esc_len <= cfg_esc_len;
-    end
+  logic settings_clk;
+
+  cce_clock_gate u_settings_gate (
+    .clk     (clk),
+    .en      (accept & !tile_open),
+    .test_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    beat_tile_addr <= frag_addr;
+    beat_force_raw <= cfg_force_raw;
+    beat_esc_prefix <= cfg_esc_prefix;
+    beat_esc_len <= cfg_esc_len;
   end
 
   // ==========================================================================
@@ -102,7 +110,18 @@ module cce_frag_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The register loads only with a beat, since nothing reads it while
+  // in_valid is low.
+  logic in_clk;
+
+  cce_clock_gate u_in_gate (
+    .clk     (clk),
+    .en      (accept & !discarding),
+    .test_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data <= frag_data;
     in_row <= beat_count;
     in_first <= (beat_count == 6'd0);
@@ -127,14 +146,34 @@ module cce_frag_in (
   logic [1:0]   occupancy;
   logic         head_in_entry;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry_data[write_pointer] <= in_data;
-      entry_row[write_pointer] <= in_row;
-      entry_first[write_pointer] <= in_first;
-      entry_end[write_pointer] <= in_end;
-      entry_bad[write_pointer] <= in_bad;
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic         entry_clk;
+    logic [271:0] data;
+    logic [5:0]   row;
+    logic         first;
+    logic         last;
+    logic         bad;
+
+    cce_clock_gate u_gate (
+      .clk     (clk),
+      .en      (in_valid & (write_pointer == 1'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= in_data;
+      row <= in_row;
+      first <= in_first;
+      last <= in_end;
+      bad <= in_bad;
     end
+
+    assign entry_data[k] = data;
+    assign entry_row[k] = row;
+    assign entry_first[k] = first;
+    assign entry_end[k] = last;
+    assign entry_bad[k] = bad;
   end
 
   always_ff @(posedge clk) begin

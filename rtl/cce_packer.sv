@@ -5,6 +5,7 @@
 module cce_packer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // chunk from the residual path
   input  logic              chunk_valid,
@@ -36,7 +37,8 @@ module cce_packer (
   output logic              done_buf,
   output logic [6:0]        done_words,
   output logic              done_raw,
-  output logic [31:0]       done_addr
+  output logic [31:0]       done_addr,
+  output logic [1:0]        done_near
 );
 
   // ==========================================================================
@@ -97,6 +99,11 @@ module cce_packer (
   assign done_words = {1'b0, write_word} + 7'd1;
   assign done_raw   = info_raw[write_buf];
   assign done_addr  = info_addr[write_buf];
+
+  // A last word can be written only from the tail register or at a flush,
+  // which a staging record's clock gate takes as its enable.
+  assign done_near[0] = (tail_valid & !tail_buf) | (flush & !acc_buf);
+  assign done_near[1] = (tail_valid & tail_buf) | (flush & acc_buf);
 
   // ==========================================================================
   // Merge
@@ -165,7 +172,32 @@ module cce_packer (
   assign tail_valid_next = tail_valid ? out_low : out_high;
   assign tail_buf_next   = acc_buf;
 
-  always_ff @(posedge clk) begin
+  logic state_clk;
+  logic acc_clk;
+  logic tail_clk;
+
+  cce_clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (!rst_n | !hold_stage),
+    .test_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  cce_clock_gate u_acc_gate (
+    .clk     (clk),
+    .en      (!hold_stage),
+    .test_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  cce_clock_gate u_tail_gate (
+    .clk     (clk),
+    .en      (!hold_stage),
+    .test_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       fill       <= 9'd0;
       flush      <= 1'b0;
@@ -175,7 +207,7 @@ module cce_packer (
       tail_buf   <= 1'b0;
       tail_word  <= 6'd0;
       tail_last  <= 1'b0;
-    end else if (!hold_stage) begin
+    end else begin
       fill       <= fill_next;
       flush      <= flush_next;
       acc_buf    <= acc_buf_next;
@@ -187,21 +219,36 @@ module cce_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold_stage) begin
-      acc       <= acc_next;
-      tail_data <= tail_valid ? acc[255:0] : acc[511:256];
-    end
-  end
+  always_ff @(posedge acc_clk)
+    acc <= acc_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      info_raw  <= 2'b00;
-      info_addr <= '0;
-    end else if (!hold_stage && chunk_valid && chunk_first) begin
-      info_raw[chunk_buf]  <= chunk_raw;
-      info_addr[chunk_buf] <= tile_addr[chunk_buf];
+  always_ff @(posedge tail_clk)
+    tail_data <= tail_valid ? acc[255:0] : acc[511:256];
+
+  for (genvar p = 0; p < 2; p++) begin : g_info
+    logic        info_clk;
+    logic        raw;
+    logic [31:0] addr;
+
+    cce_clock_gate u_gate (
+      .clk     (clk),
+      .en      (!rst_n | (!hold_stage & chunk_valid & chunk_first & (chunk_buf == 1'(p)))),
+      .test_en (scan_en),
+      .gclk    (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      if (!rst_n) begin
+        raw  <= 1'b0;
+        addr <= 32'd0;
+      end else begin
+        raw  <= chunk_raw;
+        addr <= tile_addr[p];
+      end
     end
+
+    assign info_raw[p]  = raw;
+    assign info_addr[p] = addr;
   end
 
   // ==========================================================================

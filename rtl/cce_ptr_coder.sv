@@ -7,6 +7,7 @@ module cce_ptr_coder #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // read issue from tile control
   input  logic             rd_valid,
@@ -191,15 +192,22 @@ module cce_ptr_coder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!freeze) begin
-      step_pattern0 <= map_row[3:0];
-      step_pattern1 <= map_row[12:9];
-      step_ptr0     <= map_row[8:4];
-      step_ptr1     <= map_row[17:13];
-      step_top0     <= map_top0;
-      step_count    <= {1'b0, map_row[20:18]} + 4'd2;
-    end
+  logic step_clk;
+
+  cce_clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (!freeze),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_pattern0 <= map_row[3:0];
+    step_pattern1 <= map_row[12:9];
+    step_ptr0     <= map_row[8:4];
+    step_ptr1     <= map_row[17:13];
+    step_top0     <= map_top0;
+    step_count    <= {1'b0, map_row[20:18]} + 4'd2;
   end
 
   logic [3:0]       state;
@@ -229,10 +237,20 @@ module cce_ptr_coder #(
   assign class1    = length_class(entry1[15:12]);
   assign state_out = step_state(lane1_state[class0], class1);
 
-  always_ff @(posedge clk) begin
+  // The gate takes the enable mux off the coding step's path into state.
+  logic state_clk;
+
+  cce_clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!freeze & step_valid)),
+    .test_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n)
       state <= 4'd0;
-    else if (!freeze && step_valid)
+    else
       state <= state_out;
   end
 
@@ -261,17 +279,24 @@ module cce_ptr_coder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!freeze) begin
-      gather_pattern0 <= step_pattern0;
-      gather_pattern1 <= step_pattern1;
-      gather_ptr0     <= step_ptr0;
-      gather_ptr1     <= step_ptr1;
-      gather_count0   <= {1'b0, step_top0} + 3'd1;
-      gather_count    <= step_count;
-      gather_entry0   <= entry0;
-      gather_entry1   <= entry1;
-    end
+  logic gather_clk;
+
+  cce_clock_gate u_gather_gate (
+    .clk     (clk),
+    .en      (!freeze),
+    .test_en (scan_en),
+    .gclk    (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather_pattern0 <= step_pattern0;
+    gather_pattern1 <= step_pattern1;
+    gather_ptr0     <= step_ptr0;
+    gather_ptr1     <= step_ptr1;
+    gather_count0   <= {1'b0, step_top0} + 3'd1;
+    gather_count    <= step_count;
+    gather_entry0   <= entry0;
+    gather_entry1   <= entry1;
   end
 
   // tile settings: from the slot on a tile's first pair, then held
@@ -288,13 +313,22 @@ module cce_ptr_coder #(
   assign prefix_now  = gather_first ? tile_esc_prefix[gather_buf] : prefix_held;
   assign esc_len_now = gather_first ? tile_esc_len[gather_buf]    : esc_len_held;
 
-  always_ff @(posedge clk) begin
+  logic held_clk;
+
+  cce_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!freeze & gather_valid & gather_first)),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (!rst_n) begin
       raw_held     <= 1'b0;
       bits_held    <= 6'd0;
       prefix_held  <= 8'd0;
       esc_len_held <= 4'd1;
-    end else if (!freeze && gather_valid && gather_first) begin
+    end else begin
       raw_held     <= gather_raw;
       bits_held    <= bits_now;
       prefix_held  <= prefix_now;
@@ -381,14 +415,21 @@ module cce_ptr_coder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!freeze) begin
-      pair_count     <= count;
-      pair_codes     <= codes;
-      pair_code_bits <= code_bits;
-      pair_bits_head <= split ? bits_head : bits_all[8:0];
-      pair_bits_tail <= bits_tail;
-    end
+  logic pair_clk;
+
+  cce_clock_gate u_pair_gate (
+    .clk     (clk),
+    .en      (!freeze),
+    .test_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_count     <= count;
+    pair_codes     <= codes;
+    pair_code_bits <= code_bits;
+    pair_bits_head <= split ? bits_head : bits_all[8:0];
+    pair_bits_tail <= bits_tail;
   end
 
   // ==========================================================================

@@ -7,6 +7,7 @@ module cce_residual #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // read issue from tile control
   input  logic              rd_buf,
@@ -111,11 +112,18 @@ module cce_residual #(
       row_buf <= rd_buf;
   end
 
-  always_ff @(posedge clk) begin
-    if (!freeze) begin
-      row_fetch <= row_buf ? color_rd1 : color_rd0;
-      row_step  <= row_fetch;
-    end
+  logic row_clk;
+
+  cce_clock_gate u_row_gate (
+    .clk     (clk),
+    .en      (!freeze),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_fetch <= row_buf ? color_rd1 : color_rd0;
+    row_step  <= row_fetch;
   end
 
   assign expand_row = row_step;
@@ -145,10 +153,17 @@ module cce_residual #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!freeze)
-      frag_list <= gather_raw ? expand_word : gathered;
-  end
+  logic list_clk;
+
+  cce_clock_gate u_list_gate (
+    .clk     (clk),
+    .en      (!freeze),
+    .test_en (scan_en),
+    .gclk    (list_clk)
+  );
+
+  always_ff @(posedge list_clk)
+    frag_list <= gather_raw ? expand_word : gathered;
 
   // ==========================================================================
   // Subtraction settings
@@ -166,7 +181,16 @@ module cce_residual #(
 
   assign width_now = gather_raw ? 16'h8888 : tile_width[gather_buf];
 
-  always_ff @(posedge clk) begin
+  logic sub_clk;
+
+  cce_clock_gate u_sub_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!freeze & gather_valid & gather_first)),
+    .test_en (scan_en),
+    .gclk    (sub_clk)
+  );
+
+  always_ff @(posedge sub_clk) begin
     if (!rst_n) begin
       sub_min      <= 32'd0;
       sub_mask     <= '0;
@@ -174,7 +198,7 @@ module cce_residual #(
       sub_offset_b <= 5'd0;
       sub_offset_a <= 5'd0;
       sub_bits     <= 6'd0;
-    end else if (!freeze && gather_valid && gather_first) begin
+    end else begin
       sub_min      <= gather_raw ? 32'd0 : tile_min[gather_buf];
       for (int c = 0; c < 4; c++)
         sub_mask[c] <= 8'(~(9'h1ff << width_now[4*c +: 4]));
@@ -261,20 +285,26 @@ module cce_residual #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold_stage) begin
-      lane_bits      <= tail_part ? pair_bits_tail : pair_bits_head;
-      lane_codes     <= tail_part ? 24'd0 : pair_codes;
-      lane_code_bits <= tail_part ? 5'd0  : pair_code_bits;
-    end
+  logic lane_clk;
+
+  cce_clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (!hold_stage),
+    .test_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_bits      <= tail_part ? pair_bits_tail : pair_bits_head;
+    lane_codes     <= tail_part ? 24'd0 : pair_codes;
+    lane_code_bits <= tail_part ? 5'd0  : pair_code_bits;
   end
 
   // Slots above RESIDUAL_LANES are used only by uncompressed tiles, which
   // take every slot unchanged.
-  always_ff @(posedge clk) begin
-    if (!hold_stage)
-      for (int i = 0; i < 8; i++)
-        lane_result[i] <= (i < LANES) ? lane_value[i] : (pair_raw ? frag_list[i] : 32'd0);
+  always_ff @(posedge lane_clk) begin
+    for (int i = 0; i < 8; i++)
+      lane_result[i] <= (i < LANES) ? lane_value[i] : (pair_raw ? frag_list[i] : 32'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -334,13 +364,20 @@ module cce_residual #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold_stage) begin
-      tree_bits      <= lane_bits;
-      tree_codes     <= lane_codes;
-      tree_code_bits <= lane_code_bits;
-      tree_quads     <= quads_joined;
-    end
+  logic tree_clk;
+
+  cce_clock_gate u_tree_gate (
+    .clk     (clk),
+    .en      (!hold_stage),
+    .test_en (scan_en),
+    .gclk    (tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
+    tree_bits      <= lane_bits;
+    tree_codes     <= lane_codes;
+    tree_code_bits <= lane_code_bits;
+    tree_quads     <= quads_joined;
   end
 
   always_ff @(posedge clk) begin
@@ -353,10 +390,8 @@ module cce_residual #(
   if (LANES < 8) begin : g_raw_tree
     logic [255:32*LANES] raw_lanes;
 
-    always_ff @(posedge clk) begin
-      if (!hold_stage)
-        raw_lanes <= lane_result[7:LANES];
-    end
+    always_ff @(posedge tree_clk)
+      raw_lanes <= lane_result[7:LANES];
 
     assign tree_raw_lanes = {raw_lanes, {(32*LANES){1'b0}}};
   end else begin : g_no_raw_tree
@@ -391,11 +426,18 @@ module cce_residual #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold_stage) begin
-      chunk_bits <= tree_bits;
-      chunk_data <= assembled;
-    end
+  logic chunk_clk;
+
+  cce_clock_gate u_chunk_gate (
+    .clk     (clk),
+    .en      (!hold_stage),
+    .test_en (scan_en),
+    .gclk    (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk_bits <= tree_bits;
+    chunk_data <= assembled;
   end
 
   // ==========================================================================

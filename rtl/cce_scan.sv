@@ -5,6 +5,7 @@
 module cce_scan (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Beats from the fragment input
   input  logic         beat_valid,
@@ -179,15 +180,22 @@ module cce_scan (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      scan_color_wd <= color_row;
-      scan_map_wd <= map_row;
-      s1_used <= used_slots;
-      s1_first <= beat_first;
-      s1_end <= beat_end;
-      s1_bad <= beat_bad;
-    end
+  logic s1_clk;
+
+  cce_clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (!hold),
+    .test_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    scan_color_wd <= color_row;
+    scan_map_wd <= map_row;
+    s1_used <= used_slots;
+    s1_first <= beat_first;
+    s1_end <= beat_end;
+    s1_bad <= beat_bad;
   end
 
   assign scan_wr_ce[0] = write & !scan_buf;
@@ -201,24 +209,38 @@ module cce_scan (
   logic [7:0]  tile_esc_prefix;
   logic [3:0]  tile_esc_len;
 
-  always_ff @(posedge clk) begin
-    if (beat_take && beat_first) begin
-      tile_addr <= beat_tile_addr;
-      tile_force_raw <= beat_force_raw;
-      tile_esc_prefix <= beat_esc_prefix;
-      tile_esc_len <= beat_esc_len;
-    end
+  logic settings_clk;
+
+  cce_clock_gate u_settings_gate (
+    .clk     (clk),
+    .en      (beat_take & beat_first),
+    .test_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    tile_addr <= beat_tile_addr;
+    tile_force_raw <= beat_force_raw;
+    tile_esc_prefix <= beat_esc_prefix;
+    tile_esc_len <= beat_esc_len;
   end
 
   // The next tile can load its settings in the cycle after the handoff, so
   // the descriptor keeps its own copy until scan_desc_valid.
-  always_ff @(posedge clk) begin
-    if (scan_handoff) begin
-      scan_tile_addr <= tile_addr;
-      scan_force_raw <= tile_force_raw;
-      scan_esc_prefix <= tile_esc_prefix;
-      scan_esc_len <= tile_esc_len;
-    end
+  logic desc_clk;
+
+  cce_clock_gate u_desc_gate (
+    .clk     (clk),
+    .en      (scan_handoff),
+    .test_en (scan_en),
+    .gclk    (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    scan_tile_addr <= tile_addr;
+    scan_force_raw <= tile_force_raw;
+    scan_esc_prefix <= tile_esc_prefix;
+    scan_esc_len <= tile_esc_len;
   end
 
   // ==========================================================================
@@ -279,7 +301,18 @@ module cce_scan (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pair figures load only with a write, since nothing reads them
+  // while s2_valid is low.
+  logic s2_clk;
+
+  cce_clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (write),
+    .test_en (scan_en),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_first <= s1_first;
     s2_end <= s1_end;
     s2_bad <= s1_bad;
@@ -292,22 +325,29 @@ module cce_scan (
   // Running minimum, maximum and fragment total
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        if (s2_first) begin
-          scan_min[8*c +: 8] <= s2_min[8*c +: 8];
-          scan_max[8*c +: 8] <= s2_max[8*c +: 8];
-        end else begin
-          scan_min[8*c +: 8] <= minimum(scan_min[8*c +: 8], s2_min[8*c +: 8]);
-          scan_max[8*c +: 8] <= maximum(scan_max[8*c +: 8], s2_max[8*c +: 8]);
-        end
-      end
+  logic range_clk;
+
+  cce_clock_gate u_range_gate (
+    .clk     (clk),
+    .en      (s2_valid),
+    .test_en (scan_en),
+    .gclk    (range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
+    for (int c = 0; c < 4; c++) begin
       if (s2_first) begin
-        scan_frag_total <= {6'd0, s2_total};
+        scan_min[8*c +: 8] <= s2_min[8*c +: 8];
+        scan_max[8*c +: 8] <= s2_max[8*c +: 8];
       end else begin
-        scan_frag_total <= scan_frag_total + {6'd0, s2_total};
+        scan_min[8*c +: 8] <= minimum(scan_min[8*c +: 8], s2_min[8*c +: 8]);
+        scan_max[8*c +: 8] <= maximum(scan_max[8*c +: 8], s2_max[8*c +: 8]);
       end
+    end
+    if (s2_first) begin
+      scan_frag_total <= {6'd0, s2_total};
+    end else begin
+      scan_frag_total <= scan_frag_total + {6'd0, s2_total};
     end
   end
 

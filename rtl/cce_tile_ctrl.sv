@@ -5,6 +5,7 @@
 module cce_tile_ctrl (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // scan unit
   input  logic              scan_handoff,
@@ -52,6 +53,7 @@ module cce_tile_ctrl (
   input  logic [6:0]        done_words,
   input  logic              done_raw,
   input  logic [31:0]       done_addr,
+  input  logic [1:0]        done_near,
 
   // writeback
   output logic              drain_start,
@@ -147,21 +149,28 @@ module cce_tile_ctrl (
   // Read issue
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  cce_clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (!rst_n | !freeze),
+    .test_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_buf   <= 1'b0;
       rd_row   <= 6'd0;
       enc_buf  <= 1'b0;
-    end else if (!freeze) begin
-      if (rd_valid && rd_row != 6'd63) begin
-        rd_row <= rd_row + 6'd1;
-      end else begin
-        rd_valid <= start_ready;
-        rd_buf   <= start_buf;
-        rd_row   <= 6'd0;
-        enc_buf  <= start_buf;
-      end
+    end else if (rd_valid && rd_row != 6'd63) begin
+      rd_row <= rd_row + 6'd1;
+    end else begin
+      rd_valid <= start_ready;
+      rd_buf   <= start_buf;
+      rd_row   <= 6'd0;
+      enc_buf  <= start_buf;
     end
   end
 
@@ -226,39 +235,75 @@ module cce_tile_ctrl (
   end
 
   // settings of a tile: written with its descriptor, raw decision a cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_bits       <= '0;
-      tile_min        <= '0;
-      tile_width      <= '0;
-      tile_esc_prefix <= '0;
-      tile_esc_len    <= '0;
-      tile_addr       <= '0;
-    end else if (scan_desc_valid) begin
-      tile_bits[desc_slot]       <= desc_bits;
-      tile_min[desc_slot]        <= scan_min;
-      tile_width[desc_slot]      <= desc_width;
-      tile_esc_prefix[desc_slot] <= scan_esc_prefix;
-      tile_esc_len[desc_slot]    <= scan_esc_len;
-      tile_addr[desc_slot]       <= scan_tile_addr;
+  for (genvar p = 0; p < 2; p++) begin : g_slot
+    logic        slot_clk;
+    logic [5:0]  bits;
+    logic [31:0] minimum;
+    logic [15:0] width;
+    logic [7:0]  prefix;
+    logic [3:0]  prefix_len;
+    logic [31:0] addr;
+
+    cce_clock_gate u_gate (
+      .clk     (clk),
+      .en      (!rst_n | (scan_desc_valid & (desc_slot == 1'(p)))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        bits       <= 6'd0;
+        minimum    <= 32'd0;
+        width      <= 16'd0;
+        prefix     <= 8'd0;
+        prefix_len <= 4'd0;
+        addr       <= 32'd0;
+      end else begin
+        bits       <= desc_bits;
+        minimum    <= scan_min;
+        width      <= desc_width;
+        prefix     <= scan_esc_prefix;
+        prefix_len <= scan_esc_len;
+        addr       <= scan_tile_addr;
+      end
     end
+
+    assign tile_bits[p]       = bits;
+    assign tile_min[p]        = minimum;
+    assign tile_width[p]      = width;
+    assign tile_esc_prefix[p] = prefix;
+    assign tile_esc_len[p]    = prefix_len;
+    assign tile_addr[p]       = addr;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       check_valid <= 1'b0;
+    else
+      check_valid <= scan_desc_valid;
+  end
+
+  logic check_clk;
+
+  cce_clock_gate u_check_gate (
+    .clk     (clk),
+    .en      (!rst_n | scan_desc_valid),
+    .test_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    if (!rst_n) begin
       check_slot  <= 1'b0;
       check_force <= 1'b0;
       check_total <= 10'd0;
       check_bits  <= 6'd0;
     end else begin
-      check_valid <= scan_desc_valid;
-      if (scan_desc_valid) begin
-        check_slot  <= desc_slot;
-        check_force <= scan_force_raw;
-        check_total <= scan_frag_total;
-        check_bits  <= desc_bits;
-      end
+      check_slot  <= desc_slot;
+      check_force <= scan_force_raw;
+      check_total <= scan_frag_total;
+      check_bits  <= desc_bits;
     end
   end
 
@@ -334,12 +379,36 @@ module cce_tile_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_valid) begin
-      record_words[done_buf] <= done_words;
-      record_raw[done_buf]   <= done_raw;
-      record_addr[done_buf]  <= done_addr;
+  // The last-write decode is too deep for a gate enable, so each record is
+  // clocked in every cycle that a last word can be written and keeps its
+  // select. A last word comes from a flush or from the tail register.
+  for (genvar p = 0; p < 2; p++) begin : g_record
+    logic        record_clk;
+    logic        record_load;
+    logic [6:0]  words;
+    logic        raw;
+    logic [31:0] addr;
+
+    cce_clock_gate u_gate (
+      .clk     (clk),
+      .en      (done_near[p]),
+      .test_en (scan_en),
+      .gclk    (record_clk)
+    );
+
+    assign record_load = done_valid && done_buf == 1'(p);
+
+    always_ff @(posedge record_clk) begin
+      if (record_load) begin
+        words <= done_words;
+        raw   <= done_raw;
+        addr  <= done_addr;
+      end
     end
+
+    assign record_words[p] = words;
+    assign record_raw[p]   = raw;
+    assign record_addr[p]  = addr;
   end
 
   // ==========================================================================

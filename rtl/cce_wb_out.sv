@@ -6,6 +6,7 @@ module cce_wb_out (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_async_n,
+  input  logic         scan_en,
 
   // Drain requests from tile control
   input  logic         drain_start,
@@ -87,26 +88,48 @@ module cce_wb_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      if (pending) begin
-        active_stage <= pending_stage;
-        active_raw <= pending_raw;
-        active_words <= pending_words;
-        last_index <= pending_words[5:0] - 6'd1;
-        active_base <= pending_addr;
-      end else begin
-        active_stage <= drain_stage;
-        active_raw <= drain_raw;
-        active_words <= drain_words;
-        last_index <= drain_words[5:0] - 6'd1;
-        active_base <= drain_addr;
-      end
+  logic active_clk;
+
+  cce_clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (start),
+    .test_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    if (pending) begin
+      active_stage <= pending_stage;
+      active_raw <= pending_raw;
+      active_words <= pending_words;
+      last_index <= pending_words[5:0] - 6'd1;
+      active_base <= pending_addr;
+    end else begin
+      active_stage <= drain_stage;
+      active_raw <= drain_raw;
+      active_words <= drain_words;
+      last_index <= drain_words[5:0] - 6'd1;
+      active_base <= drain_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_start && (pending || !start)) begin
+  // drain_start comes from the packer's last-write decode, too deep for a
+  // gate enable. A drain can wait only behind an active one, so the pending
+  // record is clocked while one is active and keeps its select.
+  logic pending_clk;
+  logic pending_load;
+
+  cce_clock_gate u_pending_gate (
+    .clk     (clk),
+    .en      (active | pending),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  assign pending_load = drain_start && (pending || !start);
+
+  always_ff @(posedge pending_clk) begin
+    if (pending_load) begin
       pending_stage <= drain_stage;
       pending_raw <= drain_raw;
       pending_words <= drain_words;
@@ -130,12 +153,19 @@ module cce_wb_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_stage <= active_stage;
-      read_addr <= issue_addr;
-      read_size <= {active_raw, active_words};
-    end
+  logic read_clk;
+
+  cce_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (issue),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_stage <= active_stage;
+    read_addr <= issue_addr;
+    read_size <= {active_raw, active_words};
   end
 
   // ==========================================================================
@@ -149,12 +179,21 @@ module cce_wb_out (
 
   // Entries load straight from the macro outputs, in the one cycle that
   // their read data is valid.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (in_flight && write_select[k]) begin
-        entry[k] <= {read_size, read_addr, read_stage ? stage_rd1 : stage_rd0};
-      end
-    end
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic                 entry_clk;
+    logic [WORD_BITS-1:0] word;
+
+    cce_clock_gate u_gate (
+      .clk     (clk),
+      .en      (in_flight & write_select[k]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      word <= {read_size, read_addr, read_stage ? stage_rd1 : stage_rd0};
+
+    assign entry[k] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -166,6 +166,7 @@ module piautos_cce #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .apb_rst_core_n  (apb_rst_core_n),
+    .scan_en         (scan_en),
     .core_idle       (core_idle),
     .core_drain_busy (core_drain_busy),
     .core_drop       (scan_drop),
@@ -199,6 +200,7 @@ module piautos_cce #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .rst_async_n     (core_rst_async_n),
+    .scan_en         (scan_en),
     .frag_valid      (frag_valid),
     .frag_ready      (frag_ready),
     .frag_data       (frag_data),
@@ -242,6 +244,7 @@ module piautos_cce #(
   cce_scan u_scan (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_take       (beat_take),
     .beat_data       (beat_data),
@@ -300,6 +303,7 @@ module piautos_cce #(
   logic [6:0]       done_words;
   logic             done_raw;
   logic [31:0]      done_addr;
+  logic [1:0]       done_near;
   logic             drain_start;
   logic             drain_stage;
   logic [6:0]       drain_words;
@@ -310,6 +314,7 @@ module piautos_cce #(
   cce_tile_ctrl u_tile_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .scan_handoff    (scan_handoff),
     .scan_desc_valid (scan_desc_valid),
     .scan_min        (scan_min),
@@ -345,6 +350,7 @@ module piautos_cce #(
     .done_words      (done_words),
     .done_raw        (done_raw),
     .done_addr       (done_addr),
+    .done_near       (done_near),
     .drain_start     (drain_start),
     .drain_stage     (drain_stage),
     .drain_words     (drain_words),
@@ -389,6 +395,7 @@ module piautos_cce #(
   ) u_ptr_coder (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rd_valid        (rd_valid),
     .rd_buf          (rd_buf),
     .rd_row          (rd_row),
@@ -443,6 +450,7 @@ module piautos_cce #(
   ) u_residual (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rd_buf         (rd_buf),
     .hold_split     (hold_split),
     .hold_stage     (hold_stage),
@@ -499,6 +507,7 @@ module piautos_cce #(
   cce_packer u_packer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .chunk_valid     (chunk_valid),
     .chunk_first     (chunk_first),
     .chunk_last      (chunk_last),
@@ -520,13 +529,15 @@ module piautos_cce #(
     .done_buf        (done_buf),
     .done_words      (done_words),
     .done_raw        (done_raw),
-    .done_addr       (done_addr)
+    .done_addr       (done_addr),
+    .done_near       (done_near)
   );
 
   cce_wb_out u_wb_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rst_async_n   (core_rst_async_n),
+    .scan_en       (scan_en),
     .drain_start   (drain_start),
     .drain_stage   (drain_stage),
     .drain_words   (drain_words),
