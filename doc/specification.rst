@@ -457,13 +457,13 @@ Clock gates are ICG cells behind ``cce_clock_gate``, one per register bank
 with a common load enable, with the test enable on ``scan_en``. A bank with a
 synchronous reset takes ``~rst_sync_n`` into its gate enable, so it is clocked
 through reset. The gate sits ahead of the clock tree and sees an earlier edge
-than its flops, so every enable is decoded from flops in at most six cells,
-or from ``frag_valid`` in two. Where the load condition is deeper (the
-staging records in ``u_tile_ctrl`` and the pending drain in ``u_wb_out``),
-the gate takes a wider enable from flops and the bank keeps its select. The
-fragment input register and the scan unit's pair figures have no load
-enable of their own and are gated by the valid bit of the data they carry,
-because nothing reads them while it is low.
+than its flops, so every enable is decoded from flops (or ``frag_valid``)
+through at most six cells of the synthesized netlist. Where the load
+condition is deeper (the staging records in ``u_tile_ctrl`` and the pending
+drain in ``u_wb_out``), the gate takes a wider enable from flops and the bank
+keeps its select. The fragment input register and the scan unit's pair
+figures have no load enable of their own and are gated by the valid bit of
+the data they carry, because nothing reads them while it is low.
 
 The synthesized netlist holds 38 gates on ``clk`` and 33 on ``apb_clk``. Of
 the 5,651 flops on ``clk``, 5,465 (96.7%) are clocked through a gate
@@ -495,7 +495,8 @@ four instances in all. Each has two outputs.
    ==================  ===========================================================================
    Output              Use
    ==================  ===========================================================================
-   ``rst_async_n``     Asserts with the input, releases after two clocks. Gates the port handshakes.
+   ``rst_async_n``     Asserts with the input, releases after two clocks. Gates the port outputs
+                       ``frag_ready``, ``wb_valid`` and ``apb_pready``, and drives nothing else.
    ``rst_sync_n``      ``rst_async_n`` registered once more, so it asserts and releases on an edge.
                        Resets every other flop synchronously.
    ==================  ===========================================================================
@@ -507,8 +508,16 @@ logic of synchronous-reset flops would arrive at different times and could
 start a table commit from a half-reset handshake.
 
 ``frag_ready``, ``wb_valid`` and ``apb_pready`` are gated by their domain's
-``rst_async_n``, so no handshake completes from the moment a reset input
-falls.
+``rst_async_n``, so no handshake completes at a port from the moment a reset
+input falls. The logic behind each port never reads the gated output. It
+takes the handshake from the flop behind the gate (the input's ready flop,
+the output queue's fill count, the APB response flop), qualified by
+``rst_sync_n`` through the synchronous reset of the flops it loads, or
+directly where they have none (the status word's busy bit). No D input or
+gate enable depends on ``rst_async_n``. At the first edge after a reset
+input falls the flops still see ``rst_sync_n`` high, so the core can take a
+beat or a word there that the port did not exchange. The next edge clears it
+with the rest of the domain, before it reaches a macro or the other domain.
 
 .. table:: Reset of one domain alone
 

@@ -50,8 +50,12 @@ module cce_frag_in (
   logic       tile_open;
   logic       tile_open_next;
 
+  // Only the port is gated by the asynchronous reset. The logic behind it
+  // takes the handshake from ready_q, and the synchronous reset of the
+  // flops that accept loads qualifies it, so no D input changes between the
+  // reset input falling and the next edge.
   assign frag_ready = ready_q & rst_async_n;
-  assign accept = frag_valid & frag_ready;
+  assign accept = frag_valid & ready_q;
   assign last_beat = &beat_count;
   assign tile_open = (beat_count != 6'd0) | discarding;
   assign tile_open_next = accept ? !frag_last : tile_open;

@@ -27,7 +27,10 @@ module cce_wb_out (
   input  logic         wb_ready,
   output logic [255:0] wb_data,
   output logic [31:0]  wb_addr,
-  output logic [7:0]   wb_size
+  output logic [7:0]   wb_size,
+
+  // Words held, for the status word
+  output logic         queue_valid
 );
 
   localparam int DEPTH         = 3;
@@ -204,9 +207,13 @@ module cce_wb_out (
     end
   end
 
-  // wb_ready reaches only the fill count and the select copies.
+  // wb_ready reaches only the fill count and the select copies. The port
+  // alone is gated by the asynchronous reset. The logic takes the word as
+  // held, and the synchronous reset of the flops that take loads qualifies
+  // it. The status word has no reset, so queue_valid carries its own.
   assign wb_valid = fill[0] & rst_async_n;
-  assign take = wb_valid & wb_ready;
+  assign queue_valid = fill[0] & rst_n;
+  assign take = fill[0] & wb_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -503,6 +503,7 @@ module piautos_cce #(
   logic [5:0]   stage_rd_addr;
   logic [255:0] stage_rd0;
   logic [255:0] stage_rd1;
+  logic         queue_valid;
 
   cce_packer u_packer (
     .clk             (clk),
@@ -552,12 +553,13 @@ module piautos_cce #(
     .wb_ready      (wb_ready),
     .wb_data       (wb_data),
     .wb_addr       (wb_addr),
-    .wb_size       (wb_size)
+    .wb_size       (wb_size),
+    .queue_valid   (queue_valid)
   );
 
   // A staging buffer holds a tile until its drain ends, and the output
   // queue may still hold words after that.
-  assign core_drain_busy = (stage_free != 2'b11) | wb_valid;
+  assign core_drain_busy = (stage_free != 2'b11) | queue_valid;
 
   // ==========================================================================
   // Macros
