@@ -28,10 +28,13 @@ this folder under the run's name.
    ir_grid         fe74d17     sign-off power, ir   +26.3    0         +9.7    few gcells  0      --        ir_grid.rst
    signoff_full    1e40066     sign-off PASS        +39.2    0         +10.0   few gcells  0      5,304     signoff_full.rst
    signoff_clean   fc09f8b     sign-off PASS        +39.2    0         +10.0   few gcells  0      5,304     signoff_full.rst
+   clock_gating    8357380     clock tree           +30.8    0         +10.0   --          --     4,692     clock_gating.rst
    ==============  ==========  ===================  =======  ========  ======  ==========  =====  ========  ==================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
 sign-off where the run reached it and from the flow's final report
-otherwise. Overflow is the global route's, counted in gcells over their
-adjusted capacity, all of which the detailed router cleared. Area is the
-standard-cell area after routing (at synthesis for synth_lanes).
+otherwise, or from the clock tree stage's report for clock_gating.
+Overflow is the global route's, counted in gcells over their adjusted
+capacity, all of which the detailed router cleared. Area is the
+standard-cell area after routing (at synthesis for synth_lanes, after the
+clock tree for clock_gating).
