@@ -20,6 +20,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# ---------------------------------------------------------------- units
+# The size report keeps every module, so its cells can be counted by unit.
+# Logic is then not shared across unit borders.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT) eq "1"} {
+    set_keep_hierarchy -all
+}
+
 # ---------------------------------------------------------------- design
 read_rtl -top $top -parameter RESIDUAL_LANES=$::env(SYNTH_RESIDUAL_LANES) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

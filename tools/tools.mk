@@ -9,12 +9,13 @@ EQUIV_EXE    ?= eqcheck
 FLOW_THREADS ?= 4
 
 # ---------------------------------------------------------------- synthesis
-# $(call synthesize,OUT_DIR,RESIDUAL_LANES) writes OUT_DIR/$(TOP).v with the
-# stages and hints that the equivalence checker reads.
+# $(call synthesize,OUT_DIR,RESIDUAL_LANES[,1]) writes OUT_DIR/$(TOP).v with the
+# stages and hints that the equivalence checker reads. With 1, the netlist
+# keeps every module, for the size report by unit.
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis: $(TOP), RESIDUAL_LANES=$(2), log in $(1)/synth.log"
-	@SYNTH_OUT_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(FLOW_THREADS) \
+	@SYNTH_OUT_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_BY_UNIT=$(3) \
 	SYNTH_RESIDUAL_LANES=$(2) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIBS="$(TECH_LIB_SS)" SYNTH_LEF=$(TECH_LEF_MERGED) \
 	SYNTH_DONT_USE="$(TECH_SYNTH_DONT_USE)" \
@@ -25,8 +26,7 @@ endef
 
 # ---------------------------------------------------------------- layout
 # The layout flow is OpenROAD-flow-scripts with the router as its OpenROAD.
-LAYOUT_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
-                   GRT_ESTIMATE_TCL=$(PROJECT_DIR)/tools/estimate_rules.tcl
+LAYOUT_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
 # ---------------------------------------------------------------- extraction
 # $(call extract_routed,RESULTS_DIR,OUT_DIR) extracts the routed DEF with the
@@ -37,6 +37,7 @@ RCX_EXE ?= openroad
 define extract_routed
 	@mkdir -p $(2)
 	RCX_LEF=$(TECH_LEF_MERGED) RCX_DEF=$(1)/6_final.def RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	RCX_KIT_RC=$(KIT_DIR)/setRC.tcl \
 	RCX_OUT=$(2) RCX_TOP=$(TOP) \
 	$(RCX_EXE) -no_init -exit -threads $(FLOW_THREADS) rcx/extract.tcl > $(2)/extract.log 2>&1 \
 	    || { tail -20 $(2)/extract.log; exit 1; }
