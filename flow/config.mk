@@ -46,10 +46,10 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
 # ---------------------------------------------------------------- repair margins
-# Setup and hold margins of the timing repairs in ps, as derived in the
-# Piautos-CCE Implementation Flow, section 4.
-export SETUP_SLACK_MARGIN  = 20
-export HOLD_SLACK_MARGIN   = 10
+# Setup and hold margins of the repairs after the clock tree and at global
+# route in ps, as derived in the Piautos-CCE Implementation Flow, section 4.
+export SETUP_SLACK_MARGIN  = 30
+export HOLD_SLACK_MARGIN   = 12
 
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER   = M2

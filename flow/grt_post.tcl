@@ -3,6 +3,25 @@
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
+
+# ---------------------------------------------------------------- slew after hold repair
+# Hold repair follows the stage's last repair_design, and its delay cells
+# can drive long nets: one drove two macro write enables at 366 ps against
+# the 320 ps limit after routing. A second repair_design, with a margin for
+# what detailed routing adds, takes them back under the limit.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# ---------------------------------------------------------------- estimates
+# Estimate from the guides that detailed routing follows, not from the
+# router's live routes. Some nets, most of them into the macros' data pins
+# and their hold cells, read 20 to 30% low in capacitance from the live
+# routes and close to extraction from the guides.
+read_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 
 set ::report_stage 5_1_grt

@@ -4,7 +4,10 @@
 # Set here and not at the floorplan, because the placer reads the same
 # adjustments and would spread cells for them.
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock trunks are planned on M6 and M7, where detailed routing lays them
+# anyway. Planned on M4 and M5, they were estimated with the resistance of
+# those layers, about 50% above that of the wire they end up as.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # ---------------------------------------------------------------- capacity
 # M2 and M3 lose most to cell pins and the rails' vias, and the macro
@@ -15,7 +18,3 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
-
-# ---------------------------------------------------------------- estimates
-# The router's own setting for global-route estimates, kept with the tools.
-source $::env(GRT_ESTIMATE_TCL)

@@ -4,7 +4,7 @@
 # The setup margins are those of the Piautos-CCE Implementation Flow,
 # section 4, in ps. Hold must not be negative at any stage after the tree.
 
-set setup_targets {3_place -50 4_cts 20 5_1_grt 15 6_final 0}
+set setup_targets {3_place -50 4_cts 30 5_1_grt 30 6_final 0}
 set setup_target  [dict get $setup_targets $::report_stage]
 
 # Worst slack, total negative slack and failing endpoints of one side.

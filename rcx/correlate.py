@@ -15,6 +15,7 @@ LAYER_TOLERANCE    = 0.05     # per-layer R and C, table against fit
 ENDPOINT_TOLERANCE = 0.05     # global-route arrival against extracted
 WORST_ENDPOINTS    = 200
 MARGIN_MISS        = 15.0     # ps by which an endpoint that met its margin may miss
+NEAR_SLACK         = 200.0    # ps of global-route slack under which losses set the margin
 MIN_LAYER_SHARE    = 0.01     # a layer with less of the wire is not fitted
 MIN_NET_LENGTH     = 2.0      # um
 METALS = [f"M{index}" for index in range(1, 10)]
@@ -198,10 +199,12 @@ def margin_losses(estimate_path, extracted_path, margin):
     extracted = read_endpoints(extracted_path)
     met = [name for name in extracted if name in estimates and estimates[name][1] >= margin]
     if not met:
-        return 0, 0.0, 0.0, ""
+        return 0, 0.0, 0.0, "", 0.0
     worst = min(met, key=lambda name: extracted[name][1])
     loss = max(met, key=lambda name: estimates[name][1] - extracted[name][1])
-    return (len(met), extracted[worst][1], estimates[loss][1] - extracted[loss][1], loss)
+    near = [estimates[name][1] - extracted[name][1] for name in met if estimates[name][1] < NEAR_SLACK]
+    return (len(met), extracted[worst][1], estimates[loss][1] - extracted[loss][1], loss,
+            max(near, default=0.0))
 
 
 # ---------------------------------------------------------------- output
@@ -224,7 +227,8 @@ def table_text(layers, vias, signal, source):
         "",
         "# " + "-" * 64 + " estimates",
         "# Signal wires take the mean of M2 to M7 weighted by routed length.",
-        "# Clock wires are estimated on M5, where the tree's trunks run.",
+        "# Clock wires take M5 where an estimate reads set_wire_rc -clock. The",
+        "# router prices clock trunks by their routing layers instead.",
         f"set_wire_rc -signal -resistance {signal[0]:.5e} -capacitance {signal[1]:.5e}",
         "set_wire_rc -clock  -layer M5",
         "",
@@ -243,7 +247,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--write", action="store_true", help="write the fitted values into the table")
-    parser.add_argument("--grt-margin", type=float, default=15.0, help="setup margin of global route (ps)")
+    parser.add_argument("--grt-margin", type=float, default=30.0, help="setup margin of global route (ps)")
     options = parser.parse_args()
 
     nets = routed_lengths(options.def_path, options.tech_lef)
@@ -369,14 +373,15 @@ def main():
     lines += ["   ========  =========  =========  =========  ==========================================", ""]
     # Endpoints that met the global-route margin, against extraction
     lines += [f"Endpoints that met the global-route setup margin of {options.grt_margin:g} ps are held to",
-              f"miss the extracted timing by no more than {MARGIN_MISS:g} ps.", "",
+              f"miss the extracted timing by no more than {MARGIN_MISS:g} ps. The margin itself is set",
+              f"by the largest loss of those under {NEAR_SLACK:g} ps of global-route slack.", "",
               ".. table:: Endpoints that met the global-route margin", "",
-              "   ======  =========  ===============  ============  ==========================================",
-              "   Corner  Endpoints  Worst slack      Largest loss  Endpoint of the largest loss",
-              "   ======  =========  ===============  ============  =========================================="]
+              "   ======  =========  ===============  ============  ==========  ==========================================",
+              f"   Corner  Endpoints  Worst slack      Largest loss  Under {NEAR_SLACK:g}   Endpoint of the largest loss",
+              "   ======  =========  ===============  ============  ==========  =========================================="]
     margin_fail = []
     for corner in options.corners.split():
-        count, worst_slack, loss, name = margin_losses(
+        count, worst_slack, loss, name, near = margin_losses(
             Path(options.estimates) / f"5_1_grt_endpoints_{corner}.tsv",
             Path(options.extracted) / f"extracted_endpoints_{corner}.tsv", options.grt_margin)
         if count == 0:
@@ -384,8 +389,8 @@ def main():
             continue
         if worst_slack < -MARGIN_MISS:
             margin_fail.append(f"{corner}: {worst_slack:.1f} ps")
-        lines.append(f"   {corner:<6}  {count:>9}  {worst_slack:>12.1f} ps  {loss:>9.1f} ps  {name}")
-    lines += ["   ======  =========  ===============  ============  ==========================================", ""]
+        lines.append(f"   {corner:<6}  {count:>9}  {worst_slack:>12.1f} ps  {loss:>9.1f} ps  {near:>7.1f} ps  {name}")
+    lines += ["   ======  =========  ===============  ============  ==========  ==========================================", ""]
     endpoint_fail += margin_fail
 
     verdict = "within" if not layer_fail and not endpoint_fail else "outside"
