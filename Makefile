@@ -33,18 +33,38 @@ define content_stamp
 endef
 
 # ---------------------------------------------------------------- technology
-KIT_FILES := $(wildcard $(KIT_DIR)/lef/asap7*.lef $(KIT_DIR)/lef/fakeram7_64x*.lef \
-                        $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*VT_*.lib* $(KIT_DIR)/lib/NLDM/fakeram7_64x*.lib \
-                        $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds)
+# The kit's settings live in tech/, and the block's macros and extra
+# don't-use cells in its flow settings.
+TECH_BLOCK := flow/technology.toml
+KIT_FILES  := $(wildcard $(KIT_DIR)/lef/asap7*.lef $(KIT_DIR)/lef/fakeram*.lef \
+                         $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*VT_*.lib* $(KIT_DIR)/lib/NLDM/fakeram*.lib \
+                         $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds)
 
 $(STAMPS)/tech.sha: FORCE
-	$(call content_stamp,$(KIT_DIR),tech/make_tech.py tech/asap7.toml $(KIT_FILES))
+	$(call content_stamp,$(KIT_DIR),tech/make_tech.py tech/asap7.toml $(TECH_BLOCK) $(KIT_FILES))
 
 $(BUILD_DIR)/tech/tech.mk: $(STAMPS)/tech.sha
-	$(PYTHON) tech/make_tech.py --settings tech/asap7.toml --out $(BUILD_DIR)/tech --platform-dir $(KIT_DIR)
+	$(PYTHON) tech/make_tech.py --settings tech/asap7.toml --block $(TECH_BLOCK) --out $(BUILD_DIR)/tech \
+	    --platform-dir $(KIT_DIR)
 	@touch $@
 
 tech: $(BUILD_DIR)/tech/tech.mk
+
+# Two more builds of the set-up, each into a folder of its own, must give
+# the manifest of build/tech, hashes of every view and list included.
+TECH_REPEAT_DIR := $(BUILD_DIR)/tech_repeat
+
+.PHONY: tech-repeat
+tech-repeat: tech
+	rm -rf $(TECH_REPEAT_DIR)
+	for copy in first second; do \
+	    $(PYTHON) tech/make_tech.py --settings tech/asap7.toml --block $(TECH_BLOCK) \
+	        --out $(TECH_REPEAT_DIR)/$$copy --platform-dir $(KIT_DIR) || exit 1; \
+	done
+	cmp $(TECH_REPEAT_DIR)/first/manifest.json $(TECH_REPEAT_DIR)/second/manifest.json
+	cmp $(TECH_REPEAT_DIR)/first/manifest.json $(BUILD_DIR)/tech/manifest.json
+	@sha256sum $(BUILD_DIR)/tech/manifest.json $(TECH_REPEAT_DIR)/*/manifest.json
+	@echo "tech-repeat: the three manifests are equal"
 
 -include $(BUILD_DIR)/tech/tech.mk
 
@@ -81,6 +101,19 @@ synth-lanes:
 	    --label "RESIDUAL_LANES=$(LANES)" --json $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).counts.json \
 	    > $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).cell_report.txt
 
+# ---------------------------------------------------------------- size by unit
+# Cells and area of each unit beside the plan's estimate, from a synthesis
+# that keeps every module. The flat netlist names only the registers and
+# clock gates after their unit, so it cannot be counted by unit.
+BY_UNIT_DIR := $(SYNTH_DIR)/by_unit
+
+.PHONY: size-by-unit
+size-by-unit: $(SYNTH_DIR)/$(TOP).v
+	$(call synthesize,$(BY_UNIT_DIR),$(RESIDUAL_LANES),1)
+	$(PYTHON) flow/size_by_unit.py $(BY_UNIT_DIR)/$(TOP).v --top $(TOP) --lef $(TECH_LEF_CELLS) \
+	    --flat $(SYNTH_DIR)/$(TOP).v --json $(BY_UNIT_DIR)/size_by_unit.json > $(BY_UNIT_DIR)/size_by_unit.txt; \
+	    status=$$?; cat $(BY_UNIT_DIR)/size_by_unit.txt; exit $$status
+
 # ---------------------------------------------------------------- floorplan inputs
 LAYOUT_DIR := $(BUILD_DIR)/flow
 
@@ -107,7 +140,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v constraints/*.sdc flow/config.mk flow/p
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl rcx/layer_rc.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable_tree.tcl \
                    flow/clock_report.tcl flow/stage_report.tcl
-GRT_INPUTS       = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/endpoint_dump.tcl tools/estimate_rules.tcl
+GRT_INPUTS       = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/endpoint_dump.tcl
 ROUTE_INPUTS     = flow/route.mk
 FINISH_INPUTS    = flow/finish.mk flow/final_pre.tcl flow/final_post.tcl
 
@@ -187,12 +220,43 @@ finish: $(RESULTS)/6_final.gds
 gds: finish
 
 # ---------------------------------------------------------------- picture
-# The README's layout picture, written into doc/images from the routed DEF.
-picture: $(RESULTS)/6_final.gds
+# The README's layout picture and a large one beside it (layout_large.png),
+# written into doc/images from the routed DEF. The large one names its
+# generator and the commit of the build in its PNG text.
+BUILD_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+# $(call draw_layout,OUT_DIR,LOG)
+define draw_layout
 	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(TECH_LEF_MERGED) PICTURE_DEF=$(RESULTS)/6_final.def \
-	PICTURE_RESOLUTION=0.4 PICTURE_OUT=$(PROJECT_DIR)/doc/images \
-	openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	PICTURE_RESOLUTION=0.4 PICTURE_WIDTH=1600 PICTURE_COMMIT=$(BUILD_COMMIT) PICTURE_OUT=$(1) \
+	openroad -no_init -exit flow/picture.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+picture: $(RESULTS)/6_final.gds
+	$(call draw_layout,$(PROJECT_DIR)/doc/images,$(LAYOUT_DIR)/picture.log)
+
+# ---------------------------------------------------------------- hand-off records
+# Path excerpts of the last whole sign-off, the global-route usage by gcell
+# and the layout pictures, written into build/records from the current
+# build without rebuilding it. The excerpts fail when sign-off read another
+# layout than the one drawn. The global-route database is read by the
+# router, which wrote it.
+RECORDS_DIR := $(BUILD_DIR)/records
+
+.PHONY: records
+records:
+	rm -rf $(RECORDS_DIR)
+	mkdir -p $(RECORDS_DIR)
+	$(PYTHON) scripts/path_excerpts.py --run $(BUILD_DIR)/signoff/$(TOP) --def $(RESULTS)/6_final.def \
+	    > $(RECORDS_DIR)/paths.txt || { rm -f $(RECORDS_DIR)/paths.txt; exit 1; }
+	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(RECORDS_DIR) \
+	$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/congestion_report.tcl > $(RECORDS_DIR)/congestion_report.log 2>&1 \
+	    || { tail -20 $(RECORDS_DIR)/congestion_report.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py --gcells $(RECORDS_DIR)/gcells.tsv --placement $(RECORDS_DIR)/placement.tsv \
+	    --png $(RECORDS_DIR)/congestion.png --source $(RESULTS:$(PROJECT_DIR)/%=%)/5_1_grt.odb \
+	    > $(RECORDS_DIR)/congestion.txt || { rm -f $(RECORDS_DIR)/congestion.txt; exit 1; }
+	$(call draw_layout,$(RECORDS_DIR),$(RECORDS_DIR)/picture.log)
+	@cat $(RECORDS_DIR)/paths.txt $(RECORDS_DIR)/congestion.txt
 
 # ---------------------------------------------------------------- RC correlation
 RCX_DIR := $(BUILD_DIR)/rcx
@@ -205,28 +269,43 @@ rc-correlation: $(RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed block,
-# gathered in build/handoff. The SPEF is the extraction with the kit's
-# rules, which has one set for every corner.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# gathered in build/handoff and checked against the routed layout. The kit's
+# extraction rules have one set for every corner, so each corner's SPEF is
+# that one extraction under the corner's name.
+HANDOFF_DIR  := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
+
+.PHONY: handoff check-views
+
+# $(call handoff_view,CORNER): one corner's views, in a session of their own
+define handoff_view
+	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(TECH_LIB_$(1))" HANDOFF_TOP=$(TOP) \
+	HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$(TECH_LEF_MERGED) \
+	HANDOFF_DEF=$(RESULTS)/6_final.def HANDOFF_SPEF=$(RCX_DIR)/$(TOP).spef HANDOFF_SDC=constraints/func.sdc \
+	openroad -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/view_$(1).log; exit 1; }
+endef
 
 handoff: rc-correlation
-	rm -rf $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
-	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/$(TOP).gds
-	cp $(RCX_DIR)/$(TOP).spef $(HANDOFF_DIR)/spef/$(TOP).spef
+	for corner in SS TT FF; do cp $(RCX_DIR)/$(TOP).spef $(HANDOFF_DIR)/spef/$(TOP)_$$corner.spef || exit 1; done
 	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
-	for corner in SS TT FF; do \
-	    libs="$(TECH_LIB_SS)"; \
-	    [ $$corner = TT ] && libs="$(TECH_LIB_TT)"; \
-	    [ $$corner = FF ] && libs="$(TECH_LIB_FF)"; \
-	    HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) \
-	    HANDOFF_LEF=$(TECH_LEF_MERGED) HANDOFF_DEF=$(RESULTS)/6_final.def HANDOFF_SDC=constraints/func.sdc \
-	    HANDOFF_SPEF=$(RCX_DIR)/$(TOP).spef \
-	    openroad -no_init -exit flow/handoff.tcl > $(HANDOFF_DIR)/view_$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF_DIR)/view_$$corner.log; exit 1; }; \
-	done
-	ls -R $(HANDOFF_DIR)
+	$(call handoff_view,SS)
+	$(call handoff_view,TT)
+	$(call handoff_view,FF)
+	$(MAKE) --no-print-directory check-views
+
+# Fails on any view that disagrees with the routed block or leaves a port
+# short of its budget at SS.
+check-views:
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --session $(HANDOFF_WORK) \
+	    --def $(RESULTS)/6_final.def --netlist $(RESULTS)/6_final.v --extraction $(RCX_DIR)/$(TOP).spef \
+	    --config signoff/$(TOP).toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
+	    --kit-lib TT=$(firstword $(TECH_LIB_TT)) --kit-lib FF=$(firstword $(TECH_LIB_FF)) \
+	    > $(HANDOFF_WORK)/check_views.txt; status=$$?; cat $(HANDOFF_WORK)/check_views.txt; exit $$status
 
 # ---------------------------------------------------------------- sign-off inputs
 # The parent grid's feed points on the M9 straps, written into the sign-off

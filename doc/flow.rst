@@ -175,18 +175,19 @@ off their nets, because the tree builder would otherwise give them a macro
 tree of their own, clocked well ahead of the registers that feed them.
 
 The trees for ``clk`` and ``apb_clk`` use BUFx12 (LVT) with a BUFx24 root,
-leaf clusters of 24 and a skew bound of 30 ps. Clock wires are estimated
-with the fitted R and C of M5. After the tree, flow/cts_post.tcl finds
-the leaf net nearest to each macro clock pin among those of its own clock
-that drive registers and have no clock gate on their way. The macro gets a
-BUFx12 leaf buffer of its own beside its pin, driven from the net above
-that leaf, so it is clocked with the registers around it. A macro pin
-joined to a register leaf directly slowed the leaf's edge to 86 ps at TT,
-against sign-off's limit of 60 ps. The hook then reads the functional SDC
-again with ``clock_tree_built`` set, so that port budgets count from the
-mean register arrival. Setup and hold repair follow at both corners, with
-detailed placement. The stock repair after the tree is switched off,
-because it would time the ports against the ideal clock.
+leaf clusters of 24 and a skew bound of 30 ps. Clock trunks are estimated
+by the fitted R and C of the layers that they are routed on (section 7).
+After the tree, flow/cts_post.tcl finds the leaf net nearest to each macro
+clock pin among those of its own clock that drive registers and have no
+clock gate on their way. The macro gets a BUFx12 leaf buffer of its own
+beside its pin, driven from the net above that leaf, so it is clocked with
+the registers around it. A macro pin joined to a register leaf directly
+slowed the leaf's edge to 86 ps at TT, against sign-off's limit of 60 ps.
+The hook then reads the functional SDC again with ``clock_tree_built`` set,
+so that port budgets count from the mean register arrival. Setup and hold
+repair follow at both corners, with detailed placement. The stock repair
+after the tree is switched off, because it would time the ports against the
+ideal clock.
 
 flow/clock_report.tcl gives insertion delay and skew for all registers,
 for the registers on port paths and for the macro clock pins, after the
@@ -196,10 +197,10 @@ and early figures the fast corner's earliest, each with its derate.
 3.6 Routing
 -----------
 
-Global routing keeps signals on M2 to M7 and clocks on M4 to M7, so M8 and
-M9 carry power only. The capacity adjustments are set in the hook before
-global routing, because the placer reads the same settings and would
-spread cells for them.
+Global routing keeps signals on M2 to M7 and clock trunks on M6 and M7,
+where detailed routing lays them, so M8 and M9 carry power only. The
+capacity adjustments are set in the hook before global routing, because the
+placer reads the same settings and would spread cells for them.
 
 .. table:: Global routing capacity adjustment
 
@@ -214,11 +215,12 @@ spread cells for them.
    M7      0.20        Power straps every 10.8 um
    ======  ==========  ================================================
 
-Global-route estimates take the kit's extraction rules (section 7), and
-repair at this stage runs on them. The endpoint arrival times at both
-corners are written for the correlation. Detailed routing runs up to 64
-iterations and must end with no violation. Filler and decap cells from the
-generated fill list fill every row.
+Global-route estimates take the fitted table (section 7), and repair at
+this stage runs on them. The stage report and the endpoint arrival times at
+both corners, which the correlation reads, are estimated from the routing
+guides that detailed routing follows (section 4.2). Detailed routing runs
+up to 64 iterations and must end with no violation. Filler and decap cells
+from the generated fill list fill every row.
 
 3.7 Final report and stream-out
 -------------------------------
@@ -235,10 +237,10 @@ GDS is merged by KLayout from that DEF.
 ================
 
 Each stage must show the setup slack below against the functional SDC,
-which already holds 30 ps of uncertainty and 5% derates. The repair steps
-take a setup margin of 20 ps and a hold margin of 10 ps. Every stage writes
-its slack at both corners into reports/.../STAGE_stage.rpt with the verdict
-against this table.
+which already holds 30 ps of uncertainty and 5% derates. The repairs after
+the clock tree and at global route take a setup margin of 30 ps and a hold
+margin of 12 ps. Every stage writes its slack at both corners into
+reports/.../STAGE_stage.rpt with the verdict against this table.
 
 .. table:: Setup margin by stage
 
@@ -248,40 +250,114 @@ against this table.
    Synthesis         0 ps or more     Wires and the clock tree are estimated, and scan is not yet in.
    Placement         -50 ps or more   5% of the period, which the tree and repair recover. A longer miss
                                       is fixed in the RTL, because repair then spends area and power.
-   Clock tree        20 ps or more    Data wires are still placement estimates. From here to the
-                                      extracted block the worst slack moved by -10 to +9 ps over three
-                                      runs.
-   Global route      15 ps or more    An endpoint that meets this margin may not miss sign-off by more
-                                      than 15 ps. The estimates read 1 to 4% late against extraction,
-                                      and no endpoint under 100 ps lost slack on extraction.
+   Clock tree        30 ps or more    On the netlist of the tree, global routing took up to 28.3 ps
+                                      from an endpoint under 100 ps (section 4.1). An endpoint that
+                                      meets the margin reaches global route with slack in hand.
+   Global route      30 ps or more    Endpoints under 200 ps lost up to 22.7 ps on extraction, so one
+                                      that meets the margin passes sign-off. No endpoint lost more than
+                                      34.5 ps, so none misses sign-off by more than 4.5 ps.
    Detailed route    0 ps or more     The sign-off limit, on extracted parasitics.
    ================  ===============  ==================================================================
 
-The hold margin of 10 ps covers flat timing inside the block, which reads
-4 to 6 ps worse than the block alone, on top of the 8 ps hold uncertainty.
-Routing took about 1 ps of it, and sign-off read fast-corner hold 0.7 to
-2.3 ps below the flow's own final figure over two runs. Every fakeram input
-needs 50 ps of hold, which the delay cells on the hold list cover.
+4.1 Setup Loss
+--------------
 
-The figures below are from the last full run of the RTL at
-``RESIDUAL_LANES`` = 8 (31,948 cells and 5,999 flops after synthesis). The
-final row is timed on the flow's own extraction. The fakeram views are
-typical only, so every figure on a macro path is an estimate.
+The loss of an endpoint is its slack at a stage less its slack on the
+extracted block, timed in the same timer. The table below gives the largest
+losses at SS in the runs of record grt_estimates. Losses at FF were 16.1 ps
+at most.
 
-.. table:: Slack by stage, last full run (ps)
+.. table:: Largest setup loss at SS (ps)
+
+   ============  ==================  =====================  =====================
+   Run           Tree to global      Global route to        Global route to
+                 route, under 100    extraction, under 200  extraction, all
+   ============  ==================  =====================  =====================
+   signoff_full  45.2                8.6                    24.1
+   grt_trunk     20.9                22.7                   31.5
+   grt_guides    20.9                18.7                   25.6
+   margins_h12   28.3                11.9                   24.9
+   grt_margins   23.1                12.0                   34.5
+   ============  ==================  =====================  =====================
+
+The first column compares the two estimates on the netlist of the tree,
+before the repair at global route. Run signoff_full read the kit's
+extraction rules at global route, which price data wires about 7% above
+extraction, and lost 45.2 ps there. With the fitted table at both stages
+the loss is 28.3 ps or less. From the tree straight to extraction the
+losses reach 189 ps, but no endpoint under 50 ps at the tree lost more than
+2.6 ps. The repair at global route moves cells of paths with slack to spare
+to a slower threshold voltage (5,454 cells in run grt_margins) and adds
+hold cells (661), so that comparison measures the repair and sets no
+margin.
+
+Every loss over 22.7 ps is on a path that carries hold cells: the
+fragment input registers, the data inputs of the staging and color
+buffers, and the scan copy of the color data. Such a path is short, and it
+kept 213 ps or more of extracted slack in every run. The RC correlation
+lists the largest loss under 200 ps for each build, and the margins are
+derived again when it exceeds 25 ps.
+
+4.2 Macro Data Inputs
+---------------------
+
+The largest loss of the signed-off layout was 24.1 ps at
+``u_stage_buf0.u_macro/wd_in[150]``, which kept 345 ps of slack. Each data
+bit reaches both staging buffers through one repair buffer and a net of
+111 um to a hold cell beside each buffer's pins. The router estimated that
+net at 13.7 fF from its live routes, where extraction reads 19.7 fF, and
+the hold cell, whose delay follows its input slew, added to the miss. Pin
+access and detours add nothing. The stub from hold cell to pin is 6.7 um
+on M4 and estimated right, and the routed net is shorter than its global
+route (111.4 against 115.7 um).
+
+The estimate from the guides that detailed routing follows reads the same
+net at 18.2 fF, so the global-route hook estimates from them before it
+reports. The routed block is unchanged, and the largest loss fell from
+31.5 ps (run grt_trunk) to 25.6 ps (run grt_guides). The repair at global
+route still works on the live routes, which read at most 3.6 ps more slack
+than the guides for endpoints under 100 ps.
+
+4.3 Hold Margin
+---------------
+
+From global route to extraction, endpoints under 25 ps of hold slack at FF
+lost at most 5.8 ps (run grt_trunk, 4.4 ps in run grt_margins). The hold
+margin of 12 ps covers that and leaves 6 ps for flat timing inside the
+block, which reads 4 to 6 ps worse than the block alone, on top of the 8 ps
+hold uncertainty. The largest loss of any endpoint, 15.3 to 18.5 ps, is on
+scan inputs whose input net global routing overestimates (11.6 fF against
+7.2 fF in run grt_trunk), and those endpoints kept 15 ps or more. With the
+kit's rules at global route the loss under 25 ps was 10.0 ps (run
+signoff_full). A margin of 20 ps (run margins_h20) took 606 more hold cells
+and raised the largest setup loss at the staging buffers to 31.9 ps, so it
+was not taken. Every fakeram input needs 50 ps of hold, which the delay
+cells on the hold list cover.
+
+4.4 Slack by Stage
+------------------
+
+The figures below are from run grt_margins, on the netlist of commit
+5aa3cea (31,788 cells and 5,999 flops after synthesis). The final row is
+timed on the flow's own extraction, and the sign-off row comes from the
+slack check of the sign-off command on the same layout. The fakeram views
+are typical only, so every figure on a macro path is an estimate.
+
+.. table:: Slack by stage, run grt_margins (ps)
 
    ================  ==========  ==========  ==========  ==========
    Stage             Setup SS    Setup FF    Hold SS     Hold FF
    ================  ==========  ==========  ==========  ==========
-   Placement         46.8        179.1       22.3        -10.2
-   Clock tree        24.0        171.2       24.5        10.0
-   Global route      26.7        167.6       29.5        10.6
-   Final (routed)    32.7        170.3       26.9        9.3
+   Placement         42.0        169.0       23.2        -11.8
+   Clock tree        32.6        172.6       29.5        12.0
+   Global route      41.4        169.3       30.4        12.0
+   Final (routed)    40.1        170.7       30.5        11.9
+   Sign-off          53.8        178.9       30.2        10.2
    ================  ==========  ==========  ==========  ==========
 
 Placement is timed with ideal clocks, so its hold figure only shows what
-the tree and repair must mend. Hold repair added 1,026 buffers after the
-tree and 472 at global route.
+the tree and repair must mend. Hold repair added 1,082 buffers after the
+tree and 661 at global route.
 
 5. Floorplan Sizes
 ==================
@@ -386,13 +462,16 @@ rcx/correlation.rst and fails when either is more than 5% off.
 ``make rc-correlation RC_FIT=--write`` writes the fitted values into the
 table, which restarts the flow at placement.
 
-With the fitted table alone, global-route arrivals read 3 to 5% late at
-SS and 4 to 6% at FF, most of it in the clock network (227 ps against
-211 ps at one endpoint). The fitted table holds one capacitance per layer,
-while the tree's upper nets carry double spacing, which the extraction
-sees. Global-route estimates therefore read the kit's extraction rules,
-which the router's estimate model takes in place of the table. The table
-still serves placement and the clock tree.
+The error of the global-route estimates lies in the clock network. The
+router prices clock trunks by the layers of their routes and takes no
+separate clock values, so the trunks are routed globally on M6 and M7,
+where detailed routing puts them, and are priced at those layers'
+resistance. Their capacitance stays high, by 18% over all clock nets and up
+to 44% on one trunk, because the table holds the capacitance of all wires
+on M7 (0.207 fF/um) and the lone clock trunks extract at about 0.124 fF/um.
+In run grt_margins the 200 worst endpoints read at most 4.76% late at SS
+and 4.52% at FF. Should a build read over 5%, global route goes back to the
+kit's extraction rules.
 
 .. table:: Correlation of the last full run
 
@@ -419,3 +498,86 @@ and in runs/, and the last RC correlation in rcx/correlation.rst. The flow's
 own final report reads about 5 ps more setup pessimism than sign-off's
 extraction. The flow times the functional mode only, and sign-off times
 both modes.
+
+9. Technology Set-up for Later Blocks
+=====================================
+
+Every later render-backend block on ASAP7 builds its technology set-up with
+the same generator and kit settings as ``piautos_cce``. tech/ holds only
+what belongs to the kit and the team's flow. The block's own additions stand
+in flow/technology.toml: the SRAM macros that it instantiates, and the cells
+that it bars beyond the kit's list (here the falling-edge flops, which this
+design never uses). ``make tech`` passes both files to the generator.
+
+9.1 Taken as It Is
+------------------
+
+A new block copies the items below unchanged. Changing any of them changes
+the set-up of every block, so it is done in tech/ or constraints/ for all of
+them, with its reason in section 2 or 6.
+
+.. table:: Items taken as they are
+
+   =========================  ===============================  ==========================================
+   Item                       Where                            Procedure for a new block
+   =========================  ===============================  ==========================================
+   Generator                  tech/make_tech.py                Copy. Run ``make tech``, then
+                                                               ``make tech-repeat``.
+   Kit settings, cell lists   tech/asap7.toml                  Copy. The reasons stand beside each list
+   and their reasons                                           and in section 2.
+   Corners                    tech/asap7.toml ``[corners]``    SS (0.63 V, 100 C) for setup, FF for hold,
+                                                               TT for power. Name them the same in the
+                                                               block's sign-off configuration.
+   Derates                    constraints/common.sdc           5% on every cell and net, 10% on cells
+                                                               and checks of the typical-only fakeram
+                                                               views. Copy the derate group.
+   Uncertainty                Mode SDCs                        30 ps setup and 8 ps hold on every clock
+                                                               in every mode.
+   =========================  ===============================  ==========================================
+
+The block writes its own flow/technology.toml with its macros by kit name.
+The generator stops when a list entry names no cell of the kit, and names
+the settings file, the list, the entry and the LEF it searched, for example::
+
+    make_tech: tech/asap7.toml [lists] clock_tree names 'BUFx32f', which is
+    no cell of the kit in LVT (lef/asap7sc7p5t_28_L_1x_220121a.lef)
+
+It also stops when a macro has no view in the kit, or when the clock tree or
+hold list holds a don't-use cell. ``make tech-repeat`` builds the set-up
+twice more, each into a folder of its own under build/tech_repeat, and
+fails unless both manifests equal build/tech/manifest.json. The manifest
+holds the SHA-256 of every kit file read, of both settings files and of
+every generated view and list. tech.mk is left out, because it names the
+output folder.
+
+9.2 Redone by Each Block
+------------------------
+
+The items below depend on the block's own layout and are derived again for
+each block, from its own runs.
+
+.. table:: Items redone by each block
+
+   ==========================  ==============================  ==========================================
+   Item                        Where                           Procedure
+   ==========================  ==============================  ==========================================
+   Per-layer R and C           rcx/layer_rc.tcl                Route the block once with the inherited
+                                                               table, run ``make rc-correlation``, and
+                                                               write the fit with ``RC_FIT=--write``.
+                                                               Repeat from placement until every layer
+                                                               and the 200 worst endpoints are within
+                                                               5% (section 7).
+   Floorplan                   flow/floorplan.py,              Size the core from the block's first
+                               ``FLOORPLAN_CELL_AREA``         synthesis and macro area (section 5),
+                                                               place the macros along its data flow and
+                                                               freeze the cell area at RTL freeze.
+   Stage margins               flow/config.mk, section 4       Start from the margins of section 4. Over
+                                                               at least two full runs, compare each
+                                                               stage's worst slack with the extracted
+                                                               routed block, and set each margin to
+                                                               cover the largest move, with its reason.
+   ==========================  ==============================  ==========================================
+
+The fitted R and C of ``piautos_cce`` describe its wire mix, its clock tree
+and the double-spaced trunks of its tree, so they are a starting point for
+the first routed run of another block and never its result.

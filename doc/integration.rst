@@ -24,9 +24,21 @@ from a clean checkout and are never committed.
    Liberty (SS, TT, FF)         Timing views, one written per corner in a session
                                 of its own, from constraints without driving cells
    Netlist                      Final Verilog netlist with scan
-   SPEF (SS, TT, FF)            Extracted parasitics of the routed block
+   SPEF (SS, TT, FF)            Extracted parasitics of the routed block, the same
+                                file under each corner's name
    SDC                          ``func`` and ``shift`` constraints
    ===========================  ===================================================
+
+The kit's extraction rules hold one set for every corner, so one extraction
+serves all three corners. It is handed over once per corner name, so that a
+parent reads each corner's SPEF as it does for its other blocks.
+
+``make handoff`` stops when a view disagrees with the routed block: a port
+missing from the LEF, a Liberty view or the netlist, a LEF pin or outline
+that differs from the routed DEF, a clocked port without its setup or
+clock-to-output arc at any corner, a view written with another corner's
+delays or with a driving cell, or a port that leaves its interface less than
+its budget at SS (scripts/check_views.py).
 
 The outline is 246.240 x 125.280 um, fixed at RTL freeze. The figures in
 this document come from the run recorded in runs/ and named in the README.
@@ -82,6 +94,26 @@ registers.
 
 Minimum delays are 0 on every port. In ``shift`` mode both clocks run at
 100 MHz and the scan ports are timed against them.
+
+The timing views give every arc from the block's clock pin, so each includes
+the block's insertion delay. The parent's registers on these interfaces must
+be clocked between the view's earliest and latest insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``) after the block's
+clock pin. The SS view then leaves each interface its budget by the rules
+below, which the hand-off check applies with the period and the 30 ps setup
+uncertainty of the port's clock and a 4 fF load.
+
+::
+
+    input:   setup + latest insertion + budget + uncertainty <= period
+    output:  clock-to-output - earliest insertion + budget + uncertainty <= period
+
+A parent that clocks its registers at the block's pin, with no insertion
+delay, leaves the writeback outputs short of their 650 ps.
+
+The scan ports carry data only in ``shift`` mode, so they are judged against
+the 10 ns shift period and a 5 ns budget. ``scan_en`` is held constant in
+both modes and has no arc.
 
 5. Power
 ========

@@ -14,12 +14,23 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_def $::env(HANDOFF_DEF)
 
+set scenes [llength [sta::scenes]]
+if {$scenes != 1} {
+    error "handoff: $scenes corners loaded for the $corner view"
+}
+
+# ---------------------------------------------------------------- parasitics
+# Read ahead of the constraints, as sign-off does. Read after them, the
+# views' clock-to-output came out up to 40 ps below the timer's own arrival.
+read_spef $::env(HANDOFF_SPEF)
+
 # ---------------------------------------------------------------- constraints
 # The view is written after the clock tree, without the driving cells.
+# The constraints as loaded are written beside the logs for the view check.
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(HANDOFF_SDC)
-read_spef $::env(HANDOFF_SPEF)
+write_sdc $::env(HANDOFF_WORK)/session_${corner}.sdc
 
 # ---------------------------------------------------------------- views
 write_timing_model -library_name ${top}_${corner} $out/lib/${top}_${corner}.lib

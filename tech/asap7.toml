@@ -4,12 +4,13 @@
 
 # ---------------------------------------------------------------- kit
 [kit]
-platform  = "asap7"                     # under $FLOW_HOME/platforms
-tech_lef  = "lef/asap7_tech_1x_201209.lef"
-cell_lef  = "lef/asap7sc7p5t_28_{tag}_1x_220121a.lef"
-cell_gds  = "gds/asap7sc7p5t_28_{tag}_220121a.gds"
-liberty   = "lib/NLDM/asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{date}.lib{gz}"
-site      = "asap7sc7p5t"
+platform    = "asap7"                     # under $FLOW_HOME/platforms
+tech_lef    = "lef/asap7_tech_1x_201209.lef"
+cell_lef    = "lef/asap7sc7p5t_28_{tag}_1x_220121a.lef"
+cell_gds    = "gds/asap7sc7p5t_28_{tag}_220121a.gds"
+cell_suffix = "_ASAP7_75t_{tag}"
+liberty     = "lib/NLDM/asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{date}.lib{gz}"
+site        = "asap7sc7p5t"
 
 # Main flavour first: it gives the flops, ties, taps and the clock tree.
 [flavours]
@@ -30,9 +31,10 @@ SS = "slow"
 TT = "typical"
 FF = "fast"
 
-# The fakeram views are typical only, so every corner takes the same file.
-[macros]
-names   = ["fakeram7_64x256", "fakeram7_64x21"]
+# Views of the kit's SRAM macros. A block names its own macros in its flow
+# settings. The fakeram views are typical only, so every corner takes the
+# same file.
+[macro_views]
 lef     = "lef/{name}.lef"
 liberty = "lib/NLDM/{name}.lib"
 
@@ -44,8 +46,6 @@ dont_use = [
     "*xp*",
     "DFFHQx4",                          # no scan twin
     "DFFLQx4",
-    "DFFLQN*",                          # no falling-edge flops in the design
-    "SDFL*",
 ]
 dont_use_keep = ["HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67"]
 

@@ -26,7 +26,11 @@ def digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
 
+WRITTEN = []
+
+
 def write_if_changed(path, text):
+    WRITTEN.append(path)
     path.parent.mkdir(parents=True, exist_ok=True)
     if path.exists() and path.read_text() == text:
         return
@@ -93,12 +97,14 @@ def expand(patterns, bases):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True, type=Path)
+    parser.add_argument("--settings", required=True, type=Path, help="the kit's settings")
+    parser.add_argument("--block", required=True, type=Path, help="the block's macros and extra don't-use cells")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--platform-dir", type=Path)
     options = parser.parse_args()
 
     settings = tomllib.loads(options.settings.read_text())
+    block = tomllib.loads(options.block.read_text())
     kit = settings["kit"]
     platform = options.platform_dir or Path(os.environ["FLOW_HOME"]) / "platforms" / kit["platform"]
     out = options.out
@@ -112,7 +118,8 @@ def main():
         return path
 
     flavours = settings["flavours"]
-    macros = settings["macros"]["names"]
+    macros = block.get("macros", {}).get("names", [])
+    macro_views = settings["macro_views"]
 
     # ------------------------------------------------------------ merged LEF
     tech_text = split_tech(kit_file(kit["tech_lef"]).read_text())
@@ -125,7 +132,7 @@ def main():
         cell_blocks.extend(text for _, text in blocks)
         cells[flavour] = [name for name, _ in blocks]
     for macro in macros:
-        header, properties, sites, blocks = lef_body(kit_file(settings["macros"]["lef"].format(name=macro)).read_text())
+        header, properties, sites, blocks = lef_body(kit_file(macro_views["lef"].format(name=macro)).read_text())
         extra_properties.extend(properties)
         cell_blocks.extend(text for name, text in blocks if name == macro)
         if macro not in [name for name, _ in blocks]:
@@ -166,7 +173,7 @@ def main():
                 write_if_changed(target, read_text(name))
                 files.append(target)
         for macro in macros:
-            source = kit_file(settings["macros"]["liberty"].format(name=macro))
+            source = kit_file(macro_views["liberty"].format(name=macro))
             target = out / "lib" / corner / source.name
             write_if_changed(target, source.read_text())
             files.append(target)
@@ -174,43 +181,53 @@ def main():
 
     # ------------------------------------------------------------ cell lists
     lists = settings["lists"]
-    suffix = {flavour: f"_ASAP7_75t_{tag}" for flavour, tag in flavours.items()}
+    block_dont_use = block.get("lists", {}).get("dont_use", [])
+    suffix = {flavour: kit["cell_suffix"].format(tag=tag) for flavour, tag in flavours.items()}
     bases = {flavour: [name.removesuffix(suffix[flavour]) for name in names] for flavour, names in cells.items()}
     main_flavour = next(iter(flavours))
 
-    def full(flavour_names, flavour):
-        return [name + suffix[flavour] for name in flavour_names]
+    def lef_name(flavour):
+        return kit["cell_lef"].format(tag=flavours[flavour])
 
-    def across(patterns, keep=(), chosen_flavours=None):
+    def across(label, patterns, keep=(), chosen_flavours=None):
+        """Kit cells that the patterns name. A pattern that names no cell
+        stops the run, because a misspelt entry would drop out unseen."""
+        chosen_flavours = chosen_flavours or list(flavours)
         result = []
-        for flavour in chosen_flavours or flavours:
+        for pattern in patterns:
+            if not any(expand([pattern], bases[flavour]) for flavour in chosen_flavours):
+                sys.exit(f"make_tech: {label} names '{pattern}', which is no cell of the kit in "
+                         f"{', '.join(chosen_flavours)} ({', '.join(lef_name(flavour) for flavour in chosen_flavours)})")
+        for flavour in chosen_flavours:
             picked = [base for base in expand(patterns, bases[flavour]) if base not in keep]
-            result.extend(full(picked, flavour))
+            result.extend(base + suffix[flavour] for base in picked)
         return result
 
-    def single(base, flavour=main_flavour):
+    def single(label, base, flavour=main_flavour):
         name = base + suffix[flavour]
         if name not in cells[flavour]:
-            sys.exit(f"make_tech: {name} is not in the kit")
+            sys.exit(f"make_tech: {label} names '{base}', which is no cell of the kit in {flavour} "
+                     f"({lef_name(flavour)})")
         return name
 
-    dont_use = across(lists["dont_use"], keep=set(lists["dont_use_keep"]))
-    synthesis_dont_use = sorted(set(dont_use) | set(across(lists["synthesis_dont_use"])))
-    clock_tree = across(lists["clock_tree"], chosen_flavours=lists["clock_tree_flavours"])
-    hold = across(lists["hold"], chosen_flavours=lists["hold_flavours"])
-    fill = [single(base, flavour) for flavour in flavours for base in lists["fill"]]
-    tie = {"high": single(lists["tie_high"]), "low": single(lists["tie_low"])}
-    tap = single(lists["tap"])
+    def entry(key, source=options.settings):
+        return f"{source} [lists] {key}"
 
-    every_cell = {name for names in cells.values() for name in names}
-    for label, names in (("dont_use", dont_use), ("clock_tree", clock_tree), ("hold", hold), ("fill", fill)):
-        stray = [name for name in names if name not in every_cell]
-        if stray:
-            sys.exit(f"make_tech: {label} names cells outside the kit: {stray}")
+    keep = set(lists["dont_use_keep"])
+    across(entry("dont_use_keep"), keep)
+    across(entry("dont_use", options.block), block_dont_use)
+    dont_use = across(entry("dont_use"), lists["dont_use"] + block_dont_use, keep=keep)
+    synthesis_dont_use = sorted(set(dont_use) | set(across(entry("synthesis_dont_use"), lists["synthesis_dont_use"])))
+    clock_tree = across(entry("clock_tree"), lists["clock_tree"], chosen_flavours=lists["clock_tree_flavours"])
+    hold = across(entry("hold"), lists["hold"], chosen_flavours=lists["hold_flavours"])
+    fill = [single(entry("fill"), base, flavour) for flavour in flavours for base in lists["fill"]]
+    tie = {"high": single(entry("tie_high"), lists["tie_high"]), "low": single(entry("tie_low"), lists["tie_low"])}
+    tap = single(entry("tap"), lists["tap"])
+
     barred = set(dont_use)
-    for label, names in (("clock_tree", clock_tree), ("hold", hold)):
+    for key, names in (("clock_tree", clock_tree), ("hold", hold)):
         if barred & set(names):
-            sys.exit(f"make_tech: {label} holds don't-use cells: {sorted(barred & set(names))}")
+            sys.exit(f"make_tech: {entry(key)} holds don't-use cells: {sorted(barred & set(names))}")
 
     lists_dir = out / "lists"
     for label, names in (("dont_use", dont_use), ("synthesis_dont_use", synthesis_dont_use),
@@ -243,10 +260,14 @@ def main():
     ]
     write_if_changed(out / "tech.mk", "\n".join(make_lines) + "\n")
 
+    # tech.mk names the output folder, so it is left out of the hashes.
+    outputs = sorted(set(path for path in WRITTEN if path.name != "tech.mk"))
     manifest = {
-        "settings": str(options.settings),
+        "settings": {str(options.settings): digest(options.settings), str(options.block): digest(options.block)},
         "platform": str(platform),
+        "macros": macros,
         "inputs": {str(path): digest(path) for path in sorted(set(inputs))},
+        "outputs": {str(path.relative_to(out)): digest(path) for path in outputs},
         "counts": {
             "cells": {flavour: len(names) for flavour, names in cells.items()},
             "dont_use": len(dont_use),

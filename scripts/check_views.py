@@ -1,0 +1,643 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_views.py: hand-off views against the routed block
+# ----------------------------------------------------------------------------
+
+import sys
+
+sys.dont_write_bytecode = True
+
+import argparse
+import bisect
+import fnmatch
+import hashlib
+import re
+import tomllib
+from pathlib import Path
+
+import check_report
+import layout_db
+
+CORNERS         = ("SS", "TT", "FF")
+BUDGET_CORNER   = "SS"
+FUNCTIONAL_MODE = "func"
+SHIFT_MODE      = "shift"
+SHAPE_TOL       = 0.0005          # um, half a database unit
+
+
+class ParseError(layout_db.ParseError):
+    pass
+
+
+# ---------------------------------------------------------------- Liberty
+LIBERTY_TOKEN = re.compile(
+    r"\s*(?:(\})"
+    r"|([\w.]+)\s*\(([^()]*)\)\s*(\{|;)"
+    r"|([\w.]+)\s*:\s*(\"(?:[^\"\\]|\\.)*\"|[^;{}]*?)\s*;)", re.S)
+
+
+def unquote(text):
+    text = text.strip()
+    return text[1:-1] if len(text) >= 2 and text[0] == text[-1] == '"' else text
+
+
+def split_args(text):
+    quoted = re.findall(r'"((?:[^"\\]|\\.)*)"', text)
+    return quoted if quoted else [arg.strip() for arg in text.split(",") if arg.strip()]
+
+
+def read_liberty(path):
+    """The library group as nested dicts: kind, args, attributes, complex, groups."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    root = {"kind": None, "args": [], "attributes": {}, "complex": {}, "groups": []}
+    stack = [root]
+    position = 0
+    while True:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            if text[position:].strip():
+                line = text.count("\n", 0, position) + 1
+                raise ParseError(f"{path}:{line}: unreadable Liberty")
+            break
+        position = match.end()
+        close, kind, args, opener, name, value = match.groups()
+        if close:
+            if len(stack) == 1:
+                raise ParseError(f"{path}: unbalanced braces")
+            stack.pop()
+        elif kind and opener == "{":
+            group = {"kind": kind, "args": split_args(args),
+                     "attributes": {}, "complex": {}, "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif kind:
+            stack[-1]["complex"].setdefault(kind, []).append(split_args(args))
+        else:
+            stack[-1]["attributes"][name] = unquote(value)
+    if len(stack) != 1 or len(root["groups"]) != 1 or root["groups"][0]["kind"] != "library":
+        raise ParseError(f"{path}: no single library group")
+    return root["groups"][0]
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[,\s]+", text.strip()) if value]
+
+
+def table(group, templates):
+    """(axes, values) of a lookup table: axes as [(variable, index)], values as rows."""
+    rows = [numbers(row) for row in next(iter(group["complex"].get("values", [])), [])]
+    if not rows:
+        raise ParseError(f"{group['kind']} table without values")
+    template = templates.get(group["args"][0] if group["args"] else "scalar", {})
+    axes = []
+    for number in (1, 2):
+        variable = template.get(f"variable_{number}")
+        if variable is None:
+            break
+        inline = group["complex"].get(f"index_{number}")
+        index = numbers(inline[0][0]) if inline else template.get(f"index_{number}")
+        axes.append((variable, index))
+    return axes, rows
+
+
+def interpolate(index, values, x):
+    if len(index) == 1:
+        return values[0]
+    at = min(max(bisect.bisect_left(index, x), 1), len(index) - 1)
+    x0, x1 = index[at - 1], index[at]
+    return values[at - 1] + (values[at] - values[at - 1]) * (x - x0) / (x1 - x0)
+
+
+def table_at_load(group, templates, load):
+    """Worst value at the load, over every input transition."""
+    axes, rows = table(group, templates)
+    if not axes:
+        return max(max(row) for row in rows)
+    flat = [value for row in rows for value in row]
+    if len(axes) == 1:
+        variable, index = axes[0]
+        return interpolate(index, flat, load) if "capacitance" in variable else max(flat)
+    (first, first_index), (second, second_index) = axes
+    if "capacitance" in second:
+        return max(interpolate(second_index, row, load) for row in rows)
+    if "capacitance" in first:
+        return max(interpolate(first_index, [row[column] for row in rows], load)
+                   for column in range(len(rows[0])))
+    return max(flat)
+
+
+def library_view(path):
+    """Pins of the one cell: direction and timing arcs by type and clock."""
+    library = read_liberty(path)
+    templates = {}
+    for group in library["groups"]:
+        if group["kind"] == "lu_table_template":
+            template = dict(group["attributes"])
+            for number in (1, 2):
+                index = group["complex"].get(f"index_{number}")
+                if index:
+                    template[f"index_{number}"] = numbers(index[0][0])
+            templates[group["args"][0]] = template
+    cells = [group for group in library["groups"] if group["kind"] == "cell"]
+    if len(cells) != 1:
+        raise ParseError(f"{path}: {len(cells)} cells, expected one")
+
+    pins = {}
+
+    def add_pin(name, group, direction):
+        arcs = []
+        for timing in (child for child in group["groups"] if child["kind"] == "timing"):
+            tables = {child["kind"]: child for child in timing["groups"]}
+            arcs.append({"type": timing["attributes"].get("timing_type", "combinational"),
+                         "clock": timing["attributes"].get("related_pin"), "tables": tables})
+        pins[name] = {"direction": group["attributes"].get("direction", direction), "arcs": arcs}
+
+    for group in cells[0]["groups"]:
+        if group["kind"] == "pin":
+            add_pin(group["args"][0], group, None)
+        elif group["kind"] == "bus":
+            members = [child for child in group["groups"] if child["kind"] == "pin"]
+            if not members:
+                raise ParseError(f"{path}: bus {group['args'][0]} has no bit pins")
+            for member in members:
+                add_pin(member["args"][0], member, group["attributes"].get("direction"))
+    header = {key: library["attributes"].get(key) for key in ("nom_voltage", "nom_temperature")}
+    return {"name": library["args"][0], "cell": cells[0]["args"][0], "header": header,
+            "pins": pins, "templates": templates}
+
+
+def arc_value(view, arc, kinds, load=None):
+    values = []
+    for kind in kinds:
+        if kind in arc["tables"]:
+            values.append(table_at_load(arc["tables"][kind], view["templates"], load or 0.0))
+    if not values:
+        raise ParseError(f"arc {arc['type']} to {arc['clock']} has none of {kinds}")
+    return max(values)
+
+
+def find_arc(view, port, kind, clock):
+    pin = view["pins"].get(port)
+    if pin is None:
+        return None
+    return next((arc for arc in pin["arcs"] if arc["type"] == kind and arc["clock"] == clock), None)
+
+
+def kit_header(path):
+    with open(path) as stream:
+        text = stream.read(200000)
+    found = {}
+    for key in ("nom_voltage", "nom_temperature"):
+        match = re.search(rf"^\s*{key}\s*:\s*([-\d.]+)\s*;", text, re.M)
+        if not match:
+            raise ParseError(f"{path}: no {key}")
+        found[key] = match.group(1)
+    return found
+
+
+# ---------------------------------------------------------------- DEF and LEF
+ORIENT = {
+    "N":  lambda x, y: (x, y),   "S":  lambda x, y: (-x, -y),
+    "W":  lambda x, y: (-y, x),  "E":  lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),  "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),   "FE": lambda x, y: (-y, -x),
+}
+
+
+def def_pins(path):
+    """Die box and every pin's direction, use and shapes in um."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text, re.M)
+    if not units or not die:
+        raise ParseError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    box = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points))
+
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise ParseError(f"{path}: no PINS section")
+    pins = {}
+    for statement in re.split(r";\s*\n", section.group(1)):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        if not statement.startswith("- "):
+            raise ParseError(f"{path}: unreadable pin '{statement[:60]}'")
+        if "+ POLYGON" in statement or "+ VIA" in statement:
+            raise ParseError(f"{path}: pin {statement.split()[1]} has polygons or vias")
+        name = layout_db.plain_name(statement.split()[1])
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        shapes = []
+        parts = statement.split("+ PORT")[1:] or [statement]
+        for part in parts:
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", part)
+            if not place:
+                raise ParseError(f"{path}: pin {name} is not placed")
+            origin_x, origin_y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+            for layer, x0, y0, x1, y1 in re.findall(
+                    r"\+ LAYER (\S+)(?: (?:SPACING|DESIGNRULEWIDTH|MASK) \d+)* "
+                    r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", part):
+                corners = [ORIENT[orient](int(x), int(y)) for x, y in ((x0, y0), (x1, y1))]
+                xs = [origin_x + x for x, _ in corners]
+                ys = [origin_y + y for _, y in corners]
+                shapes.append((layer, min(xs) / scale - box[0], min(ys) / scale - box[1],
+                               max(xs) / scale - box[0], max(ys) / scale - box[1]))
+        if not shapes:
+            raise ParseError(f"{path}: pin {name} has no shape")
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    return (0.0, 0.0, box[2] - box[0], box[3] - box[1]), pins
+
+
+def lef_origin(path, top):
+    text = Path(path).read_text()
+    macro = re.search(rf"^\s*MACRO\s+{re.escape(top)}\b(.*?)^\s*END\s+{re.escape(top)}\b", text, re.S | re.M)
+    if not macro:
+        raise ParseError(f"{path}: no MACRO {top}")
+    origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", macro.group(1), re.M)
+    return (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+
+
+def edge_of(shape, die):
+    _, x0, y0, x1, y1 = shape
+    if abs(x0 - die[0]) <= SHAPE_TOL:
+        return "west"
+    if abs(x1 - die[2]) <= SHAPE_TOL:
+        return "east"
+    if abs(y0 - die[1]) <= SHAPE_TOL:
+        return "south"
+    if abs(y1 - die[3]) <= SHAPE_TOL:
+        return "north"
+    return "inside"
+
+
+def shape_text(shape):
+    layer, x0, y0, x1, y1 = shape
+    return f"{layer} ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f})"
+
+
+def same_shapes(first, second):
+    def key(shapes):
+        return sorted((layer, round(x0, 3), round(y0, 3), round(x1, 3), round(y1, 3))
+                      for layer, x0, y0, x1, y1 in shapes)
+    left, right = key(first), key(second)
+    return len(left) == len(right) and all(
+        a[0] == b[0] and all(abs(p - q) <= SHAPE_TOL for p, q in zip(a[1:], b[1:])) for a, b in zip(left, right))
+
+
+# ---------------------------------------------------------------- netlist and constraints
+def port_declarations(path, top):
+    text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+    module = re.search(rf"^\s*module\s+{re.escape(top)}\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not module:
+        raise ParseError(f"{path}: module {top} not found")
+    ports = {}
+    for kind, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+                                            module.group(1), re.M):
+        for name in names.split(","):
+            name = layout_db.plain_name(name)
+            if not msb:
+                ports[name] = kind.upper()
+                continue
+            step = -1 if int(msb) >= int(lsb) else 1
+            for index in range(int(msb), int(lsb) + step, step):
+                ports[f"{name}[{index}]"] = kind.upper()
+    if not ports:
+        raise ParseError(f"{path}: no port declarations")
+    return ports
+
+
+def session_constraints(path):
+    """Clock periods, drivers and the clock of each port's external delay."""
+    clocks, ports, drivers = {}, {}, []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "create_clock":
+            name = re.search(r"-name\s+\{?([^\s}]+)", line)
+            period = re.search(r"-period\s+([-\d.]+)", line)
+            if not name or not period:
+                raise ParseError(f"{path}:{number}: unreadable create_clock")
+            clocks[name.group(1)] = float(period.group(1))
+        elif words[0] in ("set_driving_cell", "set_input_transition"):
+            drivers.append(f"line {number}: {words[0]}")
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"-clock\s+(?:\[get_clocks\s+\{?([^\s}\]]+)\}?\]|\{?([^\s}]+)\}?)", line)
+            targets = re.search(r"\[get_ports\s+(\{[^}]*\}|\S+?)\]\s*$", line)
+            if not clock or not targets:
+                raise ParseError(f"{path}:{number}: unreadable {words[0]}")
+            direction = "INPUT" if words[0] == "set_input_delay" else "OUTPUT"
+            for port in targets.group(1).strip("{}").split():
+                ports[layout_db.plain_name(port)] = (direction, clock.group(1) or clock.group(2))
+    return clocks, ports, drivers
+
+
+def config_entries(path):
+    """[[timing.clock]], [[timing.port]] and [[inserted]] entries, included file first."""
+    settings = tomllib.loads(Path(path).read_text())
+    clocks, ports, inserted = [], [], []
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        more_clocks, more_ports, more_inserted = config_entries(Path(name))
+        clocks += more_clocks
+        ports += more_ports
+        inserted += more_inserted
+    clocks += settings.get("timing", {}).get("clock", [])
+    ports += settings.get("timing", {}).get("port", [])
+    inserted += settings.get("inserted", [])
+    return clocks, ports, inserted
+
+
+def name_matches(pattern, name):
+    if not any(char in pattern for char in "*?"):
+        return pattern == name
+    return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
+
+
+def entry_for(entries, name, mode, key=None):
+    chosen = [entry for entry in entries
+              if mode in entry.get("modes", [mode]) and (key is None or key in entry)]
+    exact = [entry for entry in chosen if entry["name"] == name]
+    return next(iter(exact), None) or next((entry for entry in chosen if name_matches(entry["name"], name)), None)
+
+
+# ---------------------------------------------------------------- checks
+def check_files(report, handoff, top, extraction):
+    expected = [handoff / "gds" / f"{top}.gds", handoff / "lef" / f"{top}.lef",
+                handoff / "netlist" / f"{top}.v", handoff / "sdc" / "func.sdc", handoff / "sdc" / "shift.sdc"]
+    expected += [handoff / "lib" / f"{top}_{corner}.lib" for corner in CORNERS]
+    spefs = [handoff / "spef" / f"{top}_{corner}.spef" for corner in CORNERS]
+    missing = [str(path.relative_to(handoff)) for path in expected + spefs
+               if not path.is_file() or path.stat().st_size == 0]
+    report.add("files", not missing, f"{len(expected) + len(spefs) - len(missing)} of {len(expected) + len(spefs)}",
+               f"missing: {', '.join(missing)}" if missing else "GDS, LEF, netlist, SDC of both modes, "
+               "Liberty and SPEF of each corner")
+    if missing:
+        raise ParseError("views missing, nothing further is judged")
+
+    digest = hashlib.sha256(Path(extraction).read_bytes()).hexdigest()
+    differ = [path.name for path in spefs if hashlib.sha256(path.read_bytes()).hexdigest() != digest]
+    design = []
+    for path in spefs:
+        with open(path, errors="replace") as stream:
+            if not re.search(rf'^\*DESIGN\s+"{re.escape(top)}"', stream.read(2000), re.M):
+                design.append(path.name)
+    report.add("spef", not differ and not design, f"{len(spefs) - len(differ)} of {len(spefs)} equal",
+               "; ".join([f"{name} differs from the extraction" for name in differ] +
+                         [f"{name} names another design" for name in design])
+               or "each corner's file is the extraction with the kit's one set of rules")
+
+
+def check_ports(report, ports, supplies, lef_pins, views, handoff_ports):
+    faults = []
+    for name, direction in ports.items():
+        pin = lef_pins.get(name)
+        if pin is None:
+            faults.append(f"{name} not in the LEF")
+        elif pin["direction"] != direction:
+            faults.append(f"{name} {pin['direction']} in the LEF")
+        for corner, view in views.items():
+            found = view["pins"].get(name)
+            if found is None:
+                faults.append(f"{name} not in the {corner} Liberty")
+            elif (found["direction"] or "").upper() != direction:
+                faults.append(f"{name} {found['direction']} in the {corner} Liberty")
+        if handoff_ports.get(name) != direction:
+            faults.append(f"{name} {handoff_ports.get(name, 'missing')} in the hand-off netlist")
+    extra = [f"{name} in the LEF only" for name in lef_pins if name not in ports and name not in supplies]
+    for corner, view in views.items():
+        extra += [f"{name} in the {corner} Liberty only" for name in view["pins"]
+                  if name not in ports and name not in supplies]
+    extra += [f"{name} in the hand-off netlist only" for name in handoff_ports if name not in ports]
+    report.add("ports", not faults and not extra, f"{len(ports)} ports",
+               "; ".join((faults + extra)[:6]) or
+               f"each in the LEF, the {', '.join(views)} Liberty and the netlist with its direction")
+
+
+def check_outline(report, lef_size, die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    ok = abs(lef_size[0] - width) <= SHAPE_TOL and abs(lef_size[1] - height) <= SHAPE_TOL
+    report.add("outline", ok, f"{lef_size[0]:.3f} x {lef_size[1]:.3f}", f"DIEAREA {width:.3f} x {height:.3f} um")
+
+
+def check_pin_shapes(report, pins, lef_pins, origin, die):
+    faults, edges = [], {}
+    for name, pin in sorted(pins.items()):
+        lef = lef_pins.get(name)
+        if lef is None:
+            faults.append(f"{name} has no LEF pin")
+            continue
+        lef_shapes = [(layer, x0 - origin[0], y0 - origin[1], x1 - origin[0], y1 - origin[1])
+                      for layer, x0, y0, x1, y1 in lef["rects"]]
+        if pin["use"] in ("POWER", "GROUND"):
+            if (lef["use"] or "SIGNAL") != pin["use"] or not same_shapes(lef_shapes, pin["shapes"]):
+                faults.append(f"{name}: LEF {lef['use']} with {len(lef_shapes)} shapes, "
+                              f"DEF {pin['use']} with {len(pin['shapes'])}")
+            continue
+        routed = {(shape[0], edge_of(shape, die)) for shape in pin["shapes"]}
+        abstract = {(shape[0], edge_of(shape, die)) for shape in lef_shapes}
+        for layer, edge in routed:
+            edges[edge] = edges.get(edge, 0) + 1
+        if routed != abstract or not same_shapes(lef_shapes, pin["shapes"]):
+            faults.append(f"{name}: LEF {', '.join(shape_text(shape) for shape in lef_shapes[:2])} "
+                          f"against DEF {', '.join(shape_text(shape) for shape in pin['shapes'][:2])}")
+    signal = sum(1 for pin in pins.values() if pin["use"] not in ("POWER", "GROUND"))
+    figure = " ".join(f"{edge[0].upper()} {count}" for edge, count in sorted(edges.items()))
+    report.add("pins", not faults, figure or "none",
+               "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+               if faults else f"{signal} signal pins and {len(pins) - signal} supplies: "
+               "each LEF shape on the layer, edge and place of the routed pin")
+
+
+def check_sessions(report, sessions, config_clocks):
+    faults = []
+    for corner, (clocks, ports, drivers) in sessions.items():
+        faults += [f"{corner} {driver}" for driver in drivers]
+        for entry in config_clocks:
+            if FUNCTIONAL_MODE not in entry.get("modes", [FUNCTIONAL_MODE]) or entry["name"] == "*":
+                continue
+            period = clocks.get(entry["name"])
+            if period is None or abs(period - 1000 * entry["period_ns"]) > 0.01:
+                faults.append(f"{corner} {entry['name']} period {period}, expected {1000 * entry['period_ns']:.0f}")
+        if not ports:
+            faults.append(f"{corner} times no port")
+    report.add("sessions", not faults, f"{len(sessions)} sessions",
+               "; ".join(faults[:4]) or "each view from the functional constraints of its own session, "
+               "with no driving cell or input transition")
+
+
+def check_arcs(report, corner, view, clocked, unread):
+    faults, counted = [], {"INPUT": 0, "OUTPUT": 0}
+    for port, (direction, clock) in sorted(clocked.items()):
+        if direction == "INPUT" and port in unread:
+            continue
+        kind = "setup_rising" if direction == "INPUT" else "rising_edge"
+        if find_arc(view, port, kind, clock) is None:
+            faults.append(f"{port} has no {kind} arc to {clock}")
+        else:
+            counted[direction] += 1
+    report.add(f"arcs.{corner}", not faults, f"{counted['INPUT']} in, {counted['OUTPUT']} out",
+               "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+               if faults else f"setup and clock-to-output arcs to each port's clock, "
+               f"{len(unread)} unread inputs without ({', '.join(sorted(unread)[:5])})")
+
+
+def check_corners(report, views, kits, clocked, load):
+    worst, faults = {}, []
+    outputs = [(port, clock) for port, (direction, clock) in clocked.items() if direction == "OUTPUT"]
+    for corner, view in views.items():
+        for key, value in kits[corner].items():
+            if view["header"].get(key) is None or abs(float(view["header"][key]) - float(value)) > 1e-6:
+                faults.append(f"{corner} {key} {view['header'].get(key)}, the kit's {value}")
+        arcs = [find_arc(view, port, "rising_edge", clock) for port, clock in outputs]
+        worst[corner] = max(arc_value(view, arc, ("cell_rise", "cell_fall"), load) for arc in arcs if arc)
+    ordered = all(worst[slow] > worst[fast] for slow, fast in zip(CORNERS, CORNERS[1:]))
+    if not ordered:
+        faults.append("clock-to-output does not fall from SS to FF, so a view took another corner's delays")
+    report.add("corners", not faults, ", ".join(f"{corner} {value:.1f}" for corner, value in worst.items()),
+               "; ".join(faults) or f"worst clock-to-output (ps) at {load:g} fF, and the kit's voltage and "
+               "temperature in each view")
+
+
+# The parent clocks its port registers between the view's earliest and latest
+# insertion delay after the clock pin, so an input is judged with the latest
+# and an output with the earliest. Scan ports carry data only in shift mode
+# and are judged against its period and budget.
+#   setup + latest insertion + budget + uncertainty <= period
+#   clock-to-output at the port's load - earliest insertion + budget + uncertainty <= period
+def check_budgets(report, view, clocked, unread, config_clocks, config_ports, inserted):
+    scan_patterns = [pattern for entry in inserted for pattern in entry.get("ports", [])]
+    latency = {}
+    groups = {}
+    for port, (direction, clock) in sorted(clocked.items()):
+        if direction == "INPUT" and port in unread:
+            continue
+        scan = next((pattern for pattern in scan_patterns if name_matches(pattern, port)), None)
+        mode = SHIFT_MODE if scan else FUNCTIONAL_MODE
+        bound = "input_ns" if direction == "INPUT" else "output_ns"
+        entry = entry_for(config_ports, port, mode, bound)
+        clock_entry = entry_for(config_clocks, clock, mode)
+        if entry is None or clock_entry is None:
+            raise ParseError(f"no {mode} budget or clock for {port}")
+        stem = (scan or entry["name"]).split("_")[0]
+        key = f"budget.{stem}_{'in' if direction == 'INPUT' else 'out'}"
+
+        if clock not in latency:
+            early = find_arc(view, clock, "min_clock_tree_path", None)
+            late = find_arc(view, clock, "max_clock_tree_path", None)
+            if early is None or late is None:
+                raise ParseError(f"{BUDGET_CORNER} Liberty gives no insertion delay for {clock}")
+            latency[clock] = (arc_value(view, early, ("cell_rise",)), arc_value(view, late, ("cell_rise",)))
+        early, late = latency[clock]
+
+        budget = 1000 * entry[bound][1]
+        period = 1000 * clock_entry["period_ns"]
+        uncertainty = 1000 * clock_entry["uncertainty_ns"][1]
+        if direction == "INPUT":
+            arc = find_arc(view, port, "setup_rising", clock)
+            if arc is None:
+                continue
+            value = arc_value(view, arc, ("rise_constraint", "fall_constraint"))
+            used = value + late + budget + uncertainty
+            formula = f"setup {value:.1f} + insertion {late:.1f}"
+            unbalanced = period - (value + budget + uncertainty)
+        else:
+            arc = find_arc(view, port, "rising_edge", clock)
+            if arc is None:
+                continue
+            load = entry.get("load_ff", 0.0)
+            value = arc_value(view, arc, ("cell_rise", "cell_fall"), load)
+            used = value - early + budget + uncertainty
+            formula = f"clock to output {value:.1f} at {load:g} fF - insertion {early:.1f}"
+            unbalanced = period - (value + budget + uncertainty)
+        margin = period - used
+        record = groups.setdefault(key, {"count": 0, "worst": None})
+        record["count"] += 1
+        if record["worst"] is None or margin < record["worst"][0]:
+            record["worst"] = (margin, f"{port}: {formula} + budget {budget:.0f} + uncertainty "
+                                       f"{uncertainty:.0f} <= {period:.0f} ({mode}); "
+                                       f"unbalanced parent {unbalanced:.1f}")
+
+    expected = {f"budget.{entry['name'].split('_')[0]}_{'in' if bound == 'input_ns' else 'out'}"
+                for entry in config_ports for bound in ("input_ns", "output_ns")
+                if bound in entry and entry["name"] != "*" and FUNCTIONAL_MODE in entry.get("modes", [])}
+    for key in sorted(expected - set(groups)):
+        report.add(key, False, "no port", "no clocked port of this group has an arc")
+    for key, record in groups.items():
+        margin, detail = record["worst"]
+        count = record["count"]
+        report.add(key, margin >= 0, f"margin {margin:.1f} ps", f"{count} port{'s' if count > 1 else ''}, worst {detail}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", required=True, type=Path)
+    parser.add_argument("--session", required=True, type=Path, help="folder of session_CORNER.sdc")
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--netlist", required=True, type=Path, help="final netlist of the routed block")
+    parser.add_argument("--extraction", required=True, type=Path, help="SPEF of the routed block")
+    parser.add_argument("--config", required=True, type=Path, help="sign-off configuration")
+    parser.add_argument("--kit-lib", action="append", default=[], metavar="CORNER=LIB")
+    parser.add_argument("--top", default="piautos_cce")
+    options = parser.parse_args()
+
+    def body(report):
+        top, handoff = options.top, options.handoff
+        check_files(report, handoff, top, options.extraction)
+
+        lef = layout_db.read_lef(layout_db.kit_lef_files())
+        netlist = layout_db.read_verilog(options.netlist, top, lef)
+        ports = {name: port["direction"] for name, port in netlist.ports.items()}
+        unread = {name for name, port in netlist.ports.items()
+                  if port["direction"] == "INPUT" and not netlist.loads.get(netlist.resolve(port["net"]))}
+
+        die, pins = def_pins(options.def_file)
+        supplies = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+        routed_ports = {name: pin["direction"] for name, pin in pins.items() if name not in supplies}
+        if routed_ports != ports:
+            differ = sorted(set(routed_ports.items()) ^ set(ports.items()))
+            raise ParseError(f"the DEF and the final netlist disagree on ports: {differ[:4]}")
+
+        abstract = layout_db.read_lef([handoff / "lef" / f"{top}.lef"]).get(top)
+        if abstract is None or abstract["size"] is None:
+            raise ParseError(f"the LEF has no sized MACRO {top}")
+        views = {corner: library_view(handoff / "lib" / f"{top}_{corner}.lib") for corner in CORNERS}
+        handoff_ports = port_declarations(handoff / "netlist" / f"{top}.v", top)
+
+        check_ports(report, ports, supplies, abstract["pins"], views, handoff_ports)
+        check_outline(report, abstract["size"], die)
+        check_pin_shapes(report, pins, abstract["pins"], lef_origin(handoff / "lef" / f"{top}.lef", top), die)
+
+        sessions = {}
+        for corner in CORNERS:
+            path = options.session / f"session_{corner}.sdc"
+            if not path.is_file():
+                raise ParseError(f"no constraints of the {corner} session ({path})")
+            sessions[corner] = session_constraints(path)
+        config_clocks, config_ports, inserted = config_entries(options.config)
+        check_sessions(report, sessions, config_clocks)
+
+        for corner in CORNERS:
+            check_arcs(report, corner, views[corner], sessions[corner][1], unread)
+
+        kits = {}
+        for item in options.kit_lib:
+            corner, _, path = item.partition("=")
+            kits[corner] = kit_header(path)
+        if set(kits) != set(CORNERS):
+            raise ParseError(f"--kit-lib gives {sorted(kits)}, expected {list(CORNERS)}")
+        load = max(entry.get("load_ff", 0.0) for entry in config_ports if "output_ns" in entry)
+        check_corners(report, views, kits, sessions[BUDGET_CORNER][1], load)
+        check_budgets(report, views[BUDGET_CORNER], sessions[BUDGET_CORNER][1], unread,
+                      config_clocks, config_ports, inserted)
+
+    check_report.run(check_report.Report("views"), body)
+
+
+if __name__ == "__main__":
+    main()
