@@ -338,6 +338,36 @@ scan-shift-final: $(RESULTS)/6_final.gds
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
 
+# ---------------------------------------------------------------- bench, project runs
+# Runs outside the sign-off bench, each built in a folder of its own: the
+# descriptor timing checks bound into tile control with their proof, random
+# synchronizer latency, and the design and the rate rule at six and seven
+# lanes. None counts in the sign-off figures.
+BENCH_WORK ?= $(BUILD_DIR)/bench_project
+
+.PHONY: bench-project bench-descriptor bench-sync-latency bench-lanes ci-bench
+
+bench-project: bench-descriptor bench-sync-latency bench-lanes
+
+bench-descriptor:
+	@mkdir -p $(BENCH_WORK)
+	status=0; \
+	BENCH_BUILD=$(BENCH_WORK)/descriptor BENCH_EXTRA=tb/cce_tile_ctrl_checks.sv tb/run.sh || status=1; \
+	sby -f -d $(BENCH_WORK)/descriptor_proof tb/descriptor.sby > $(BENCH_WORK)/descriptor_proof.log 2>&1 || status=1; \
+	grep "DONE" $(BENCH_WORK)/descriptor_proof.log; exit $$status
+
+bench-sync-latency:
+	BENCH_BUILD=$(BENCH_WORK)/sync_latency BENCH_SWAP=rtl/cce_sync.sv=tb/cce_sync_latency.sv \
+	    BENCH_RUNS=tb/runs_sync_latency.txt tb/run.sh
+
+bench-lanes:
+	for lanes in 6 7; do \
+	    echo "RESIDUAL_LANES=$$lanes"; \
+	    BENCH_BUILD=$(BENCH_WORK)/lanes_$$lanes BENCH_OPTIONS=-DCCE_BENCH_LANES=$$lanes \
+	        BENCH_EXTRA=tb/cce_tile_ctrl_checks.sv BENCH_RUNS=tb/runs_lanes.txt tb/run.sh || exit 1; \
+	done
+# ---------------------------------------------------------------- end of bench, project runs
+
 # ---------------------------------------------------------------- sign-off
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
@@ -352,13 +382,16 @@ signoff: $(RESULTS)/6_final.gds
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-reset
+ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset
 
 ci-model:
 	$(MAKE) --no-print-directory test-model
 
 ci-function:
 	$(MAKE) --no-print-directory signoff-function
+
+ci-bench:
+	$(MAKE) --no-print-directory bench-project
 
 ci-place:
 	$(MAKE) --no-print-directory place

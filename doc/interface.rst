@@ -118,7 +118,9 @@ written, except on ``TABLE_ROW``.
 
 ``STATUS.CORE_ENABLED`` is the core's copy of ``CTRL.ENABLE`` seen through a
 synchronizer. ``STATUS.BUSY`` is set while a tile is in scan, encode or
-drain, or while a configuration transfer to the core is pending. After a
+drain, or while a configuration transfer to the core is pending. A tile is
+in drain until its last word has been taken on ``wb_*``, words waiting in
+the output queue included. After a
 transfer it stays set until two status words have come back from the core,
 so ``STATUS.CORE_ENABLED`` is current once ``STATUS.BUSY`` reads 0.
 ``STATUS.MALFORMED`` is sticky and cleared by writing 1 to bit 2.

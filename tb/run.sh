@@ -17,11 +17,23 @@ if [ "${1:-}" = "--four-state" ]; then
   fi
 fi
 out=${BENCH_BUILD:-build/tb}
+runs=${BENCH_RUNS:-tb/runs.txt}
 mkdir -p "$out"
 
+# Project-only builds: BENCH_SWAP replaces design files (rtl/a.sv=tb/b.sv),
+# BENCH_EXTRA adds files after the bench and BENCH_OPTIONS adds simulator
+# options such as defines. The sign-off bench sets none of them.
 models="tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x21.sv tb/models/ICGx1_ASAP7_75t_L.sv"
 design=$(sed -n '/"files"/,/\]/p' design.json | head -n 40 | grep -o '"rtl/[^"]*"' | tr -d '"' | tr '\n' ' ')
-bench="tb/cce_ref_pkg.sv tb/piautos_cce_tb.sv"
+for pair in ${BENCH_SWAP:-}; do
+  from=${pair%%=*}
+  to=${pair#*=}
+  case " $design " in
+    *" $from "*) design=$(echo " $design " | sed "s# $from # $to #") ;;
+    *) echo "FAIL  $from is not a design file"; exit 1 ;;
+  esac
+done
+bench="tb/cce_ref_pkg.sv tb/piautos_cce_tb.sv ${BENCH_EXTRA:-}"
 echo $models $design $bench | tr ' ' '\n' > "$out/files.f"
 
 # ----------------------------------------------------------------------------
@@ -30,7 +42,8 @@ echo $models $design $bench | tr ' ' '\n' > "$out/files.f"
 
 if [ "$simulator" = verilator ]; then
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-         --top-module piautos_cce_tb -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1; then
+         ${BENCH_OPTIONS:-} --top-module piautos_cce_tb -Mdir "$out/obj" -f "$out/files.f" \
+         > "$out/build.log" 2>&1; then
     tail -n 30 "$out/build.log"
     echo "FAIL  build (log in $out/build.log)"
     exit 1
@@ -57,15 +70,16 @@ while read -r args; do
   code=$?
   seconds=$(( $(date +%s) - start ))
 
-  # The simulator's own closing lines start with "- "
-  last=$(grep -v '^- ' "$log" | tail -n 1)
+  # The simulator's own closing lines start with "- ", and bound checks
+  # print their counts after the bench's last line
+  last=$(grep -v '^- \|^CHECKS ' "$log" | tail -n 1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "pass  $args  (${seconds} s)"
   else
     echo "FAIL  $args  (${seconds} s, log in $log)"
-    grep -m 3 "BENCH FAIL" "$log"
+    grep -m 3 "BENCH FAIL\|%Error" "$log"
     status=1
   fi
-done < tb/runs.txt
+done < "$runs"
 
 exit $status
