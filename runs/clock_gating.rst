@@ -73,5 +73,41 @@ floorplan check and the early sign-off pass. Sign-off's coverage, mutants
 and the gate-level runs of the synthesized netlist pass, as do its
 crossing, structure, equivalence and RTL checks on the placed DEF.
 
-Routing, the final netlist's gate-level runs and the sign-off timing, power
-and IR checks were not run, so the saving in clock power is not measured.
+Routing and the sign-off of the gated block came after this run, in runs
+gated_trial and signoff_closure (section 4).
+
+4. After Routing
+================
+
+Run gated_trial took commit 0d73a41 (the gates without the reset change)
+through routing with the flow settings of signoff_full, and sign-off read
+its power on the same workload as signoff_full. Run signoff_closure is the
+whole sign-off of the closed block, whose workload gained five dense tiles
+in 200 (tb/README.rst), so its power is not comparable one to one with the
+first two.
+
+.. table:: Sign-off power at TT on the workload (mW)
+
+   ===================  ============  ===========  ===============
+   Figure               signoff_full  gated_trial  signoff_closure
+   ===================  ============  ===========  ===============
+   Total                60.9          56.7         56.9
+   Macros               44.4          44.4         44.5
+   Clock trees          3.7           2.9          3.0
+   Sequential           --            6.2          6.3
+   Leakage              --            1.0          1.1
+   ===================  ============  ===========  ===============
+
+On the same workload the gates took 4.2 mW, a quarter of the power outside
+the macros. The worst gating checks of signoff_closure are at the ICG enable
+pins::
+
+    setup, func, SS   +191.8 ps   u_frag_in.u_in_gate.u_icg/ENA from frag_valid
+    hold,  func, FF    +42.0 ps   u_apb_regs.g_data_byte[3].u_gate.u_icg/ENA from apb_pstrb[3]
+
+Sign-off times them with the setup and hold arcs of the ICG cell, in both
+modes. The tree is built through the gates, each of which the placer puts
+by the cells it drives. The distance from each gate to its bank was not
+measured. The gate-level runs of both netlists, equivalence,
+the scan shift through all 16 chains of the final netlist and the
+four-state reset check pass on that layout.

@@ -179,15 +179,63 @@ The table below sets its figures against those of the signed-off layout.
    Standard-cell area (um2)            5,304           5,335
    ==================================  ==============  ==============
 
-6. Not Checked
+6. Gated RTL
+============
+
+The core clock gates (run clock_gating) add a gate and a sub-tree in front
+of almost every register bank. The next builds took the gated RTL from the
+floorplan to extraction on eight threads. Extraction now also carries the
+kit's via resistance (6 to 17 ohm a cut), which sign-off's extraction uses
+and the earlier runs lacked, and the table was refitted to it.
+
+.. table:: Runs on the gated RTL
+
+   ============  =============================================  ================  ================
+   Run           Global-route estimate                          SS max (over 5%)  FF max (over 5%)
+   ============  =============================================  ================  ================
+   gated_table1  Table fitted on the trial layout, fitted vias  +5.07% (1)        +5.87% (3)
+   gated_table2  Table refitted on gated_table1, fitted vias    +5.38% (10)       +6.95% (63)
+   gated_rules   Kit's extraction rules, fitted vias            +3.32% (0)        +5.69% (6)
+   gated_vias    Table refitted, every via at 1 ohm             +2.91% (0)        +1.90% (0)
+   ============  =============================================  ================  ================
+
+In gated_table1 the per-layer check failed as well (M7 C 5.7% over the fit),
+because M7's fitted capacitance moved from 0.212 to 0.201 fF/um between the
+trial and the gated layout, so the table was refitted for gated_table2. Its
+per-layer R and C then held within 0.6%, while the endpoints grew worse.
+
+The endpoints over 5% at FF were ``wb_addr`` and ``wb_data`` outputs. At
+the worst of them in gated_rules (``wb_addr[23]``, 284.8 ps estimated
+against 269.5 ps extracted) the launch clock was within 2.2 ps, and 16 ps
+lay in one stage, the 33 fF net from a repair buffer to the address select.
+Over all nets the estimate's total resistance was within 1.7% of
+extraction (median), but 12% high on the 179 nets over 20 fF. Estimated
+again on the gated_rules database with every via at 1 ohm, the 200 worst
+endpoints read +1.83% and -3.56% with the rules, and +4.00% and +4.30% with
+the table alone. The router's estimate counts the vias of its guides at
+more than their share of the delay, and the cause within the router was not
+found.
+
+The third attempt therefore gives the table's vias a value calibrated on
+endpoint arrival rather than fitted to net resistance: 1 ohm for every
+cut, while the metal layers keep their fitted values. rcx/correlate.py
+writes that value into the table with each fit and lists the fitted via
+resistance beside it in the correlation record. Run gated_vias, the first
+full build with it, read within 2.91% at SS and 1.90% at FF, with per-layer
+R and C within 1.5% of the fit, and the fitted table is the global-route
+setting again. The calibration was made on the gated_rules database and
+checked on the next layout, which it was not tuned on. Placement and the
+clock tree read no via resistance, so the calibrated value acts only at
+global route.
+
+7. Not Checked
 ==============
 
-The table meets 5% with 0.13 to 0.7 points to spare at FF in the runs with
-the new margins, and the rest of the error is the clock trunks' capacitance
-(M7 priced at 0.207 fF/um against 0.124). The core clock gating now in the
-RTL adds gated clock nets, so the next full build must pass
-``make rc-correlation`` before the rules are dropped for good. If it reads
-over 5%, the rules come back at global route.
+On the ungated RTL the table met 5% with 0.13 to 0.7 points to spare at
+FF, and the rest of the error there was the clock trunks' capacitance (M7
+priced at 0.207 fF/um against 0.124). On the gated RTL that margin was gone
+until the via calibration of section 6. The calibrated via value is one
+number for every cut and was not split by layer.
 
 The tree is still built and repaired with clock trunks priced on the
 default layers, because the clock layers are set at global route only.
