@@ -372,10 +372,18 @@ bench-lanes:
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-# The whole sign-off of the routed block, then the project's own checks.
+# The whole sign-off of the routed block at the release bars, which allow
+# nothing open, then the project's own checks, the hand-off views and
+# the records.
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP)
-	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan rc-correlation
+	signoff run signoff/$(TOP).toml --release --out $(BUILD_DIR)/signoff/$(TOP)
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan handoff records
+
+# A sign-off run that renews runs/signoff.csv, after a change that moves
+# the main figures. A release run compares with the record and cannot
+# write it.
+signoff-record: $(RESULTS)/6_final.gds
+	signoff run signoff/$(TOP).toml --record --out $(BUILD_DIR)/signoff/$(TOP)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, and the first failure fails the whole.

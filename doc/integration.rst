@@ -68,13 +68,32 @@ load or a longer wire eats into the budget of that interface.
 
 ``clk`` runs at 1.0 GHz and ``apb_clk`` at 200 MHz, asynchronous to each
 other. The block's own trees start at the pins. The parent should balance
-its tree to the block's insertion delay at the port registers, which the
-sign-off run reports per corner (``clock_arrival_*`` figures in
-runs/signoff.csv).
+its tree to the block's mean insertion delay at the port registers, given
+below per corner from the release run. Skew over all ``clk`` registers is
+27 ps and at the port registers 14 ps at SS.
 
-``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and synchronized
-inside the block in both clock domains. Either may be asserted at any time.
-What each reset alone does is given in the Piautos-CCE Interface, section 5.
+.. table:: Mean clock insertion delay at the port registers (ps)
+
+   ===========  =====  =====  =====
+   Clock        SS     TT     FF
+   ===========  =====  =====  =====
+   ``clk``      230.2  173.8  142.2
+   ``apb_clk``  105.2   76.5   60.7
+   ===========  =====  =====  =====
+
+The core clock reaches 96.7% of its flops through ICG cells, whose test
+enable is ``scan_en``. The macro clocks are never gated.
+
+``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and each is
+synchronized inside the block in both clock domains. Either may be asserted
+at any time. ``frag_ready``, ``wb_valid`` and ``apb_pready`` fall with the
+reset input, without a clock, and stay low until after release. Every flop
+but the synchronizer stages resets synchronously, one edge after the
+synchronizer's registered output falls, so both clocks must run while a
+reset is low, and each reset must stay low for at least three cycles of
+``apb_clk``, the slower clock. A word on ``wb_*`` that was not taken before
+``rst_n`` fell is lost, and so is every tile in flight. What each reset
+alone does is given in the Piautos-CCE Interface, section 5.
 
 4. Timing budgets
 =================
@@ -121,22 +140,65 @@ both modes and has no arc.
 The supplies are VDD and VSS on M9 straps, 1.6 um wide at a pitch of
 21.6 um for each net. The parent grid must join every M9 strap of each
 net at least every 40 um along it. The block's static IR drop was
-analysed with feed points at that spacing (``power.sources`` in
-signoff/piautos_cce.toml), with 6 mW for each 64x256 macro and 1 mW for
-each 64x21. The drop limit of 2% per rail is the block's whole share. The
-parent's own drop down to the M9 straps adds to it, so the chip budget
-must leave the block its 2% or the block must be analysed again with the
-parent's real feed points.
+analysed with feed points at that spacing on every strap (``power.sources``
+in signoff/piautos_cce.toml, written from the placed grid by
+flow/power_sources.py), with 6 mW for each 64x256 macro and 1 mW for
+each 64x21. The release run read 1.03% of drop on the worse rail against
+the limit of 2% per rail, which is the block's whole share. The parent's
+own drop down to the M9 straps adds to it, so the chip budget must leave
+the block its 2% or the block must be analysed again with the parent's
+real feed points.
 
-SRAM clocks are never gated, so the macros draw their clock power in every
-cycle that ``clk`` runs.
+Power on the sustained workload at TT is 56.9 mW, of which 44.5 mW is the
+macros' and 3.0 mW the clock trees'. The macros' figure rests on their
+typical-only views and the estimates above (section 7).
 
 6. Test
 =======
 
 Full scan uses 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with
-``scan_en`` high for shift. Chains 0 to 14 are on ``clk`` and chain 15 on
-``apb_clk``. ASAP7's scan flop has only an inverted output, so a chain may
-invert its data. The chain order is written by the flow
-(``scan_chains.txt``) and checked by ``make scan-shift``. The eight
-reset synchronizer stages are the only flops not on a chain.
+``scan_en`` high for shift at 100 MHz on both clocks. ``scan_en`` also
+opens every clock gate. ASAP7's scan flop has only an inverted output, so a
+chain may invert its data. The flow writes the chain order, with each
+chain's first and last flop, to scan_chains.txt in the layout's report
+folder (build/flow/reports/asap7/piautos_cce/base), and ``make
+scan-shift-final`` shifts a pattern through every chain of the final
+netlist. The eight reset synchronizer stages are the only flops not on a
+chain.
+
+.. table:: Scan chains
+
+   =========  ===========  ======
+   Chains     Clock        Length
+   =========  ===========  ======
+   0 to 14    ``clk``      376 or 377 (even chains 376, odd 377)
+   15         ``apb_clk``  344
+   =========  ===========  ======
+
+7. Macros
+=========
+
+The eight SRAM macros are the kit's fakeram views (fakeram7_64x256 and
+fakeram7_64x21), which exist at the typical corner only. Every corner times
+them from that view with a derate of 10% on their delays and checks,
+early and late, in place of the 5% on the cells. Their hold needs at the
+fast corner and their power are therefore estimates, and the block must be
+timed again when views of the real memories exist.
+
+8. Open Items and Known Limits
+==============================
+
+The items below were open at the release. Each is listed in the README
+with the run that measured it.
+
+.. table:: Open items
+
+   ===============================================  ==================================================================
+   Item                                             Figure and limit
+   ===============================================  ==================================================================
+   Macro views                                      Typical only, 10% derate (section 7)
+   Hold slack at FF                                 +8.0 ps, into a pointer-map buffer data input
+   Parent clocks registers at the block's pin       Writeback outputs fall short of 650 ps (section 4)
+   Liberty supplies                                 VDD and VSS appear as plain input pins
+   Hand-off SDC                                     Sources constraints/common.sdc and the sign-off helper by path
+   ===============================================  ==================================================================

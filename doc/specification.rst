@@ -13,8 +13,11 @@ Piautos-CCE is the multisample color compression encoder of one render
 backend. It takes 16x8-pixel tiles at 4x MSAA from the blend unit, two pixels
 per beat, and writes each tile to the color cache slice either coded or
 uncompressed. The block is one flat level, ``piautos_cce``, built on ASAP7 at
-1.0 GHz at SS (0.63 V, 100 C), with about 48,000 standard cells and eight
-SRAM macros.
+1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros and about 26,000
+standard cells at synthesis (31,500 after layout). The plan's estimate of
+48,000 cells was corrected to about 32,000 at synthesis and 36,300 after
+layout once the RTL was complete, and the core clock gates of section 10
+then took about 5,500 cells of hold multiplexers out of the register banks.
 
 A tile passes through three phases, each on its own buffer, so three tiles
 are in flight at once.
