@@ -6,7 +6,7 @@ SYNTH_EXE    ?= gatesyn
 PNR_EXE      ?= $(shell command -v laypnr)
 SIM_EXE      ?= poppy
 EQUIV_EXE    ?= eqcheck
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 # ---------------------------------------------------------------- synthesis
 # $(call synthesize,OUT_DIR,RESIDUAL_LANES[,1]) writes OUT_DIR/$(TOP).v with the
