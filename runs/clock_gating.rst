@@ -106,8 +106,10 @@ pins::
     hold,  func, FF    +42.0 ps   u_apb_regs.g_data_byte[3].u_gate.u_icg/ENA from apb_pstrb[3]
 
 Sign-off times them with the setup and hold arcs of the ICG cell, in both
-modes. The tree is built through the gates, each of which the placer puts
-by the cells it drives. The distance from each gate to its bank was not
-measured. The gate-level runs of both netlists, equivalence,
+modes. The tree is built through the gates, and the placer puts each gate
+by the cells it drives. scripts/clock_gate_distance.py, on the final
+netlist and DEF of signoff_closure, puts the 71 gates a median 2.3 um from
+the centre of their bank and at most 17.0 um (``u_ptr_coder.u_pair_gate``,
+whose 51 flops spread 32 um). The gate-level runs of both netlists, equivalence,
 the scan shift through all 16 chains of the final netlist and the
 four-state reset check pass on that layout.
