@@ -189,6 +189,15 @@ repair follow at both corners, with detailed placement. The stock repair
 after the tree is switched off, because it would time the ports against the
 ideal clock.
 
+The tree is built through the 71 ICG cells that the RTL instantiates. Each
+gate is a sink of the tree above it and drives a sub-tree of its own bank,
+which the placer keeps beside the gate (a median of 2.3 um between gate and
+bank centre, scripts/clock_gate_distance.py). With ``scan_en`` at 0 the
+gates pass the clock, so every repair, before the tree under ideal clocks
+and after it with propagated clocks, times the setup and hold checks of
+their enables as it does a flop's D pin. The sub-trees added about 30 ps of
+insertion and 8 ps of skew against the ungated block (run clock_gating).
+
 flow/clock_report.tcl gives insertion delay and skew for all registers,
 for the registers on port paths and for the macro clock pins, after the
 tree and after routing. Late figures are the slow corner's latest arrivals

@@ -14,7 +14,8 @@ backend. It takes 16x8-pixel tiles at 4x MSAA from the blend unit, two pixels
 per beat, and writes each tile to the color cache slice either coded or
 uncompressed. The block is one flat level, ``piautos_cce``, built on ASAP7 at
 1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros and about 26,000
-standard cells at synthesis (31,500 after layout). The plan's estimate of
+standard cells at synthesis (31,500 after layout, run signoff_closure at
+commit 65469f7). The plan's estimate of
 48,000 cells was corrected to about 32,000 at synthesis and 36,300 after
 layout once the RTL was complete, and the core clock gates of section 10
 then took about 5,500 cells of hold multiplexers out of the register banks.
@@ -470,7 +471,8 @@ the data they carry, because nothing reads them while it is low.
 
 The synthesized netlist holds 38 gates on ``clk`` and 33 on ``apb_clk``. Of
 the 5,651 flops on ``clk``, 5,465 (96.7%) are clocked through a gate
-(scripts/clock_gate_count.py counts them). The ``clk`` banks of eight bits
+(scripts/clock_gate_count.py counts them, run clock_gating at commit
+8357380). The ``clk`` banks of eight bits
 or more that stay ungated are listed below.
 
 .. table:: Ungated banks on clk
