@@ -33,7 +33,9 @@ this folder under the run's name.
    gated_trial      0d73a41  sign-off (FAIL: slew)  +55.1  0    +8.5   18 gcells   0    4,760  signoff_closure.rst
    gated_rules      8357380  GDS                    +34.7  0    +11.2  --          0    --     grt_estimates.rst
    size_by_unit     65469f7  synthesis              --     --   --     --          --   3,915  size_by_unit.rst
-   signoff_closure  65469f7  sign-off PASS          +45.7  0    +8.0   --          0    4,809  signoff_closure.rst
+   signoff_closure  65469f7  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  signoff_closure.rst
+   handoff_records  65469f7  records                +45.7  0    +8.0   16 gcells   0    4,809  handoff_records.rst
+   release_1.0      1011103  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  release_1.0.rst
    ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
