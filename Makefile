@@ -219,6 +219,118 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha
 finish: $(RESULTS)/6_final.gds
 gds: finish
 
+# ---------------------------------------------------------------- hold ECO
+# Delay cells at the fast-corner hold endpoints of the routed 1.0 block,
+# in rounds of its own folder. Each round times the last routed database on
+# its extraction, in each mode, and stops once no endpoint is under the
+# margin. The last round's database then takes the flow's final report and
+# stream-out as the variant eco.
+include flow/eco.mk
+
+ECO_DIR     := $(BUILD_DIR)/eco
+ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/$(TOP)/eco
+ECO_SCRIPTS := flow/eco.mk flow/eco_load.tcl flow/eco_endpoints.tcl flow/eco_hold.tcl flow/grt_pre.tcl \
+               rcx/extract.tcl constraints/*.sdc
+LAYOUT_ECO   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+               WORK_HOME=$(ECO_DIR)/flow FLOW_VARIANT=eco \
+               TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" $(LAYOUT_TOOL_VARS)
+
+# $(call eco_session,SCRIPT,ODB,SPEF,LOG,SETTINGS): one session of the router
+# on a routed database and its extraction
+define eco_session
+	CORNERS="slow fast" SLOW_LIB_FILES="$(TECH_LIB_SS)" FAST_LIB_FILES="$(TECH_LIB_FF)" \
+	ECO_ODB=$(2) ECO_SPEF=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TIMER_GAP=$(ECO_TIMER_GAP) $(5) \
+	$(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+# $(call eco_extract,DEF,OUT_DIR)
+define eco_extract
+	RCX_LEF=$(TECH_LEF_MERGED) RCX_DEF=$(1) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules RCX_KIT_RC=$(KIT_DIR)/setRC.tcl \
+	RCX_OUT=$(2) RCX_TOP=$(TOP) $(RCX_EXE) -no_init -exit -threads $(FLOW_THREADS) rcx/extract.tcl \
+	    > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+endef
+
+# $(call eco_endpoints,ROUND_DIR): endpoints under the margin in both modes
+define eco_endpoints
+	for mode in func shift; do \
+	    $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$$mode.log,\
+	        ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	    grep "eco_endpoints:" $(1)/endpoints_$$mode.log; \
+	done
+endef
+
+$(STAMPS)/eco.sha: FORCE
+	$(call content_stamp,eco,$(ECO_SCRIPTS) $(RESULTS)/6_final.def)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/round_0 $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_DIR)/round_0/eco.odb
+	cp $(RESULTS)/6_final.def $(ECO_DIR)/round_0/eco.def
+	@last=0; \
+	for round in $$(seq 1 $(ECO_ROUNDS)) end; do \
+	    start=$(ECO_DIR)/round_$$last; \
+	    $(call eco_extract,$$start/eco.def,$$start); \
+	    $(call eco_endpoints,$$start); \
+	    left=$$(cat $$start/endpoints_func.tsv $$start/endpoints_shift.tsv | grep -vc "^mode"); \
+	    if [ $$left -eq 0 ]; then break; fi; \
+	    if [ $$round = end ]; then \
+	        echo "eco: $$left endpoints left under $(ECO_HOLD_MARGIN) ps after $(ECO_ROUNDS) rounds"; exit 1; \
+	    fi; \
+	    mkdir -p $(ECO_DIR)/round_$$round; \
+	    $(call eco_session,flow/eco_hold.tcl,$$start/eco.odb,$$start/$(TOP).spef,$(ECO_DIR)/round_$$round/eco.log,\
+	        ECO_SDC=constraints/func.sdc ECO_ROUND=$$round ECO_OUT=$(ECO_DIR)/round_$$round \
+	        ECO_ENDPOINT_LISTS="$$start/endpoints_func.tsv $$start/endpoints_shift.tsv" \
+	        ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	        ECO_CELLS="$(TECH_HOLD)" ECO_FILL="$(TECH_FILL)"); \
+	    grep "eco_hold:\|Number of violations" $(ECO_DIR)/round_$$round/eco.log | tail -6; \
+	    grep -q "Number of violations = 0\." $(ECO_DIR)/round_$$round/eco.log || { echo "eco: round $$round left routing violations"; exit 1; }; \
+	    last=$$round; \
+	done; \
+	echo "eco: $$last rounds, no endpoint under the margin"; \
+	cp $(ECO_DIR)/round_$$last/eco.odb $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(LAYOUT_ECO) do-6_final.sdc do-6_report
+	$(LAYOUT_ECO) do-gds
+	@cat $(ECO_DIR)/flow/reports/asap7/$(TOP)/eco/6_final_stage.rpt
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+# The block handed over, and the one that the pictures, records and final
+# checks read.
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_SIGNOFF := $(BUILD_DIR)/signoff/$(TOP)_eco
+
+# The run record's tables: every endpoint that the ECO took, timed before
+# and after in each mode, the cells by type and unit, and the nets rerouted.
+.PHONY: eco-record
+eco-record: $(ECO_RESULTS)/6_final.gds
+	cat $(ECO_DIR)/round_*/eco_cells.tsv | cut -f3 | grep -v "^endpoint$$" | sort -u > $(ECO_DIR)/eco_endpoints.txt
+	last=$$(ls -d $(ECO_DIR)/round_* | sort -t_ -k2 -n | tail -1); \
+	for mode in func shift; do \
+	    $(call eco_session,flow/eco_report.tcl,$(ECO_DIR)/round_0/eco.odb,$(ECO_DIR)/round_0/$(TOP).spef,\
+	        $(ECO_DIR)/report_before_$$mode.log,ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode \
+	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_before_$$mode.tsv); \
+	    $(call eco_session,flow/eco_report.tcl,$$last/eco.odb,$$last/$(TOP).spef,\
+	        $(ECO_DIR)/report_after_$$mode.log,ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode \
+	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_after_$$mode.tsv); \
+	done
+	$(PYTHON) scripts/eco_record.py --eco $(ECO_DIR) --start-def $(RESULTS)/6_final.def \
+	    --final-def $(ECO_RESULTS)/6_final.def > $(ECO_DIR)/record.txt || { rm -f $(ECO_DIR)/record.txt; exit 1; }
+	@cat $(ECO_DIR)/record.txt
+
+# The map of the ECO's delay cells, written into doc/images.
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --png $(PROJECT_DIR)/doc/images/eco_cells.png \
+	    --source "$(ECO_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
+
 # ---------------------------------------------------------------- picture
 # The README's layout picture and a large one beside it (layout_large.png),
 # written into doc/images from the routed DEF. The large one names its
@@ -227,12 +339,12 @@ BUILD_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # $(call draw_layout,OUT_DIR,LOG)
 define draw_layout
-	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(TECH_LEF_MERGED) PICTURE_DEF=$(RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(TECH_LEF_MERGED) PICTURE_DEF=$(FINAL_RESULTS)/6_final.def \
 	PICTURE_RESOLUTION=0.4 PICTURE_WIDTH=1600 PICTURE_COMMIT=$(BUILD_COMMIT) PICTURE_OUT=$(1) \
 	openroad -no_init -exit flow/picture.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
-picture: $(RESULTS)/6_final.gds
+picture: $(FINAL_RESULTS)/6_final.gds
 	$(call draw_layout,$(PROJECT_DIR)/doc/images,$(LAYOUT_DIR)/picture.log)
 
 # ---------------------------------------------------------------- hand-off records
@@ -247,7 +359,7 @@ RECORDS_DIR := $(BUILD_DIR)/records
 records:
 	rm -rf $(RECORDS_DIR)
 	mkdir -p $(RECORDS_DIR)
-	$(PYTHON) scripts/path_excerpts.py --run $(BUILD_DIR)/signoff/$(TOP) --def $(RESULTS)/6_final.def \
+	$(PYTHON) scripts/path_excerpts.py --run $(FINAL_SIGNOFF) --def $(FINAL_RESULTS)/6_final.def \
 	    > $(RECORDS_DIR)/paths.txt || { rm -f $(RECORDS_DIR)/paths.txt; exit 1; }
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(RECORDS_DIR) \
 	$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/congestion_report.tcl > $(RECORDS_DIR)/congestion_report.log 2>&1 \
@@ -266,6 +378,17 @@ rc-correlation: $(RESULTS)/6_final.gds
 	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
 	    --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
+
+# The ECO'd block extracted and timed the same way, against the 1.0 block's
+# global-route estimates, which the ECO leaves as they are.
+ECO_RCX_DIR := $(ECO_DIR)/rcx
+
+.PHONY: rc-correlation-eco
+rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
+	$(call extract_routed,$(ECO_RESULTS),$(ECO_RCX_DIR))
+	$(PYTHON) rcx/correlate.py --def $(ECO_RESULTS)/6_final.def --spef $(ECO_RCX_DIR)/$(TOP).spef \
+	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(ECO_RCX_DIR) \
+	    --table rcx/layer_rc.tcl --record $(ECO_RCX_DIR)/correlation.rst
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed block,
@@ -311,7 +434,7 @@ check-views:
 # The parent grid's feed points on the M9 straps, written into the sign-off
 # configuration from the placed grid.
 power-sources: $(RESULTS)/3_place.odb
-	$(PYTHON) flow/power_sources.py --def $(RESULTS)/3_place.def --toml signoff/$(TOP).toml
+	$(PYTHON) flow/power_sources.py --def $(RESULTS)/3_place.def --toml signoff/$(TOP).common.toml
 
 # ---------------------------------------------------------------- early sign-off
 early: $(RESULTS)/3_place.odb
@@ -320,7 +443,7 @@ early: $(RESULTS)/3_place.odb
 # ---------------------------------------------------------------- project checks
 include tools/equiv.mk
 
-.PHONY: test-model check-floorplan scan-shift scan-shift-final reset-xcheck signoff-function signoff ci ci-steps \
+.PHONY: test-model check-floorplan check-floorplan-final scan-shift scan-shift-final reset-xcheck signoff-function signoff ci ci-steps \
         ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-reset
 
 test-model:
@@ -329,11 +452,14 @@ test-model:
 check-floorplan: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py
 
+check-floorplan-final: $(FINAL_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def
+
 scan-shift: $(PLACED_NETLIST)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
 
-scan-shift-final: $(RESULTS)/6_final.gds
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
+scan-shift-final: $(FINAL_RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
@@ -372,18 +498,21 @@ bench-lanes:
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-# The whole sign-off of the routed block at the release bars, which allow
-# nothing open, then the project's own checks, the hand-off views and
-# the records.
-signoff: $(RESULTS)/6_final.gds
+# The whole sign-off of the routed 1.0 block and of the block after its
+# hold ECO, one after the other at the release bars, which allow nothing
+# open. Then the project's own checks on the ECO'd block, its hand-off
+# views and the records.
+signoff: $(FINAL_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --release --out $(BUILD_DIR)/signoff/$(TOP)
-	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan handoff records
+	signoff run signoff/$(TOP)_eco.toml --release --out $(FINAL_SIGNOFF)
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation-eco handoff records
 
-# A sign-off run that renews runs/signoff.csv, after a change that moves
-# the main figures. A release run compares with the record and cannot
-# write it.
-signoff-record: $(RESULTS)/6_final.gds
+# A sign-off run of both that renews runs/signoff.csv, after a change that
+# moves the main figures. A release run compares with the record and
+# cannot write it.
+signoff-record: $(FINAL_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --record --out $(BUILD_DIR)/signoff/$(TOP)
+	signoff run signoff/$(TOP)_eco.toml --record --out $(FINAL_SIGNOFF)
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, and the first failure fails the whole.

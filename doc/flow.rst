@@ -35,7 +35,10 @@ decide a rebuild.
    ``route``           flow/route.mk                           5_route.odb, routed and filled
    ``finish``          flow/finish.mk and its hooks            6_final.odb, .def, .spef, .gds
    ``rc-correlation``  the routed block                        rcx/: extraction, endpoint timing
-   ``power-sources``   the placed DEF                          feed points in signoff/piautos_cce.toml
+   ``eco``             the routed block, flow/eco.mk           eco/: hold ECO rounds, eco/flow/results/
+   ``eco-picture``     the ECO'd block                         doc/images/eco_cells.png
+   ``eco-record``      the ECO'd block                         eco/record.txt: tables of the run record
+   ``power-sources``   the placed DEF                          feed points in signoff/piautos_cce.common.toml
    ``early``           the placed DEF                          signoff/early: early sign-off run
    ==================  ======================================  ==========================================
 
@@ -598,3 +601,88 @@ each block, from its own runs.
 The fitted R and C of ``piautos_cce`` describe its wire mix, its clock tree
 and the double-spaced trunks of its tree, so they are a starting point for
 the first routed run of another block and never its result.
+
+10. Hold ECO
+============
+
+The block handed over is the routed 1.0 block with delay cells added by an
+ECO. The 1.0 RTL, constraints, flow scripts and settings stay as they are,
+so that ``make finish`` rebuilds the 1.0 database exactly, and ``make eco``
+works on that database in build/eco. Its settings are in flow/eco.mk.
+
+10.1 Margin
+-----------
+
+Every endpoint whose hold slack at FF lies under 12 ps, in the functional
+or the shift mode, takes a delay cell at its load pin. The margin is the
+flow's own hold margin (section 4.3). It leaves room for flat timing
+inside a parent, which reads 4 to 6 ps worse than the block alone, and for
+the typical-only fakeram views, whose real hold time at FF is not known.
+Of the 181 such endpoints of the 1.0 layout, 174 are scan inputs driven
+straight from the neighbouring flop of the chain, four are fakeram data
+inputs and three are APB register data inputs (run eco_hold).
+
+.. table:: ECO settings
+
+   ==================  =======  ===========================================================
+   Setting             Value    Reason
+   ==================  =======  ===========================================================
+   Hold margin         12 ps    The flow's hold margin (section 4.3).
+   Timer gap           0.1 ps   Endpoints under the margin and this gap are listed, because
+                                sign-off's timer read hold up to 0.044 ps below the router's
+                                on the same layout.
+   Guard               3 ps     The new nets have no parasitics while a cell is chosen, and
+                                the router may move neighbouring wires. A cell is chosen to
+                                reach the margin with this much over it.
+   Setup floor         100 ps   A delay cell is taken only if its endpoint keeps this much
+                                setup slack at SS. No endpoint of the 1.0 layout under the
+                                margin has less than 600 ps.
+   Rounds              3        At most, as in section 10.3.
+   ==================  =======  ===========================================================
+
+10.2 Round
+----------
+
+A round runs in the router on the last routed database, read with the SPEF
+of the kit's extraction rules for both corners, as sign-off extracts.
+
+1. The endpoints under the margin at FF are listed for each mode, in a
+   session of their own, with their setup slack at SS.
+2. Each endpoint takes the first cell of the hold list (BUFx2, HB1xp67 to
+   HB4xp67, in RVT) that reaches the margin and the guard, given the
+   endpoint's listed slack and the change in slack that the cell makes.
+3. Each new cell takes the nearest stretch of fill and decap cells wide
+   enough for it, in its load's row or a row near it, and only the fill
+   under it is removed. Every other cell is locked while the placer checks
+   the result, which moves nothing.
+4. The nets whose pins changed lose their wires and are routed again in
+   one incremental global and detailed route. The gaps are filled again,
+   with the prefix ECO_FILL\_, and the supplies are connected.
+5. The DEF is extracted, and the next round starts from it.
+
+The router may move a few neighbouring wires to make way for the new ones.
+Marking the other nets dont_touch does not stop it, so the run record lists
+those nets.
+
+10.3 Stop Rule
+--------------
+
+A round that leaves endpoints under the margin is followed by another on
+its own routed database. Removing a load from a shared net can speed up
+the other loads of that net, and the router may move a neighbouring wire,
+so a round can bring in an endpoint that met the margin before. After the
+third round, ``make eco`` stops with the count of endpoints still under the
+margin, and the ECO'd block is not written. A round that leaves router
+violations stops it too.
+
+The last round's database then takes the flow's final report and
+stream-out as the variant ``eco``. Its sign-off configuration,
+signoff/piautos_cce_eco.toml, includes the same limits and the same modes,
+ports and crossings (signoff/piautos_cce.common.toml) as the 1.0
+configuration. Its [frozen] table keeps the ports, pin shapes, outline,
+logic, placement and clock tree of the 1.0 DEF. The frozen check passes
+fill cells by and allows added buffers, so the table excepts no name. Its
+goals are hold at FF of at least 12 ps in both modes, setup at SS of at
+least 40.7 ps (5 ps under 1.0's 45.7 ps) and at most 262 cells added (1% of
+the 26,231 synthesized cells).
+

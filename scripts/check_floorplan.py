@@ -95,6 +95,9 @@ def macro_box(component, cell):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+FILL_PREFIXES = ("FILLER", "DECAP")
+
+
 # ---------------------------------------------------------------- checks
 def check_utilization(report, design, lef, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -103,6 +106,9 @@ def check_utilization(report, design, lef, core):
         cell = lef.get(component["master"])
         if cell is None or cell["size"] is None:
             raise layout_db.ParseError(f"no LEF size for {component['master']} ({name})")
+        # Fill and decap cells of a routed layout only take free sites.
+        if component["master"].startswith(FILL_PREFIXES):
+            continue
         area = cell["size"][0] * cell["size"][1]
         placed_area += area
         # Cells that the placement's repair inserted were not there at the floorplan.
