@@ -36,12 +36,15 @@ this folder under the run's name.
    signoff_closure  65469f7  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  signoff_closure.rst
    handoff_records  65469f7  records                +45.7  0    +8.0   16 gcells   0    4,809  handoff_records.rst
    release_1.0      1011103  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  release_1.0.rst
+   eco_hold         3b433e2  ECO sign-off PASS      +45.9  0    +12.1  --          0    4,824  eco_hold.rst
    ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
 sign-off where the run reached it and from the flow's final report
 otherwise, or from the clock tree stage's report for clock_gating.
 Overflow is the global route's, counted in gcells over their adjusted
-capacity, all of which the detailed router cleared. Area is the
+capacity, all of which the detailed router cleared. The ECO routes
+incrementally on the 1.0 layout and has no overflow figure of its own.
+Area is the
 standard-cell area after routing (at synthesis for synth_lanes, after the
 clock tree for clock_gating).
