@@ -268,12 +268,15 @@ rc-correlation: $(RESULTS)/6_final.gds
 	    --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed block,
-# gathered in build/handoff and checked against the routed layout. The kit's
-# extraction rules have one set for every corner, so each corner's SPEF is
-# that one extraction under the corner's name.
-HANDOFF_DIR  := $(BUILD_DIR)/handoff
-HANDOFF_WORK := $(BUILD_DIR)/handoff_work
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of the routed
+# block, gathered in build/handoff and checked against the routed layout.
+# The kit's extraction rules have one set for every corner, so each corner's
+# SPEF is that one extraction under the corner's name. HANDOFF_RESULTS and
+# HANDOFF_EXTRACTION name the block that is handed over.
+HANDOFF_DIR        := $(BUILD_DIR)/handoff
+HANDOFF_WORK       := $(BUILD_DIR)/handoff_work
+HANDOFF_RESULTS    ?= $(RESULTS)
+HANDOFF_EXTRACTION ?= $(RCX_DIR)/$(TOP).spef
 
 .PHONY: handoff check-views
 
@@ -281,28 +284,48 @@ HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 define handoff_view
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(TECH_LIB_$(1))" HANDOFF_TOP=$(TOP) \
 	HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$(TECH_LEF_MERGED) \
-	HANDOFF_DEF=$(RESULTS)/6_final.def HANDOFF_SPEF=$(RCX_DIR)/$(TOP).spef HANDOFF_SDC=constraints/func.sdc \
-	openroad -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1).log 2>&1 \
+	HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) HANDOFF_SDC=constraints/func.sdc \
+	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/view_$(1).log; exit 1; }
+endef
+
+# The routed block at every corner, for the constraint sessions
+HANDOFF_BLOCK = HANDOFF_CORNERS="SS TT FF" HANDOFF_LIBS_SS="$(TECH_LIB_SS)" HANDOFF_LIBS_TT="$(TECH_LIB_TT)" \
+                HANDOFF_LIBS_FF="$(TECH_LIB_FF)" HANDOFF_LEF=$(TECH_LEF_MERGED) \
+                HANDOFF_DEF=$(abspath $(HANDOFF_RESULTS))/6_final.def HANDOFF_SPEF=$(abspath $(HANDOFF_EXTRACTION))
+
+# $(call handoff_constraints,MODE): the mode's stand-alone SDC, written by a
+# session that reads the committed constraints as sign-off does, then read
+# alone by a fresh session in the work folder
+define handoff_constraints
+	$(HANDOFF_BLOCK) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_RECORD=$(HANDOFF_WORK)/session_$(1).sdc \
+	HANDOFF_FIGURES=$(HANDOFF_WORK)/session_$(1).tsv HANDOFF_STANDALONE=$(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc \
+	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/session_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/session_$(1).log; exit 1; }
+	cd $(HANDOFF_WORK) && $(HANDOFF_BLOCK) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/sdc/$(TOP)_$(1).sdc \
+	HANDOFF_RECORD=readback_$(1).sdc HANDOFF_FIGURES=readback_$(1).tsv \
+	openroad -no_init -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/flow/handoff_sdc.tcl > readback_$(1).log 2>&1 \
+	    || { tail -20 readback_$(1).log; exit 1; }
 endef
 
 handoff: rc-correlation
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/$(TOP).gds
-	for corner in SS TT FF; do cp $(RCX_DIR)/$(TOP).spef $(HANDOFF_DIR)/spef/$(TOP)_$$corner.spef || exit 1; done
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/gds/$(TOP).gds
+	for corner in SS TT FF; do cp $(HANDOFF_EXTRACTION) $(HANDOFF_DIR)/spef/$(TOP)_$$corner.spef || exit 1; done
+	$(call handoff_constraints,func)
+	$(call handoff_constraints,shift)
 	$(call handoff_view,SS)
 	$(call handoff_view,TT)
 	$(call handoff_view,FF)
 	$(MAKE) --no-print-directory check-views
 
-# Fails on any view that disagrees with the routed block or leaves a port
-# short of its budget at SS.
+# Fails on any view that disagrees with the routed block or with the
+# constraints that sign-off reads, or leaves a port short of its budget at SS.
 check-views:
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --session $(HANDOFF_WORK) \
-	    --def $(RESULTS)/6_final.def --netlist $(RESULTS)/6_final.v --extraction $(RCX_DIR)/$(TOP).spef \
+	    --def $(HANDOFF_RESULTS)/6_final.def --netlist $(HANDOFF_RESULTS)/6_final.v --extraction $(HANDOFF_EXTRACTION) \
 	    --config signoff/$(TOP).toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
 	    --kit-lib TT=$(firstword $(TECH_LIB_TT)) --kit-lib FF=$(firstword $(TECH_LIB_FF)) \
 	    > $(HANDOFF_WORK)/check_views.txt; status=$$?; cat $(HANDOFF_WORK)/check_views.txt; exit $$status

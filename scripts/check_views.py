@@ -22,6 +22,7 @@ CORNERS         = ("SS", "TT", "FF")
 BUDGET_CORNER   = "SS"
 FUNCTIONAL_MODE = "func"
 SHIFT_MODE      = "shift"
+MODES           = (FUNCTIONAL_MODE, SHIFT_MODE)
 SHAPE_TOL       = 0.0005          # um, half a database unit
 
 
@@ -196,6 +197,21 @@ def kit_header(path):
     return found
 
 
+def kit_supply(path, power):
+    """The corner's supply voltage and the Liberty's time and capacitance units."""
+    with open(path) as stream:
+        text = stream.read(200000)
+    mapped = re.search(rf"^\s*voltage_map\s*\(\s*{re.escape(power)}\s*,\s*([-\d.]+)\s*\)", text, re.M)
+    nominal = re.search(r"^\s*nom_voltage\s*:\s*([-\d.]+)\s*;", text, re.M)
+    time = re.search(r'^\s*time_unit\s*:\s*"?(\d*)\s*([a-z]+)"?\s*;', text, re.M | re.I)
+    load = re.search(r"^\s*capacitive_load_unit\s*\(\s*(\d+)\s*,\s*([a-z]+)\s*\)", text, re.M | re.I)
+    if not (mapped or nominal) or not time or not load:
+        raise ParseError(f"{path}: no supply voltage, time_unit or capacitive_load_unit")
+    return {"voltage": float((mapped or nominal).group(1)),
+            "time": f"{time.group(1) or 1}{time.group(2)}".lower(),
+            "capacitance": f"{load.group(1)}{load.group(2)}".lower()}
+
+
 # ---------------------------------------------------------------- DEF and LEF
 ORIENT = {
     "N":  lambda x, y: (x, y),   "S":  lambda x, y: (-x, -y),
@@ -337,6 +353,177 @@ def session_constraints(path):
     return clocks, ports, drivers
 
 
+# ---------------------------------------------------------------- hand-off constraints
+SDC_COMMANDS = {
+    "current_design", "current_instance", "set_units", "create_clock", "create_generated_clock",
+    "set_clock_uncertainty", "set_clock_latency", "set_clock_transition", "set_propagated_clock",
+    "set_clock_groups", "set_clock_sense", "set_sense", "set_input_delay", "set_output_delay",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "group_path",
+    "set_case_analysis", "set_logic_zero", "set_logic_one", "set_logic_dc", "set_disable_timing",
+    "set_driving_cell", "set_drive", "set_input_transition", "set_load", "set_fanout_load",
+    "set_port_fanout_number", "set_max_transition", "set_max_capacitance", "set_max_fanout",
+    "set_min_capacitance", "set_timing_derate", "set_operating_conditions", "set_wire_load_model",
+    "set_wire_load_mode", "set_wire_load_min_block_size", "set_wire_load_selection_group",
+    "set_resistance", "set_max_time_borrow", "set_clock_gating_check", "set_data_check",
+    "set_ideal_network", "set_ideal_latency", "set_ideal_transition", "set_min_pulse_width",
+    "set_max_area", "set_voltage",
+}
+OBJECT_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells",
+                  "get_lib_pins", "get_libs", "all_inputs", "all_outputs", "all_clocks", "all_registers", "list"}
+FILE_NAME = re.compile(r"\.(sdc|tcl|lib|db|spef|def|lef|v|sv|gz)$")
+DECIMAL   = re.compile(r"(?<![\w.])(-?\d+\.\d+)(?![\w.])")
+
+
+def sdc_statements(path):
+    """(line, text) of each command, continued lines joined and blanks collapsed."""
+    statements, pending, start = [], "", 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not pending:
+            start = number
+        if line.rstrip().endswith("\\"):
+            pending += line.rstrip()[:-1] + " "
+            continue
+        text = " ".join((pending + line).split())
+        pending = ""
+        if text and not text.startswith("#"):
+            statements.append((start, text))
+    if pending:
+        raise ParseError(f"{path}: ends inside a continued line")
+    if not statements:
+        raise ParseError(f"{path}: no constraints")
+    return statements
+
+
+def outside_braces(text):
+    """The text with every braced word removed, so that names are not read as commands;
+    None where the braces do not pair up on the line."""
+    kept, depth = [], 0
+    for char in text:
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                return None
+        elif depth == 0:
+            kept.append(char)
+    return None if depth else "".join(kept)
+
+
+def standalone_faults(path, statements, units):
+    """Anything that reads another file, needs this machine or leaves the units open."""
+    faults, declared = [], {}
+    for number, text in statements:
+        where = f"{path.name}:{number}"
+        bare = outside_braces(text)
+        if bare is None:
+            faults.append(f"{where}: braces open across lines, which no constraint needs")
+            continue
+        command = bare.split()[0]
+        if command not in SDC_COMMANDS:
+            faults.append(f"{where}: {command} is not a constraint")
+        for query in re.findall(r"\[\s*([^\s\]]+)", bare):
+            if query not in OBJECT_QUERIES:
+                faults.append(f"{where}: [{query}] is not an object query")
+        if "$" in bare:
+            faults.append(f"{where}: substitutes a variable")
+        for word in re.split(r"[\s\[\]\"]+", bare):
+            if word.startswith(("/", "~", "./", "../")) or FILE_NAME.search(word):
+                faults.append(f"{where}: names the path {word}")
+        for word in " ".join(re.findall(r"\{([^{}]*)\}", text)).split():
+            if word.startswith(("/", "~")):
+                faults.append(f"{where}: names the path {word}")
+        if command == "set_units":
+            words = text.split()
+            declared.update({key[1:]: value.lower() for key, value in zip(words[1::2], words[2::2])})
+    for quantity in ("time", "capacitance"):
+        value = declared.get(quantity)
+        if value is None:
+            faults.append(f"{path.name}: set_units gives no {quantity} unit")
+        elif ("1" + value if not value[0].isdigit() else value) != units[quantity]:
+            faults.append(f"{path.name}: {quantity} in {value}, the kit Liberty's unit is {units[quantity]}")
+    return faults
+
+
+def canonical(statements):
+    """Each constraint once, numbers to 0.001 of the file's unit. Units and
+    commands other than constraints are left to the stand-alone item."""
+    found = {}
+    for number, text in statements:
+        if text.split()[0] == "set_units" or text.split()[0] not in SDC_COMMANDS:
+            continue
+        found.setdefault(DECIMAL.sub(lambda match: f"{float(match.group(1)):.3f}", text), number)
+    return found
+
+
+def statement_target(text):
+    ports = re.findall(r"\[get_ports \{([^}]*)\}\]", text)
+    return f"{text.split()[0]} {ports[-1]}" if ports else text[:60]
+
+
+def port_settings(statements):
+    """Per port: delays as {(direction, clock, bound): value}, driving cell and load."""
+    delays, drivers, loads = {}, {}, {}
+    for number, text in statements:
+        command = text.split()[0]
+        ports = re.findall(r"\[get_ports \{([^}]*)\}\]\s*$", text)
+        if command not in ("set_input_delay", "set_output_delay", "set_driving_cell", "set_load"):
+            continue
+        if not ports:
+            raise ParseError(f"line {number}: {command} without a port at its end")
+        port = layout_db.plain_name(ports[0])
+        if command in ("set_input_delay", "set_output_delay"):
+            value = re.match(r"\S+ (-?[\d.]+) ", text)
+            clock = re.search(r"-clock \[get_clocks \{([^}]*)\}\]", text)
+            bounds = [bound for bound in ("min", "max") if f" -{bound} " in text] or ["min", "max"]
+            if not value or not clock:
+                raise ParseError(f"line {number}: unreadable {command}")
+            direction = "INPUT" if command == "set_input_delay" else "OUTPUT"
+            for bound in bounds:
+                delays.setdefault(port, {})[(direction, clock.group(1), bound)] = float(value.group(1))
+        elif command == "set_driving_cell":
+            cell = re.search(r"-lib_cell (\S+)", text)
+            if not cell:
+                raise ParseError(f"line {number}: set_driving_cell without -lib_cell")
+            drivers[port] = cell.group(1).strip("{}")
+        else:
+            load = re.search(r"(-?[\d.]+) \[get_ports", text)
+            if not load:
+                raise ParseError(f"line {number}: unreadable set_load")
+            loads[port] = float(load.group(1))
+    return delays, drivers, loads
+
+
+def clock_settings(statements):
+    clocks = {}
+    for number, text in statements:
+        command = text.split()[0]
+        if command == "create_clock":
+            name = re.search(r"-name (\S+)", text)
+            period = re.search(r"-period (-?[\d.]+)", text)
+            if not name or not period:
+                raise ParseError(f"line {number}: unreadable create_clock")
+            clocks.setdefault(name.group(1).strip("{}"), {})["period"] = float(period.group(1))
+        elif command == "set_clock_uncertainty":
+            match = re.match(r"set_clock_uncertainty -(setup|hold) (-?[\d.]+) \{?([^\s}]+)\}?$", text)
+            if not match:
+                raise ParseError(f"line {number}: unreadable set_clock_uncertainty")
+            clocks.setdefault(match.group(3), {})[match.group(1)] = float(match.group(2))
+    return clocks
+
+
+def read_figures(path):
+    figures = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ParseError(f"{path}:{number}: expected corner, side, scope and slack")
+        figures[tuple(fields[:3])] = None if fields[3] == "none" else float(fields[3])
+    if not figures:
+        raise ParseError(f"{path}: no figures")
+    return figures
+
+
 def config_entries(path):
     """[[timing.clock]], [[timing.port]] and [[inserted]] entries, included file first."""
     settings = tomllib.loads(Path(path).read_text())
@@ -369,7 +556,8 @@ def entry_for(entries, name, mode, key=None):
 # ---------------------------------------------------------------- checks
 def check_files(report, handoff, top, extraction):
     expected = [handoff / "gds" / f"{top}.gds", handoff / "lef" / f"{top}.lef",
-                handoff / "netlist" / f"{top}.v", handoff / "sdc" / "func.sdc", handoff / "sdc" / "shift.sdc"]
+                handoff / "netlist" / f"{top}.v"]
+    expected += [handoff / "sdc" / f"{top}_{mode}.sdc" for mode in MODES]
     expected += [handoff / "lib" / f"{top}_{corner}.lib" for corner in CORNERS]
     spefs = [handoff / "spef" / f"{top}_{corner}.spef" for corner in CORNERS]
     missing = [str(path.relative_to(handoff)) for path in expected + spefs
@@ -469,6 +657,92 @@ def check_sessions(report, sessions, config_clocks):
     report.add("sessions", not faults, f"{len(sessions)} sessions",
                "; ".join(faults[:4]) or "each view from the functional constraints of its own session, "
                "with no driving cell or input transition")
+
+
+def listed(faults, shown=4):
+    return "; ".join(faults[:shown]) + (f" and {len(faults) - shown} more" if len(faults) > shown else "")
+
+
+def compare_statements(mine, theirs, label):
+    ours, other = canonical(mine), canonical(theirs)
+    faults = []
+    for side, missing in (("only in the hand-off file", set(ours) - set(other)),
+                          (f"only in {label}", set(other) - set(ours))):
+        if missing:
+            targets = sorted(statement_target(text) for text in missing)
+            faults.append(f"{len(missing)} {side} ({', '.join(targets[:3])})")
+    return faults
+
+
+def check_standalone(report, mode, path, statements, units):
+    faults = standalone_faults(path, statements, units)
+    report.add(f"sdc.{mode}.standalone", not faults, f"{len(statements)} commands",
+               listed(faults) or f"constraint commands only, no file, variable or path of this machine, "
+               f"units as the kit Liberty's ({units['time']}, {units['capacitance']})")
+
+
+def check_signoff_constraints(report, mode, statements, session, ports, config_clocks, config_ports):
+    faults = compare_statements(statements, session, "the session's constraints")
+
+    clocks = clock_settings(statements)
+    if not clocks:
+        faults.append("no clock")
+    for name, clock in sorted(clocks.items()):
+        entry = entry_for(config_clocks, name, mode)
+        if entry is None:
+            faults.append(f"{name} has no {mode} entry in the sign-off configuration")
+            continue
+        least_hold, least_setup = (1000 * value for value in entry["uncertainty_ns"])
+        if clock.get("period", float("inf")) > 1000 * entry["period_ns"] + 0.001:
+            faults.append(f"{name} period {clock.get('period')}, the specification's {1000 * entry['period_ns']:g}")
+        if clock.get("setup", 0.0) < least_setup - 0.001 or clock.get("hold", 0.0) < least_hold - 0.001:
+            faults.append(f"{name} uncertainty {clock.get('setup')} and {clock.get('hold')}, "
+                          f"at least {least_setup:g} and {least_hold:g}")
+
+    delays, drivers, loads = port_settings(statements)
+    for port, direction in sorted(ports.items()):
+        if direction == "INPUT":
+            entry = entry_for(config_ports, port, mode, "driver")
+            if port not in drivers:
+                faults.append(f"{port} has no driving cell")
+            elif entry and drivers[port] != entry["driver"]:
+                faults.append(f"{port} driven by {drivers[port]}, sign-off's {entry['driver']}")
+        else:
+            entry = entry_for(config_ports, port, mode, "load_ff")
+            if port not in loads:
+                faults.append(f"{port} has no load")
+            elif entry and abs(loads[port] - entry["load_ff"]) > 0.001:
+                faults.append(f"{port} load {loads[port]:g}, sign-off's {entry['load_ff']:g}")
+    for port, settings in sorted(delays.items()):
+        for (direction, clock, bound), value in sorted(settings.items()):
+            key = "input_ns" if direction == "INPUT" else "output_ns"
+            entry = entry_for(config_ports, port, mode, key)
+            if clock not in clocks:
+                faults.append(f"{port} delayed from {clock}, which is no clock")
+            if entry is None:
+                continue
+            least, most = (1000 * value for value in entry[key])
+            if (bound == "min" and value > least + 0.001) or (bound == "max" and value < most - 0.001):
+                faults.append(f"{port} {key[:-3]} -{bound} {value:g}, the specification's {least:g} to {most:g}")
+    count = sum(len(settings) for settings in delays.values())
+    report.add(f"sdc.{mode}.signoff", not faults, f"{count} port delays",
+               listed(faults) or f"{len(clocks)} clocks and every constraint as a session read {mode}.sdc "
+               f"the way sign-off does; periods, uncertainty, port budgets, drivers and loads as specified")
+
+
+def check_readback(report, mode, statements, readback, figures, reread):
+    faults = compare_statements(statements, readback, "the file read back")
+    for key, value in sorted(figures.items()):
+        other = reread.get(key, "missing")
+        if other == "missing" or (value is None) != (other is None) or \
+                (value is not None and abs(value - other) > 0.01):
+            faults.append(f"{' '.join(key)} slack {value} ps, read back {other}")
+    faults += [f"{' '.join(key)} only read back" for key in sorted(set(reread) - set(figures))]
+    worst = {side: min((value for (corner, kind, scope), value in figures.items()
+                        if kind == side and value is not None), default=float("nan")) for side in ("max", "min")}
+    report.add(f"sdc.{mode}.readback", not faults, f"{worst['max']:+.1f} / {worst['min']:+.1f} ps",
+               listed(faults) or f"a fresh session read the file alone: the same constraints, and the same "
+               f"worst setup and hold slack, in and out, at {len({key[0] for key in figures})} corners")
 
 
 def check_arcs(report, corner, view, clocked, unread):
@@ -577,7 +851,8 @@ def check_budgets(report, view, clocked, unread, config_clocks, config_ports, in
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, type=Path)
-    parser.add_argument("--session", required=True, type=Path, help="folder of session_CORNER.sdc")
+    parser.add_argument("--session", required=True, type=Path,
+                        help="folder of session_CORNER.sdc, and session_MODE and readback_MODE .sdc and .tsv")
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--netlist", required=True, type=Path, help="final netlist of the routed block")
     parser.add_argument("--extraction", required=True, type=Path, help="SPEF of the routed block")
@@ -597,7 +872,7 @@ def main():
                   if port["direction"] == "INPUT" and not netlist.loads.get(netlist.resolve(port["net"]))}
 
         die, pins = def_pins(options.def_file)
-        supplies = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+        supplies = {name: pin["use"] for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
         routed_ports = {name: pin["direction"] for name, pin in pins.items() if name not in supplies}
         if routed_ports != ports:
             differ = sorted(set(routed_ports.items()) ^ set(ports.items()))
@@ -625,12 +900,30 @@ def main():
         for corner in CORNERS:
             check_arcs(report, corner, views[corner], sessions[corner][1], unread)
 
-        kits = {}
+        power = next((name for name, use in supplies.items() if use == "POWER"), None)
+        if power is None:
+            raise ParseError("the routed DEF has no power pin")
+        kits, kit_supplies = {}, {}
         for item in options.kit_lib:
             corner, _, path = item.partition("=")
             kits[corner] = kit_header(path)
+            kit_supplies[corner] = kit_supply(path, power)
         if set(kits) != set(CORNERS):
             raise ParseError(f"--kit-lib gives {sorted(kits)}, expected {list(CORNERS)}")
+
+        for mode in MODES:
+            try:
+                handed = handoff / "sdc" / f"{top}_{mode}.sdc"
+                statements = sdc_statements(handed)
+                check_standalone(report, mode, handed, statements, kit_supplies[BUDGET_CORNER])
+                check_signoff_constraints(report, mode, statements,
+                                          sdc_statements(options.session / f"session_{mode}.sdc"),
+                                          ports, config_clocks, config_ports)
+                check_readback(report, mode, statements, sdc_statements(options.session / f"readback_{mode}.sdc"),
+                               read_figures(options.session / f"session_{mode}.tsv"),
+                               read_figures(options.session / f"readback_{mode}.tsv"))
+            except (OSError, ParseError) as error:
+                report.error(f"sdc.{mode}", f"{type(error).__name__}: {error}")
         load = max(entry.get("load_ff", 0.0) for entry in config_ports if "output_ns" in entry)
         check_corners(report, views, kits, sessions[BUDGET_CORNER][1], load)
         check_budgets(report, views[BUDGET_CORNER], sessions[BUDGET_CORNER][1], unread,
