@@ -280,13 +280,16 @@ HANDOFF_EXTRACTION ?= $(RCX_DIR)/$(TOP).spef
 
 .PHONY: handoff check-views
 
-# $(call handoff_view,CORNER): one corner's views, in a session of their own
+# $(call handoff_view,CORNER): one corner's timing view, in a session of its
+# own, with VDD and VSS as supply pins at the kit's voltage of the corner
 define handoff_view
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(TECH_LIB_$(1))" HANDOFF_TOP=$(TOP) \
 	HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$(TECH_LEF_MERGED) \
 	HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) HANDOFF_SDC=constraints/func.sdc \
 	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/view_$(1).log; exit 1; }
+	$(PYTHON) scripts/liberty_supplies.py $(HANDOFF_WORK)/$(TOP)_$(1).lib $(HANDOFF_DIR)/lib/$(TOP)_$(1).lib \
+	    --kit-lib $(firstword $(TECH_LIB_$(1)))
 endef
 
 # The routed block at every corner, for the constraint sessions

@@ -33,7 +33,9 @@ read_sdc $::env(HANDOFF_SDC)
 write_sdc $::env(HANDOFF_WORK)/session_${corner}.sdc
 
 # ---------------------------------------------------------------- views
-write_timing_model -library_name ${top}_${corner} $out/lib/${top}_${corner}.lib
+# The timing model shows VDD and VSS as plain inputs. It is written beside
+# the logs and gets its supply pins before it is handed over.
+write_timing_model -library_name ${top}_${corner} $::env(HANDOFF_WORK)/${top}_${corner}.lib
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/lef/${top}.lef

@@ -146,13 +146,16 @@ def library_view(path):
 
     pins = {}
 
-    def add_pin(name, group, direction):
+    def add_pin(name, group, bus):
         arcs = []
         for timing in (child for child in group["groups"] if child["kind"] == "timing"):
             tables = {child["kind"]: child for child in timing["groups"]}
             arcs.append({"type": timing["attributes"].get("timing_type", "combinational"),
                          "clock": timing["attributes"].get("related_pin"), "tables": tables})
-        pins[name] = {"direction": group["attributes"].get("direction", direction), "arcs": arcs}
+        inherited = bus["attributes"] if bus else {}
+        pins[name] = {"direction": group["attributes"].get("direction", inherited.get("direction")), "arcs": arcs,
+                      "related": {key: group["attributes"].get(key, inherited.get(key))
+                                  for key in ("related_power_pin", "related_ground_pin")}}
 
     for group in cells[0]["groups"]:
         if group["kind"] == "pin":
@@ -162,10 +165,18 @@ def library_view(path):
             if not members:
                 raise ParseError(f"{path}: bus {group['args'][0]} has no bit pins")
             for member in members:
-                add_pin(member["args"][0], member, group["attributes"].get("direction"))
+                add_pin(member["args"][0], member, group)
+    supplies = {group["args"][0]: {"type": group["attributes"].get("pg_type"),
+                                   "voltage": group["attributes"].get("voltage_name")}
+                for group in cells[0]["groups"] if group["kind"] == "pg_pin"}
+    voltages = {}
+    for args in library["complex"].get("voltage_map", []):
+        if len(args) != 2:
+            raise ParseError(f"{path}: voltage_map ({', '.join(args)}) is not a name and a voltage")
+        voltages[args[0]] = float(args[1])
     header = {key: library["attributes"].get(key) for key in ("nom_voltage", "nom_temperature")}
     return {"name": library["args"][0], "cell": cells[0]["args"][0], "header": header,
-            "pins": pins, "templates": templates}
+            "pins": pins, "templates": templates, "supplies": supplies, "voltages": voltages}
 
 
 def arc_value(view, arc, kinds, load=None):
@@ -745,6 +756,37 @@ def check_readback(report, mode, statements, readback, figures, reread):
                f"worst setup and hold slack, in and out, at {len({key[0] for key in figures})} corners")
 
 
+def check_supplies(report, corner, view, supplies, kit):
+    faults = []
+    powers = [name for name, use in supplies.items() if use == "POWER"]
+    grounds = [name for name, use in supplies.items() if use == "GROUND"]
+    for name, use in sorted(supplies.items()):
+        expected = "primary_power" if use == "POWER" else "primary_ground"
+        voltage = kit["voltage"] if use == "POWER" else 0.0
+        pg_pin = view["supplies"].get(name)
+        if name in view["pins"]:
+            faults.append(f"{name} is a plain pin")
+        if pg_pin is None:
+            faults.append(f"{name} has no pg_pin")
+            continue
+        if pg_pin["type"] != expected:
+            faults.append(f"{name} pg_type {pg_pin['type']}, expected {expected}")
+        mapped = view["voltages"].get(pg_pin["voltage"])
+        if mapped is None or abs(mapped - voltage) > 1e-6:
+            faults.append(f"{name} at {mapped} V by voltage_map, the kit's {corner} corner at {voltage:g} V")
+    faults += [f"pg_pin {name} is no supply of the routed block" for name in view["supplies"] if name not in supplies]
+    unrelated = [name for name, pin in sorted(view["pins"].items()) if name not in supplies and
+                 (pin["related"]["related_power_pin"] not in powers or
+                  pin["related"]["related_ground_pin"] not in grounds)]
+    if unrelated:
+        faults.append(f"{len(unrelated)} pins without related_power_pin and related_ground_pin "
+                      f"({', '.join(unrelated[:3])})")
+    related = sum(1 for name in view["pins"] if name not in supplies) - len(unrelated)
+    report.add(f"supplies.{corner}", not faults, f"{len(view['supplies'])} pg_pins, {related} pins",
+               listed(faults) or f"{', '.join(powers)} at {kit['voltage']:g} V and {', '.join(grounds)} as "
+               f"primary supplies, and every signal pin related to both")
+
+
 def check_arcs(report, corner, view, clocked, unread):
     faults, counted = [], {"INPUT": 0, "OUTPUT": 0}
     for port, (direction, clock) in sorted(clocked.items()):
@@ -924,6 +966,9 @@ def main():
                                read_figures(options.session / f"readback_{mode}.tsv"))
             except (OSError, ParseError) as error:
                 report.error(f"sdc.{mode}", f"{type(error).__name__}: {error}")
+
+        for corner in CORNERS:
+            check_supplies(report, corner, views[corner], supplies, kit_supplies[corner])
         load = max(entry.get("load_ff", 0.0) for entry in config_ports if "output_ns" in entry)
         check_corners(report, views, kits, sessions[BUDGET_CORNER][1], load)
         check_budgets(report, views[BUDGET_CORNER], sessions[BUDGET_CORNER][1], unread,
