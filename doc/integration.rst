@@ -22,11 +22,13 @@ from a clean checkout and are never committed.
    LEF                          Abstract with pins, obstructions on M1 to M7, and
                                 the M9 supply straps as pins
    Liberty (SS, TT, FF)         Timing views, one written per corner in a session
-                                of its own, from constraints without driving cells
+                                of its own, from constraints without driving cells,
+                                with VDD and VSS as supply pins
    Netlist                      Final Verilog netlist with scan
    SPEF (SS, TT, FF)            Extracted parasitics of the routed block, the same
                                 file under each corner's name
-   SDC                          ``func`` and ``shift`` constraints
+   SDC (func, shift)            Stand-alone constraints of each mode,
+                                piautos_cce_func.sdc and piautos_cce_shift.sdc
    ===========================  ===================================================
 
 The kit's extraction rules hold one set for every corner, so one extraction
@@ -38,7 +40,10 @@ missing from the LEF, a Liberty view or the netlist, a LEF pin or outline
 that differs from the routed DEF, a clocked port without its setup or
 clock-to-output arc at any corner, a view written with another corner's
 delays or with a driving cell, or a port that leaves its interface less than
-its budget at SS (scripts/check_views.py).
+its budget at SS. It also stops on an SDC that reads another file, names a
+path or differs from the constraints that sign-off reads, and on a Liberty
+view whose supplies are plain pins or whose signal pins are not related to
+them (scripts/check_views.py).
 
 The outline is 246.240 x 125.280 um, fixed at RTL freeze. The figures in
 this document come from the run recorded in runs/ and named in the README.
@@ -134,6 +139,25 @@ The scan ports carry data only in ``shift`` mode, so they are judged against
 the 10 ns shift period and a 5 ns budget. ``scan_en`` is held constant in
 both modes and has no arc.
 
+The SDC of each mode is written by the timer after it has read the
+committed constraints on the routed block, with the extraction loaded and
+the clocks propagated, as sign-off reads them. Every constraint is resolved
+in the file: clocks, uncertainty, case analysis, the BUFx2 driver and 4 fF
+load of every port, the derates, the port delays and the exceptions of the
+crossings and resets. It sources no other file. Times are in ps and
+capacitance in fF, which the file declares with ``set_units``.
+
+Each port delay counts from the clock pin of one register, the one nearest
+the mean arrival of its clock at all three corners (``-reference_pin``), so
+one file serves every corner. The files therefore time the block on its own
+netlist and SPEF. The parent times the block from the Liberty views, which
+are written without driving cells. The macro derates name the kit's library
+cells (``fakeram7_64x256/fakeram7_64x256``), so the fakeram Liberty must be
+read under its kit library name. They are repeated once for each corner that
+the writing session held, and the repeats are equal. ``make handoff`` reads
+each file alone in a fresh session, which must hold the same constraints and
+give the same worst setup and hold slack at every corner.
+
 5. Power
 ========
 
@@ -148,6 +172,11 @@ the limit of 2% per rail, which is the block's whole share. The parent's
 own drop down to the M9 straps adds to it, so the chip budget must leave
 the block its 2% or the block must be analysed again with the parent's
 real feed points.
+
+In the Liberty views VDD and VSS are ``pg_pin`` groups, primary power and
+primary ground, with the kit's voltage of each corner in the
+``voltage_map`` (0.63 V at SS, 0.70 V at TT and 0.77 V at FF). Every signal
+pin names both as its related power and ground pins.
 
 Power on the sustained workload at TT is 56.9 mW, of which 44.5 mW is the
 macros' and 3.0 mW the clock trees'. The macros' figure rests on their
@@ -199,6 +228,4 @@ with the run that measured it.
    Macro views                                      Typical only, 10% derate (section 7)
    Hold slack at FF                                 +8.0 ps, into a pointer-map buffer data input
    Parent clocks registers at the block's pin       Writeback outputs fall short of 650 ps (section 4)
-   Liberty supplies                                 VDD and VSS appear as plain input pins
-   Hand-off SDC                                     Sources constraints/common.sdc and the sign-off helper by path
    ===============================================  ==================================================================
