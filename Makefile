@@ -395,11 +395,11 @@ rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
 # block, gathered in build/handoff and checked against the routed layout.
 # The kit's extraction rules have one set for every corner, so each corner's
 # SPEF is that one extraction under the corner's name. HANDOFF_RESULTS and
-# HANDOFF_EXTRACTION name the block that is handed over.
+# HANDOFF_EXTRACTION name the block that is handed over, the ECO'd one.
 HANDOFF_DIR        := $(BUILD_DIR)/handoff
 HANDOFF_WORK       := $(BUILD_DIR)/handoff_work
-HANDOFF_RESULTS    ?= $(RESULTS)
-HANDOFF_EXTRACTION ?= $(RCX_DIR)/$(TOP).spef
+HANDOFF_RESULTS    ?= $(FINAL_RESULTS)
+HANDOFF_EXTRACTION ?= $(ECO_RCX_DIR)/$(TOP).spef
 
 .PHONY: handoff check-views
 
@@ -434,7 +434,7 @@ define handoff_constraints
 	    || { tail -20 readback_$(1).log; exit 1; }
 endef
 
-handoff: rc-correlation
+handoff: rc-correlation-eco
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
@@ -452,7 +452,7 @@ handoff: rc-correlation
 check-views:
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --session $(HANDOFF_WORK) \
 	    --def $(HANDOFF_RESULTS)/6_final.def --netlist $(HANDOFF_RESULTS)/6_final.v --extraction $(HANDOFF_EXTRACTION) \
-	    --config signoff/$(TOP).toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
+	    --config signoff/$(TOP)_eco.toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
 	    --kit-lib TT=$(firstword $(TECH_LIB_TT)) --kit-lib FF=$(firstword $(TECH_LIB_FF)) \
 	    > $(HANDOFF_WORK)/check_views.txt; status=$$?; cat $(HANDOFF_WORK)/check_views.txt; exit $$status
 

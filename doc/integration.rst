@@ -10,7 +10,10 @@ Piautos-CCE Integration Notes
 ========
 
 ``piautos_cce`` is handed over as one flat hardened block on ASAP7, one
-copy per render backend. The views below are built by ``make handoff``
+copy per render backend. The block handed over is the routed 1.0 block
+after its hold ECO, which added 214 delay cells at fast-corner hold
+endpoints and left every other cell in place (Piautos-CCE Implementation
+Flow, section 10). The views below are built from it by ``make handoff``
 from a clean checkout and are never committed.
 
 .. table:: Hand-off views
@@ -74,7 +77,8 @@ load or a longer wire eats into the budget of that interface.
 ``clk`` runs at 1.0 GHz and ``apb_clk`` at 200 MHz, asynchronous to each
 other. The block's own trees start at the pins. The parent should balance
 its tree to the block's mean insertion delay at the port registers, given
-below per corner from the release run. Skew over all ``clk`` registers is
+below per corner from the sign-off of the ECO'd block (run eco_hold), which
+equals release 1.0's to 0.1 ps. Skew over all ``clk`` registers is
 27 ps and at the port registers 14 ps at SS.
 
 .. table:: Mean clock insertion delay at the port registers (ps)
@@ -158,6 +162,14 @@ the writing session held, and the repeats are equal. ``make handoff`` reads
 each file alone in a fresh session, which must hold the same constraints and
 give the same worst setup and hold slack at every corner.
 
+Note that OpenSTA passes no clock edge through an ICG cell whose test
+enable is held at 1, and the shift SDC holds ``scan_en`` at 1 by case
+analysis. Read in OpenSTA, the shift SDC therefore leaves the registers
+behind the core clock gates without checks, and its worst hold at FF
+reads +13.6 ps where sign-off, which times them, reads +12.1 ps. The scan
+inputs of those registers keep their hold checks in ``func``, with the same
+slack, so a parent that times in OpenSTA covers them in that mode.
+
 5. Power
 ========
 
@@ -165,10 +177,11 @@ The supplies are VDD and VSS on M9 straps, 1.6 um wide at a pitch of
 21.6 um for each net. The parent grid must join every M9 strap of each
 net at least every 40 um along it. The block's static IR drop was
 analysed with feed points at that spacing on every strap (``power.sources``
-in signoff/piautos_cce.toml, written from the placed grid by
+in signoff/piautos_cce.common.toml, written from the placed grid by
 flow/power_sources.py), with 6 mW for each 64x256 macro and 1 mW for
-each 64x21. The release run read 1.03% of drop on the worse rail against
-the limit of 2% per rail, which is the block's whole share. The parent's
+each 64x21. Sign-off read 1.03% of drop on the worse rail against
+the limit of 2% per rail, which is the block's whole share, before and
+after the hold ECO. The parent's
 own drop down to the M9 straps adds to it, so the chip budget must leave
 the block its 2% or the block must be analysed again with the parent's
 real feed points.
@@ -217,8 +230,9 @@ timed again when views of the real memories exist.
 8. Open Items and Known Limits
 ==============================
 
-The items below were open at the release. Each is listed in the README
-with the run that measured it.
+The items below are open at release 1.1. Each is listed in the README
+with the run that measured it. Hold at FF, open at 1.0 at +8.0 ps, is now
++12.1 ps after the hold ECO (run eco_hold).
 
 .. table:: Open items
 
@@ -226,6 +240,6 @@ with the run that measured it.
    Item                                             Figure and limit
    ===============================================  ==================================================================
    Macro views                                      Typical only, 10% derate (section 7)
-   Hold slack at FF                                 +8.0 ps, into a pointer-map buffer data input
+   Shift SDC in OpenSTA                             Registers behind clock gates untimed in ``shift`` (section 4)
    Parent clocks registers at the block's pin       Writeback outputs fall short of 650 ps (section 4)
    ===============================================  ==================================================================
