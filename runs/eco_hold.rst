@@ -171,7 +171,7 @@ doc/images/eco_cells.png marks the delay cells on the block.
    distance from a load pin was 8.4 um.
 2. dont_touch on every other net did not stop the router from moving ten
    neighbouring nets. It also stayed in the database, so that the second
-   round's insertion stopped (RSZ-3017). It was taken out.
+   round's insertion stopped on a held net. It was taken out.
 3. The first round brought in ``u_map_buf1.u_macro/wd_in[11]`` at
    +1.0 ps, from +12.0 ps. Its hold cell also drove the same bit of the
    other pointer-map buffer, which took a delay cell, so the net fell from
