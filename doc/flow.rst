@@ -511,13 +511,14 @@ limit. The table is written again when the record shows that.
 8. Status
 =========
 
-The whole chain runs from ``make synth`` to ``make finish`` in about ten
-minutes on eight threads, with no router violation. The block's sign-off
+The whole chain runs from ``make synth`` to ``make finish`` in under two
+minutes on eight threads (1 min 42 s in the rebuild ahead of run eco_hold),
+with no router violation, and ``make eco`` takes about two more. The block's sign-off
 figures, the run behind each and what is still open are kept in the README
 and in runs/, and the last RC correlation in rcx/correlation.rst. The flow's
 own final report reads about 5 ps more setup pessimism than sign-off's
-extraction. The flow times the functional mode only, and sign-off times
-both modes.
+extraction. The flow times the functional mode only, and the hold ECO and
+sign-off time both modes.
 
 9. Technology Set-up for Later Blocks
 =====================================
