@@ -87,7 +87,6 @@ README and the integration notes.
 - Mutant 9 is thought equivalent with no proof, and mutant 100 is caught
   only by the project run with random synchronizer latency.
 - The ECO's incremental route moved eight untouched nets, one of them a
-  clock leaf net, and sign-off counts one rerouted net fewer than the
-  record script's classes add up to.
+  clock leaf net (runs/eco_hold.rst).
 - Read in OpenSTA, the shift SDC leaves the registers behind the clock
   gates untimed, because case analysis holds their test enable at 1.
