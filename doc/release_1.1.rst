@@ -22,7 +22,9 @@ Implementation Flow, section 10). The block handed over is the ECO'd one.
 signs off the 1.0 layout (signoff/piautos_cce.toml) and the ECO'd layout
 (signoff/piautos_cce_eco.toml) at the release bars, one after the other,
 and runs the project's own checks and the hand-off view check on the ECO'd
-block. The release run is recorded in runs/release_1.1.rst.
+block. The release run, of commit 63a9766, gave SIGNOFF PASS on both
+layouts with nothing open, and the project's checks and the view check
+passed (runs/release_1.1.rst).
 
 2. Changes
 ==========

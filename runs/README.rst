@@ -37,6 +37,7 @@ this folder under the run's name.
    handoff_records  65469f7  records                +45.7  0    +8.0   16 gcells   0    4,809  handoff_records.rst
    release_1.0      1011103  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  release_1.0.rst
    eco_hold         3b433e2  ECO sign-off PASS      +45.9  0    +12.1  --          0    4,824  eco_hold.rst
+   release_1.1      63a9766  sign-off PASS, both    +45.9  0    +12.1  --          0    4,824  release_1.1.rst
    ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
