@@ -273,10 +273,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha
 	    start=$(ECO_DIR)/round_$$last; \
 	    $(call eco_extract,$$start/eco.def,$$start); \
 	    $(call eco_endpoints,$$start); \
-	    left=$$(cat $$start/endpoints_func.tsv $$start/endpoints_shift.tsv | grep -vc "^mode"); \
+	    left=$$(cat $$start/endpoints_func.tsv $$start/endpoints_shift.tsv | grep -v "^mode" | cut -f2 | sort -u | wc -l); \
 	    if [ $$left -eq 0 ]; then break; fi; \
 	    if [ $$round = end ]; then \
-	        echo "eco: $$left endpoints left under $(ECO_HOLD_MARGIN) ps after $(ECO_ROUNDS) rounds"; exit 1; \
+	        echo "eco: $$left endpoints left under the margin after $(ECO_ROUNDS) rounds"; exit 1; \
 	    fi; \
 	    mkdir -p $(ECO_DIR)/round_$$round; \
 	    $(call eco_session,flow/eco_hold.tcl,$$start/eco.odb,$$start/$(TOP).spef,$(ECO_DIR)/round_$$round/eco.log,\
