@@ -28,6 +28,10 @@ endef
 # The layout flow is OpenROAD-flow-scripts with the router as its OpenROAD.
 LAYOUT_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
+# The router's wire crowding factors, which the layer table carries and this
+# hook applies in every session that reads the table
+export ESTIMATE_HOOK := $(PROJECT_DIR)/tools/estimate.tcl
+
 # ---------------------------------------------------------------- extraction
 # $(call extract_routed,RESULTS_DIR,OUT_DIR) extracts the routed DEF with the
 # kit's rules in OpenROAD, whose extraction sign-off uses, and times the
@@ -45,4 +49,30 @@ define extract_routed
 	RCX_RESULTS=$(1) RCX_OUT=$(2) RCX_TOP=$(TOP) RCX_FLOW_DIR=$(PROJECT_DIR)/flow \
 	$(PNR_EXE) -threads $(FLOW_THREADS) -exit rcx/time_extracted.tcl > $(2)/time.log 2>&1 \
 	    || { tail -20 $(2)/time.log; exit 1; }
+endef
+
+# $(call probe_estimates,RESULTS_DIR,OUT_DIR) writes the router's global-route
+# estimates of the routed block, with the table in force and with each probe
+# of rcx/estimate_nets.tcl
+define probe_estimates
+	@mkdir -p $(2)
+	SLOW_LIB_FILES="$(TECH_LIB_SS)" NETRC_RESULTS=$(1) NETRC_TABLE=$(PROJECT_DIR)/rcx/layer_rc.tcl \
+	NETRC_KIT_RC=$(KIT_DIR)/setRC.tcl NETRC_OUT=$(2) \
+	$(PNR_EXE) -threads $(FLOW_THREADS) -exit rcx/estimate_nets.tcl > $(2)/estimate.log 2>&1 \
+	    || { tail -20 $(2)/estimate.log; exit 1; }
+endef
+
+# $(call probe_extractions,DEF,OUT_DIR) extracts the routed block once with
+# every via at zero and once for each cut layer alone at 1 kohm
+PROBE_CUTS := zero V1 V2 V3 V4 V5 V6
+
+define probe_extractions
+	@mkdir -p $(2)
+	@pids=""; for probe in $(PROBE_CUTS); do \
+	    RCX_LEF=$(TECH_LEF_MERGED) RCX_DEF=$(1) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	    RCX_PROBE=$$probe RCX_OUT=$(2) \
+	    $(RCX_EXE) -no_init -exit -threads 1 rcx/extract_nets.tcl > $(2)/extract_$$probe.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(2)/extract_*.log; exit 1; fi
 endef
