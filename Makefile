@@ -137,10 +137,11 @@ LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v constraints/*.sdc flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
                    flow/scan_common.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/macro_place.tcl \
                    $(LAYOUT_DIR)/pin_place.tcl tools/tools.mk $(STAMPS)/tech.sha
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl rcx/layer_rc.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl rcx/layer_rc.tcl \
+                   tools/estimate.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable_tree.tcl \
                    flow/clock_report.tcl flow/stage_report.tcl
-GRT_INPUTS       = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/endpoint_dump.tcl
+GRT_INPUTS       = flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/endpoint_dump.tcl flow/clock_report.tcl
 ROUTE_INPUTS     = flow/route.mk
 FINISH_INPUTS    = flow/finish.mk flow/final_pre.tcl flow/final_post.tcl
 
@@ -373,11 +374,24 @@ records:
 # ---------------------------------------------------------------- RC correlation
 RCX_DIR := $(BUILD_DIR)/rcx
 
+RCX_PROBES := $(RCX_DIR)/probes
+
+# The estimate and extraction probes give each net's vias and capacitance
+# shares, for the net comparison and the fit.
 rc-correlation: $(RESULTS)/6_final.gds
 	$(call extract_routed,$(RESULTS),$(RCX_DIR))
+	$(call probe_estimates,$(RESULTS),$(RCX_PROBES))
+	$(call probe_extractions,$(RESULTS)/6_final.def,$(RCX_PROBES))
+	ln -sf ../$(TOP).spef $(RCX_PROBES)/extract_kit.spef
+	$(PYTHON) rcx/net_compare.py --def $(RESULTS)/6_final.def --tech-lef $(TECH_LEF_TECH) \
+	    --guides $(RESULTS)/route.guide --probes $(RCX_PROBES) --kit-rc $(KIT_DIR)/setRC.tcl \
+	    --table rcx/layer_rc.tcl --paths $(RCX_DIR)/worst_paths_slow.tsv $(RCX_DIR)/worst_paths_fast.tsv \
+	    --stage-spef cts=$(RESULTS)/4_cts_slow.spef table=$(RCX_PROBES)/estimate_table.spef \
+	    --out $(RCX_DIR)/nets --jobs $(FLOW_THREADS) > $(RCX_DIR)/net_compare.log \
+	    || { tail -5 $(RCX_DIR)/net_compare.log; exit 1; }
 	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
-	    --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
+	    --probes $(RCX_PROBES) --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
 
 # The ECO'd block extracted and timed the same way, against the 1.0 block's
 # global-route estimates, which the ECO leaves as they are.

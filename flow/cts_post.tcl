@@ -103,9 +103,11 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 
 # ---------------------------------------------------------------- reports
+# The estimate is written out so that the RC correlation can set the clock
+# nets as the tree saw them against their extraction.
+estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/4_cts.spef
 set ::report_stage 4_cts
 source [file join $flow_dir clock_report.tcl]
 source [file join $flow_dir stage_report.tcl]

@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
+# ---------------------------------------------------------------- clock layers
+# The same layers as at global route, so that the tree and its repair price
+# the trunks on the layers that they will be routed on.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
 # ---------------------------------------------------------------- macro clocks
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers that feed them and costs hold buffers. Their clock

@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 
 set ::report_stage 5_1_grt
 source [file join $flow_dir stage_report.tcl]
+source [file join $flow_dir clock_report.tcl]
 
 set ::endpoint_dir $::env(REPORTS_DIR)
 set ::endpoint_set 5_1_grt_endpoints

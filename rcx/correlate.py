@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 import numpy as np
@@ -16,7 +17,9 @@ ENDPOINT_TOLERANCE = 0.05     # global-route arrival against extracted
 WORST_ENDPOINTS    = 200
 MARGIN_MISS        = 15.0     # ps by which an endpoint that met its margin may miss
 NEAR_SLACK         = 200.0    # ps of global-route slack under which losses set the margin
-VIA_ESTIMATE       = 1.0e-3   # kohm per via in the table, calibrated on endpoint arrival
+DEFAULT_CROWDING   = (0.68, 1.64)  # the router's own lone and crowded factors
+PROBE_KOHM         = 1.0      # via resistance of the estimate probes
+ROUTING_LAYERS     = ["M2", "M3", "M4", "M5", "M6", "M7"]
 MIN_LAYER_SHARE    = 0.01     # a layer with less of the wire is not fitted
 MIN_NET_LENGTH     = 2.0      # um
 METALS = [f"M{index}" for index in range(1, 10)]
@@ -168,7 +171,54 @@ def read_table(path):
         if match:
             table[match.group(2)] = (float(match.group(3)),
                                      float(match.group(4)) if match.group(4) else None)
+        match = re.match(r"\s+(M\d)\s+\{(\S+) (\S+)\}", line)
+        if match:
+            table[f"crowding {match.group(1)}"] = (float(match.group(2)), float(match.group(3)))
+        match = re.match(r"set_wire_rc -clock\s+-resistance (\S+) -capacitance (\S+)", line)
+        if match:
+            table["clock"] = (float(match.group(1)), float(match.group(2)))
     return table
+
+
+# ---------------------------------------------------------------- estimate probes
+def probe_totals(probes, names):
+    paths = [Path(probes) / f"{name}.spef" for name in names]
+    missing = [str(path) for path in paths if not path.exists()]
+    if missing:
+        sys.exit("correlate: missing estimate probes " + ", ".join(missing))
+    with ProcessPoolExecutor(max_workers=8) as pool:
+        return dict(zip(names, pool.map(spef_totals, [str(path) for path in paths])))
+
+
+def fit_crowding(probes, used, totals):
+    """Lone and crowded factor of each layer's capacitance in the router's
+    estimate, by least squares on the nets' extracted capacitance."""
+    names = ["crowding_none"] + [f"crowding_{layer}_{kind}" for layer in ROUTING_LAYERS
+                                 for kind in ("lone", "crowded")]
+    probe = probe_totals(probes, names)
+    nets = [name for name in used if all(name in probe[case] for case in names)]
+    if len(nets) < 0.99 * len(used):
+        sys.exit(f"correlate: {len(used) - len(nets)} fitted nets are missing from the estimate probes")
+    rows = [[probe[case][name][0] - probe["crowding_none"][name][0] for case in names[1:]] for name in nets]
+    targets = [totals[name][0] - probe["crowding_none"][name][0] for name in nets]
+    values, median, p90 = fit(rows, targets, names[1:])
+    factors = {layer: (values[f"crowding_{layer}_lone"], values[f"crowding_{layer}_crowded"])
+               for layer in ROUTING_LAYERS}
+    return factors, median, p90, len(nets)
+
+
+def estimate_via_counts(probes, used):
+    """Vias of each cut layer that the estimate builds, over the fitted nets."""
+    names = ["estimate_zero"] + [f"estimate_{cut}" for cut in CUTS[:6]]
+    probe = probe_totals(probes, names)
+    counts = {}
+    for cut in CUTS[:6]:
+        counts[cut] = 0.0
+        for name in used:
+            if name not in probe[f"estimate_{cut}"] or name not in probe["estimate_zero"]:
+                sys.exit(f"correlate: net {name} missing from the estimate via probes")
+            counts[cut] += (probe[f"estimate_{cut}"][name][1] - probe["estimate_zero"][name][1]) / PROBE_KOHM
+    return counts
 
 
 # ---------------------------------------------------------------- endpoints
@@ -209,7 +259,7 @@ def margin_losses(estimate_path, extracted_path, margin):
 
 
 # ---------------------------------------------------------------- output
-def table_text(layers, vias, signal, source):
+def table_text(layers, vias, signal, clock, crowding, source):
     lines = [
         "# " + "=" * 76,
         "# layer_rc.tcl: per-layer R and C fitted to extraction of piautos_cce",
@@ -222,18 +272,32 @@ def table_text(layers, vias, signal, source):
     for layer, (resistance, capacitance) in layers.items():
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5e} -capacitance {capacitance:.5e}")
     lines += ["", "# " + "-" * 64 + " vias",
-              "# Calibrated on endpoint arrival at global route, not fitted: the",
-              "# router's estimate with the fitted values read late."]
+              "# Fitted resistance of one via, scaled by the routed over the estimated",
+              "# count of the layer's vias, since the estimate builds its own."]
     for via, resistance in vias.items():
         lines.append(f"set_layer_rc -via {via}   -resistance {resistance:.5e}")
     lines += [
         "",
         "# " + "-" * 64 + " estimates",
-        "# Signal wires take the mean of M2 to M7 weighted by routed length.",
-        "# Clock wires take M5 where an estimate reads set_wire_rc -clock. The",
-        "# router prices clock trunks by their routing layers instead.",
+        "# Signal wires take the mean of M2 to M7 weighted by routed length, and",
+        "# clock wires the fit over the clock nets' routed length.",
         f"set_wire_rc -signal -resistance {signal[0]:.5e} -capacitance {signal[1]:.5e}",
-        "set_wire_rc -clock  -layer M5",
+        f"set_wire_rc -clock  -resistance {clock[0]:.5e} -capacitance {clock[1]:.5e}",
+        "",
+        "# " + "-" * 64 + " crowding",
+        "# Factors on each layer's capacitance for a lone and a crowded wire in",
+        "# the router's global-route estimate, fitted to extraction. The router's",
+        "# hook in ESTIMATE_HOOK applies them.",
+        "array set ::estimate_crowding {",
+    ]
+    for layer, (lone, crowded) in crowding.items():
+        lines.append(f"    {layer} {{{lone:.4f} {crowded:.4f}}}")
+    lines += [
+        "}",
+        "if {![info exists ::env(ESTIMATE_HOOK)]} {",
+        '    error "layer_rc: ESTIMATE_HOOK names no hook, so the crowding factors would be lost"',
+        "}",
+        "source $::env(ESTIMATE_HOOK)",
         "",
     ]
     return "\n".join(lines)
@@ -251,6 +315,7 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--write", action="store_true", help="write the fitted values into the table")
     parser.add_argument("--grt-margin", type=float, default=30.0, help="setup margin of global route (ps)")
+    parser.add_argument("--probes", help="folder of the estimate probes, for the crowding and via fits")
     options = parser.parse_args()
 
     nets = routed_lengths(options.def_path, options.tech_lef)
@@ -272,6 +337,25 @@ def main():
     resistance, r_median, r_p90 = fit([[nets[name][0][layer] for layer in fitted_layers]
                                        + [nets[name][1][cut] for cut in fitted_cuts] for name in used],
                                       [totals[name][1] for name in used], columns)
+
+    # Clock wires: one value per um over the clock nets, vias at their fit
+    clock_nets = [name for name in used if nets[name][2]]
+    clock_length = [[sum(nets[name][0].values())] for name in clock_nets]
+    clock_c, clock_c_median, clock_c_p90 = fit(clock_length, [totals[name][0] for name in clock_nets], ["c"])
+    clock_r, clock_r_median, clock_r_p90 = fit(
+        clock_length, [totals[name][1] - sum(resistance[cut] * nets[name][1][cut] for cut in fitted_cuts)
+                       for name in clock_nets], ["r"])
+    clock_fit = (clock_r["r"], clock_c["c"])
+
+    # Estimate: capacitance factors and the vias it builds
+    crowding, crowd_median, crowd_p90, crowd_nets = (None, None, None, 0)
+    derived, estimate_counts = {}, {}
+    if options.probes:
+        crowding, crowd_median, crowd_p90, crowd_nets = fit_crowding(options.probes, used, totals)
+        estimate_counts = estimate_via_counts(options.probes, used)
+        for cut in fitted_cuts:
+            if cut in estimate_counts and estimate_counts[cut] > 0:
+                derived[cut] = resistance[cut] * via_total[cut] / estimate_counts[cut]
 
     # Per-layer comparison with the table in force
     table = read_table(options.table)
@@ -299,7 +383,9 @@ def main():
 
     # Table
     if options.write:
-        signal_layers = [layer for layer in fitted_layers if layer in ("M2", "M3", "M4", "M5", "M6", "M7")]
+        if not options.probes:
+            sys.exit("correlate: --write needs --probes")
+        signal_layers = [layer for layer in fitted_layers if layer in ROUTING_LAYERS]
         signal_wire = sum(wire[layer] for layer in signal_layers)
         signal = (sum(resistance[layer] * wire[layer] for layer in signal_layers) / signal_wire,
                   sum(capacitance[layer] * wire[layer] for layer in signal_layers) / signal_wire)
@@ -307,12 +393,9 @@ def main():
         for layer, values in table.items():
             if layer in METALS and layer not in layers and values[1] is not None:
                 layers[layer] = values
-        # The global-route estimate with the fitted via resistance (about 17 ohm)
-        # read the 200 worst endpoints 3 to 7% late at FF, and with 1 ohm
-        # within 4.3%, so the table holds the calibrated value for every via.
-        vias = {cut: VIA_ESTIMATE for cut in fitted_cuts}
         source = f"{len(used)} nets of {Path(options.def_path).name}"
-        Path(options.table).write_text(table_text(dict(sorted(layers.items())), vias, signal, source))
+        Path(options.table).write_text(table_text(dict(sorted(layers.items())), derived, signal,
+                                                  clock_fit, crowding, source))
 
     # Record
     lines = [
@@ -348,10 +431,46 @@ def main():
                      f"  {show(c_old, '{:>10.4f}'):>10}  {show(r_diff and 100 * r_diff, '{:>+6.1f}%'):>7}"
                      f"  {show(c_diff and 100 * c_diff, '{:>+6.1f}%'):>7}")
     lines += ["   =====  ======  ==========  ==========  ==========  ==========  =======  =======", "",
-              "Resistance is in ohm per um and capacitance in fF per um. Fitted via resistance",
-              "(ohm): " + ", ".join(f"{cut} {1e3 * resistance[cut]:.1f}" for cut in fitted_cuts) + ".",
-              f"The table gives every via {1e3 * VIA_ESTIMATE:g} ohm instead, the value calibrated on endpoint",
-              "arrival at global route (run grt_estimates).", ""]
+              "Resistance is in ohm per um and capacitance in fF per um.", ""]
+
+    lines += ["The via resistance is fitted per via of the routed DEF. The estimate builds its",
+              "own vias from the guides, so the table gives each cut layer the fitted value",
+              "scaled by the routed over the estimated count, which keeps the layer's total",
+              "via resistance.", "",
+              ".. table:: Vias", "",
+              "   ====  ==========  ==========  ==========  ==========  ==========",
+              "   Cut   R fit       Routed      Estimated   Derived     Table",
+              "   ====  ==========  ==========  ==========  ==========  =========="]
+    for cut in fitted_cuts:
+        old = table.get(cut)
+        lines.append(f"   {cut:<4}  {1e3 * resistance[cut]:>10.2f}  {via_total[cut]:>10}"
+                     f"  {estimate_counts.get(cut, 0):>10.0f}"
+                     f"  {1e3 * derived[cut] if cut in derived else float('nan'):>10.2f}"
+                     f"  {1e3 * old[0] if old else float('nan'):>10.2f}")
+    lines += ["   ====  ==========  ==========  ==========  ==========  ==========", "",
+              "Resistance is in ohm. The estimated counts come from the estimate with one cut",
+              "layer at a time at 1 kohm and the rest at zero.", ""]
+    if crowding:
+        lines += ["The router's global-route estimate sets each layer's capacitance between a",
+                  "lone and a crowded wire by factors of its own, "
+                  f"{DEFAULT_CROWDING[0]} and {DEFAULT_CROWDING[1]} unless set. The table's",
+                  "capacitance is the block's mean, so both factors are fitted to the extracted",
+                  f"capacitance of {crowd_nets} nets, with a median error of {100 * crowd_median:.1f}%",
+                  f"({100 * crowd_p90:.1f}% at the 90th percentile).", "",
+                  ".. table:: Capacitance factors of the estimate", "",
+                  "   =====  ==========  ==========  ==========  ==========",
+                  "   Layer  Lone fit    Crowded     Lone table  Crowded",
+                  "   =====  ==========  ==========  ==========  =========="]
+        for layer, (lone, crowded) in crowding.items():
+            old = table.get(f"crowding {layer}", (float("nan"), float("nan")))
+            lines.append(f"   {layer:<5}  {lone:>10.3f}  {crowded:>10.3f}  {old[0]:>10.3f}  {old[1]:>10.3f}")
+        lines += ["   =====  ==========  ==========  ==========  ==========", ""]
+    old_clock = table.get("clock", (float("nan"), float("nan")))
+    lines += [f"Clock wires are fitted over {len(clock_nets)} clock nets: {1e3 * clock_fit[0]:.2f} ohm/um "
+              f"(median error {100 * clock_r_median:.1f}%)",
+              f"and {clock_fit[1]:.4f} fF/um (median error {100 * clock_c_median:.1f}%), against "
+              f"{1e3 * old_clock[0]:.2f} ohm/um and {old_clock[1]:.4f} fF/um",
+              "in the table in force.", ""]
 
     lines += ["2. Endpoints", "=" * 12, "",
               f"The {WORST_ENDPOINTS} endpoints with the least extracted setup slack are compared by their",

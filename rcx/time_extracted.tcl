@@ -20,3 +20,6 @@ foreach corner $::env(CORNERS) {
 set ::endpoint_dir $::env(RCX_OUT)
 set ::endpoint_set extracted_endpoints
 source [file join $::env(RCX_FLOW_DIR) endpoint_dump.tcl]
+
+set ::path_count 200
+source [file join [file dirname [info script]] path_nets.tcl]
