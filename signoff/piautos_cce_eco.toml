@@ -11,19 +11,19 @@ def   = "build/eco/flow/results/asap7/piautos_cce/eco/6_final.def"
 gds   = "build/eco/flow/results/asap7/piautos_cce/eco/6_final.gds"
 
 # ---------------------------------------------------------------- frozen
-# The ECO adds delay cells (eco_hold_*) at hold endpoints of the routed 1.0
+# The ECO adds delay cells (eco_hold_*) at hold endpoints of the routed base
 # block and places fill again around them (ECO_FILL_*). The frozen check
 # passes fill cells by and allows added buffers, so no name is excepted.
 [frozen]
 start  = "build/flow/results/asap7/piautos_cce/base/6_final.def"
 keep   = ["ports", "pins", "outline", "logic", "placement", "clock_tree"]
-reason = "hold ECO on the routed 1.0 block: delay cells at load pins, every other cell in place and of the same size"
+reason = "hold ECO on the routed base block: delay cells at load pins, every other cell in place and of the same size"
 
 # ---------------------------------------------------------------- goals
 # Hold at the fast corner must reach the ECO margin in both modes, setup at
-# the slow corner may lose at most 5 ps against 1.0 (45.7 ps, run
-# signoff_closure), and the delay cells stay within 1% of the synthesized
-# cells (26,231).
+# the slow corner may lose at most 5 ps against the base block (43.2 ps, run
+# rc_derived), and the delay cells stay within 1% of the synthesized cells
+# (26,231).
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.012
@@ -34,7 +34,7 @@ min    = 0.012
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0407
+min    = 0.0382
 
 [[goal]]
 figure = "cells_added"
