@@ -178,8 +178,11 @@ off their nets, because the tree builder would otherwise give them a macro
 tree of their own, clocked well ahead of the registers that feed them.
 
 The trees for ``clk`` and ``apb_clk`` use BUFx12 (LVT) with a BUFx24 root,
-leaf clusters of 24 and a skew bound of 30 ps. Clock trunks are estimated
-by the fitted R and C of the layers that they are routed on (section 7).
+leaf clusters of 24 and a skew bound of 30 ps. The hook sets the clock
+routing layers to M6 and M7 before the tree, as global route does, so
+that the tree and its repair price the trunks on the layers that they are
+routed on. Clock wires without a layer take the table's clock values,
+fitted over the clock nets of the routed block (section 7).
 After the tree, flow/cts_post.tcl finds the leaf net nearest to each macro
 clock pin among those of its own clock that drive registers and have no
 clock gate on their way. The macro gets a BUFx12 leaf buffer of its own
@@ -460,60 +463,83 @@ crossings between the two clocks and the two reset inputs, each bounded by
 7. RC Correlation
 =================
 
-rcx/layer_rc.tcl holds the per-layer R and C and the via resistance that
-every stage reads for its estimates. ``make rc-correlation`` extracts the
-routed DEF with the kit's rules in OpenROAD, as sign-off does, and times
-the routed database on that SPEF in the flow's own timer. rcx/correlate.py
-then fits, over every routed net, total capacitance to capacitance per um
-of each layer and summed resistance to resistance per um and per via, by
-least squares on the relative error with no negative value. Layers with
-under 1% of the wire are not fitted. It compares the fit with the table in
-force and the global-route arrival of the 200 endpoints with least
-extracted slack with their extracted arrival, writes the record to
-rcx/correlation.rst and fails when either is more than 5% off.
-``make rc-correlation RC_FIT=--write`` writes the fitted values into the
-table, which restarts the flow at placement.
+rcx/layer_rc.tcl holds the values that every stage reads for its
+estimates. It is written by the fit below and by nothing else.
 
-The error of the global-route estimates lies in the clock network. The
-router prices clock trunks by the layers of their routes and takes no
-separate clock values, so the trunks are routed globally on M6 and M7,
-where detailed routing puts them, and are priced at those layers'
-resistance. Their capacitance stays high, by 18% over all clock nets and up
-to 44% on one trunk, because the table holds the capacitance of all wires
-on M7 (0.207 fF/um) and the lone clock trunks extract at about 0.124 fF/um.
-In run grt_margins the 200 worst endpoints read at most 4.76% late at SS
-and 4.52% at FF.
+.. table:: Values of the layer table
 
-With the core clock gated, the table with its fitted via resistance (9 to
-18 ohm a cut, as in sign-off's extraction) read up to 7% late at FF, and
-the kit's rules up to 5.7%, both on long signal nets. The table therefore
-gives every via 1 ohm, a value calibrated on endpoint arrival at global
-route, and keeps the fitted values of the metal layers. Vias enter only the
-global-route estimate, because placement and the clock tree estimate wires
-from set_wire_rc. With that value the 200 worst endpoints read within 2.9%
-at SS and 1.9% at FF (run grt_estimates, section 6).
+   ==============================  ==========================================================
+   Value                           Source
+   ==============================  ==========================================================
+   R and C per um, M2 to M7        Fit of each net's extracted total to its routed length by
+                                   layer
+   Via resistance, V1 to V6        Fitted resistance per routed via, times routed over
+                                   estimated via count of the layer
+   Capacitance factors, M2 to M7   Fit of each net's extracted capacitance to the router's
+                                   estimate with only lone and only crowded wires on a layer
+   Signal wires                    Mean of M2 to M7 weighted by routed length
+   Clock wires                     Fit over the clock nets' routed length, vias at their fit
+   ==============================  ==========================================================
 
-.. table:: Correlation of run gated_vias
+``make rc-correlation`` extracts the routed DEF with the kit's rules in
+OpenROAD, as sign-off does, and times the routed database on that SPEF in
+the flow's own timer. It then writes probe SPEF files of the router's
+global-route estimate (rcx/estimate_nets.tcl) and of the extraction
+(rcx/extract_nets.tcl): every via at zero, each cut layer alone at 1 kohm,
+and, for the estimate, each layer's lone and crowded capacitance alone.
+rcx/net_compare.py sets every net's estimate against its extraction from
+them, and stops on a net missing from one side, a missing guide file or
+an unreadable SPEF line. rcx/correlate.py fits the values above by least
+squares on the relative error with no negative value, compares them with
+the table in force and compares the global-route arrival of the 200
+endpoints with least extracted slack with their extracted arrival. It
+writes the record to rcx/correlation.rst and fails when a layer or an
+endpoint is more than 5% off. ``make rc-correlation RC_FIT=--write``
+writes the fit into the table, which restarts the flow at placement.
+
+The via values differ from the resistance of one cut (17.2, 11.8 and
+8.2 ohm in the kit's rules) because the estimate builds its own vias from
+the guides. It builds 4% fewer than the route on V1 to V3, 8% more on V4,
+5% more on V5 and 16% fewer on V6 (fit of run rc_derived), so each layer's
+value keeps the layer's total via resistance. The capacitance factors exist because the
+router's global-route estimate scales a layer's capacitance by its own
+factors for a lone and a crowded wire, 0.68 and 1.64 unless set, on top of
+the table's mean. The router's hook (tools/estimate.tcl) applies the
+fitted factors, and the table stops when no hook is named.
+
+Release 1.1 gave every via 1 ohm, calibrated on endpoint arrival, because
+with the fitted vias the estimate read up to 6.6% late at FF. The net
+comparison traced that to capacitance and not to the vias. The router's
+factors put 13 to 19% extra capacitance on the clock trunks and on the nets
+of the worst paths, and the missing via resistance hid it (run rc_derived).
+With the fitted factors and the derived via values the 200 worst
+endpoints read within 3.6% at SS and 4.5% at FF.
+
+.. table:: Correlation of run rc_derived
 
    ==============================  ==============================
    Figure                          Value
    ==============================  ==============================
-   Per-layer C, table against fit  within 1.5% (M3)
+   Per-layer C, table against fit  within 1.3% (M3)
    Per-layer R, table against fit  within 0.1%
-   Endpoints at SS, mean and max   +1.1%, +2.9%
-   Endpoints at FF, mean and max   +0.1%, +1.9%
+   Endpoints at SS, mean and max   +1.2%, +3.6%
+   Endpoints at FF, mean and max   +2.1%, +4.5%
    ==============================  ==============================
 
-M7 carries 8% of the wire, and its fitted capacitance moves by about 5%
-from one placement to the next, so it is the first layer to leave the
+The remaining error lies in the clock trunks, which route with double
+spacing and extract at about 0.13 fF/um, while the layer values and
+factors are fitted to all nets. At FF it leaves about 0.5 points of the
+5%. M7 carries 9% of the wire, and its fitted capacitance moves by about
+5% from one placement to the next, so it is the first layer to leave the
 limit. The table is written again when the record shows that.
 
 8. Status
 =========
 
 The whole chain runs from ``make synth`` to ``make finish`` in under two
-minutes on eight threads (1 min 42 s in the rebuild ahead of run eco_hold),
-with no router violation, and ``make eco`` takes about two more. The block's sign-off
+minutes on eight threads (1 min 30 s in the rebuild of run rc_derived),
+with no router violation, and ``make eco`` takes about three more.
+``make rc-correlation`` takes 1 min 25 s with its probes. The block's sign-off
 figures, the run behind each and what is still open are kept in the README
 and in runs/, and the last RC correlation in rcx/correlation.rst. The flow's
 own final report reads about 5 ps more setup pessimism than sign-off's
@@ -582,12 +608,14 @@ each block, from its own runs.
    ==========================  ==============================  ==========================================
    Item                        Where                           Procedure
    ==========================  ==============================  ==========================================
-   Per-layer R and C           rcx/layer_rc.tcl                Route the block once with the inherited
+   Layer table                 rcx/layer_rc.tcl                Route the block once with the inherited
                                                                table, run ``make rc-correlation``, and
-                                                               write the fit with ``RC_FIT=--write``.
-                                                               Repeat from placement until every layer
-                                                               and the 200 worst endpoints are within
-                                                               5% (section 7).
+                                                               write the fit with ``RC_FIT=--write``:
+                                                               per-layer R and C, via values, the
+                                                               estimate's capacitance factors and the
+                                                               clock wire values (section 7). Repeat
+                                                               from placement until every layer and the
+                                                               200 worst endpoints are within 5%.
    Floorplan                   flow/floorplan.py,              Size the core from the block's first
                                ``FLOORPLAN_CELL_AREA``         synthesis and macro area (section 5),
                                                                place the macros along its data flow and
@@ -599,17 +627,22 @@ each block, from its own runs.
                                                                cover the largest move, with its reason.
    ==========================  ==============================  ==========================================
 
-The fitted R and C of ``piautos_cce`` describe its wire mix, its clock tree
-and the double-spaced trunks of its tree, so they are a starting point for
-the first routed run of another block and never its result.
+The fitted values of ``piautos_cce`` describe its wire mix, its via mix,
+its crowding and the double-spaced trunks of its tree, so they are a
+starting point for the first routed run of another block and never its
+result. The method is taken as it is: the probe scripts, the net
+comparison, the fit and the router's hook. A block with another router
+replaces the hook and the probe of the capacitance factors, or drops both
+where its router has no such factors.
 
 10. Hold ECO
 ============
 
-The block handed over is the routed 1.0 block with delay cells added by an
-ECO. The 1.0 RTL, constraints, flow scripts and settings stay as they are,
-so that ``make finish`` rebuilds the 1.0 database exactly, and ``make eco``
-works on that database in build/eco. Its settings are in flow/eco.mk.
+The block handed over is the routed base block with delay cells added by
+an ECO. The ECO changes none of the base block's RTL, constraints, flow
+scripts or settings, so ``make finish`` rebuilds the base database
+exactly, and ``make eco`` works on that database in build/eco. Its
+settings are in flow/eco.mk.
 
 10.1 Margin
 -----------
@@ -619,9 +652,10 @@ or the shift mode, takes a delay cell at its load pin. The margin is the
 flow's own hold margin (section 4.3). It leaves room for flat timing
 inside a parent, which reads 4 to 6 ps worse than the block alone, and for
 the typical-only fakeram views, whose real hold time at FF is not known.
-Of the 181 such endpoints of the 1.0 layout, 174 are scan inputs driven
-straight from the neighbouring flop of the chain, four are fakeram data
-inputs and three are APB register data inputs (run eco_hold).
+Of the 25 such endpoints of the base layout, 13 are pointer-map buffer
+data inputs, 10 are scan inputs driven straight from the neighbouring flop
+of the chain and two are APB register data inputs (run rc_derived). In
+1.1 the ECO took 181 endpoints, 174 of them scan inputs (run eco_hold).
 
 .. table:: ECO settings
 
@@ -636,7 +670,7 @@ inputs and three are APB register data inputs (run eco_hold).
                                 the router may move neighbouring wires. A cell is chosen to
                                 reach the margin with this much over it.
    Setup floor         100 ps   A delay cell is taken only if its endpoint keeps this much
-                                setup slack at SS. No endpoint of the 1.0 layout under the
+                                setup slack at SS. No endpoint of the base layout under the
                                 margin has less than 600 ps.
    Rounds              3        At most, as in section 10.3.
    ==================  =======  ===========================================================
@@ -679,11 +713,11 @@ violations stops it too.
 The last round's database then takes the flow's final report and
 stream-out as the variant ``eco``. Its sign-off configuration,
 signoff/piautos_cce_eco.toml, includes the same limits and the same modes,
-ports and crossings (signoff/piautos_cce.common.toml) as the 1.0
+ports and crossings (signoff/piautos_cce.common.toml) as the base
 configuration. Its [frozen] table keeps the ports, pin shapes, outline,
-logic, placement and clock tree of the 1.0 DEF. The frozen check passes
+logic, placement and clock tree of the base DEF. The frozen check passes
 fill cells by and allows added buffers, so the table excepts no name. Its
 goals are hold at FF of at least 12 ps in both modes, setup at SS of at
-least 40.7 ps (5 ps under 1.0's 45.7 ps) and at most 262 cells added (1% of
-the 26,231 synthesized cells).
+least 38.2 ps (5 ps under the base block's 43.2 ps, run rc_derived) and at
+most 262 cells added (1% of the 26,231 synthesized cells).
 

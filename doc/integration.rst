@@ -10,8 +10,8 @@ Piautos-CCE Integration Notes
 ========
 
 ``piautos_cce`` is handed over as one flat hardened block on ASAP7, one
-copy per render backend. The block handed over is the routed 1.0 block
-after its hold ECO, which added 214 delay cells at fast-corner hold
+copy per render backend. The block handed over is the routed base block
+after its hold ECO, which added 35 delay cells at fast-corner hold
 endpoints and left every other cell in place (Piautos-CCE Implementation
 Flow, section 10). The views below are built from it by ``make handoff``
 from a clean checkout and are never committed.
@@ -77,17 +77,17 @@ load or a longer wire eats into the budget of that interface.
 ``clk`` runs at 1.0 GHz and ``apb_clk`` at 200 MHz, asynchronous to each
 other. The block's own trees start at the pins. The parent should balance
 its tree to the block's mean insertion delay at the port registers, given
-below per corner from the sign-off of the ECO'd block (run eco_hold), which
-equals release 1.0's to 0.1 ps. Skew over all ``clk`` registers is
-27 ps and at the port registers 14 ps at SS.
+below per corner from the sign-off of the ECO'd block (run rc_derived),
+which equals the base block's to 0.1 ps. Skew over all ``clk`` registers
+is 31 ps and at the port registers 18 ps at SS.
 
 .. table:: Mean clock insertion delay at the port registers (ps)
 
    ===========  =====  =====  =====
    Clock        SS     TT     FF
    ===========  =====  =====  =====
-   ``clk``      230.2  173.8  142.2
-   ``apb_clk``  105.2   76.5   60.7
+   ``clk``      218.2  164.2  133.9
+   ``apb_clk``  105.1   76.7   61.1
    ===========  =====  =====  =====
 
 The core clock reaches 96.7% of its flops through ICG cells, whose test
@@ -230,9 +230,9 @@ timed again when views of the real memories exist.
 8. Open Items and Known Limits
 ==============================
 
-The items below are open at release 1.1. Each is listed in the README
-with the run that measured it. Hold at FF, open at 1.0 at +8.0 ps, is now
-+12.1 ps after the hold ECO (run eco_hold).
+The items below are open at release 1.2. Each is listed in the README
+with the run that measured it. Hold at FF is +12.1 ps after the hold ECO
+(run rc_derived).
 
 .. table:: Open items
 

@@ -38,6 +38,7 @@ this folder under the run's name.
    release_1.0      1011103  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  release_1.0.rst
    eco_hold         3b433e2  ECO sign-off PASS      +45.9  0    +12.1  --          0    4,824  eco_hold.rst
    release_1.1      63a9766  sign-off PASS, both    +45.9  0    +12.1  --          0    4,824  release_1.1.rst
+   rc_derived       d19a0e8  sign-off PASS, both    +43.2  0    +12.1  29 gcells   0    4,869  rc_derived.rst
    ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
@@ -45,7 +46,8 @@ sign-off where the run reached it and from the flow's final report
 otherwise, or from the clock tree stage's report for clock_gating.
 Overflow is the global route's, counted in gcells over their adjusted
 capacity, all of which the detailed router cleared. The ECO routes
-incrementally on the 1.0 layout and has no overflow figure of its own.
+incrementally on the base layout and has no overflow figure of its own, so
+the rows of ECO'd blocks give the base layout's.
 Area is the
 standard-cell area after routing (at synthesis for synth_lanes, after the
 clock tree for clock_gating).

@@ -121,15 +121,15 @@ def main():
             second = pick(float(row[key]) for row in after.values())
             rows.append([mode, label, f"{first:.1f}", f"{second:.1f}"])
     out.append(table(f"The {len(before)} endpoints of the ECO, before and after",
-                     ["Mode", "Figure", "1.0", "ECO"], rows))
+                     ["Mode", "Figure", "Base", "ECO"], rows))
 
     worst = sorted(read_tsv(eco / "report_before_func.tsv"), key=lambda row: float(row["hold_fast"]))[:8]
     after = {row["endpoint"]: row for row in read_tsv(eco / "report_after_func.tsv")}
     kind = {cell["endpoint"]: cell["cell"] for cell in cells}
     rows = [[row["endpoint"], kind.get(row["endpoint"], ""), row["hold_fast"], after[row["endpoint"]]["hold_fast"],
              row["setup_slow"], after[row["endpoint"]]["setup_slow"]] for row in worst]
-    out.append(table("Worst endpoints of 1.0 at FF, functional mode (ps)",
-                     ["Endpoint", "Delay cell", "Hold FF 1.0", "Hold FF ECO", "Setup SS 1.0", "Setup SS ECO"], rows))
+    out.append(table("Worst endpoints of the base block at FF, functional mode (ps)",
+                     ["Endpoint", "Delay cell", "Hold FF base", "Hold FF ECO", "Setup SS base", "Setup SS ECO"], rows))
 
     # ------------------------------------------------------------ nets
     start, _ = net_wires(options.start_def)
