@@ -545,7 +545,8 @@ signoff-function:
 signoff: $(FINAL_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --release --out $(BUILD_DIR)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml --release --out $(FINAL_SIGNOFF)
-	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation-eco handoff records
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation rc-correlation-eco \
+	    handoff records
 
 # A sign-off run of both that renews runs/signoff.csv, after a change that
 # moves the main figures. A release run compares with the record and

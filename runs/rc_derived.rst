@@ -217,7 +217,9 @@ eco_hold).
    ECO delay cells                 214                35
    SLVT / LVT / RVT (%)            3.0 / 9.3 / 87.7   1.7 / 9.2 / 89.1
    Power at TT (mW)                56.95              56.87
-   IR drop, worst rail (%)         1.03               1.03
+   IR drop, VDD / VSS (%)          0.79 / 1.03        0.79 / 1.03
+   Gating checks, SS setup (ps)    197.5              144.4
+   Gating checks, FF hold (ps)     42.5               42.3
    ==============================  =================  =================
 
 Setup at SS lost 2.7 ps, inside the 5 ps that the ECO goal allows, and
@@ -236,7 +238,10 @@ SLVT share from 3.0 to 1.7%.
 
 The 1.1 figures of the tree stage and its hold cells come from a rebuild
 of commit 56318e9, which gave the 1.1 clock report of the tree to the
-last digit.
+last digit. The gating checks of both are the router's timing of the base
+block on the flow's own extraction, the same way for both. Their worst
+setup moved from one enable path from ``frag_valid`` to another
+(``u_frag_in.u_settings_gate``), and it was not traced further.
 
 6. Not Checked
 ==============
