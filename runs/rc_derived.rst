@@ -225,16 +225,38 @@ eco_hold).
 Setup at SS lost 2.7 ps, inside the 5 ps that the ECO goal allows, and
 power and drop did not move. The cells did move, by 709. The flow's hold
 repair at the tree and at global route inserted 905 more cells than in
-1.1, the ECO 179 fewer, and the other repairs 17 fewer. The tree stage read 35.0 ps of skew
-against 25.5 ps, and its hold repair found 2,209 endpoints under the
-margin against 1,546. The clock settings are not the cause. A build
-without the clock layers before the tree read 33.4 ps and took 2,346 and
-1,296 hold cells, and a build with 1.1's clock line (M5) in the new table
-came out the same as rc_derived to the last cell, so the router reads no
-clock wire values at the tree either. The new table moved the placement a
-little (31,418 instances against 31,409), and the tree builder's skew
-follows it. That was not traced further, and neither was the fall of the
-SLVT share from 3.0 to 1.7%.
+1.1, the ECO 179 fewer, and the other repairs 17 fewer.
+
+The via values carry the extra hold cells. Four more builds to global
+route, each with one setting of rc_derived put back, separate the causes.
+
+.. table:: Tree stage and global route, one setting put back at a time
+
+   ======================================  =========  ===========  ===========  =========
+   Build                                   Tree skew  Hold cells,  Hold cells,  Placed
+                                           SS (ps)    tree         route        cells
+   ======================================  =========  ===========  ===========  =========
+   1.1 (rebuild of 56318e9)                25.5       1,482        1,220        31,409
+   rc_derived                              35.0       2,187        1,420        31,418
+   Clock layers not set before the tree    33.4       2,346        1,296        31,418
+   Clock wires at M5, as in 1.1            35.0       2,187        1,420        31,418
+   Router's own capacitance factors        35.0       2,187        1,480        31,418
+   Every via at 1 ohm, as in 1.1           36.0       1,382        862          31,400
+   ======================================  =========  ===========  ===========  =========
+
+Placed cells are counted after placement. With the vias at 1 ohm and the
+rest of the new table the two repairs took 2,244 cells, fewer than 1.1, so
+the derived via values, which the placement and tree estimates read as
+well, bring the extra hold cells. The hold repair at the tree found 2,209
+endpoints under the margin with them and 1,540 without. The capacitance
+factors act at global route only, and the clock wire values nowhere, so
+the router reads no clock wire values at the tree either. The tree's skew
+rose to 33.4 to 36.0 ps with every new table, whatever the via values, and
+that rise was not traced further, nor was the fall of the SLVT share from
+3.0 to 1.7%. Run grt_estimates held that placement and the tree read no
+via resistance, and these builds show that they do. The base block still met hold at FF with +3.4 ps before the
+ECO, against +8.0 ps in 1.1, so the extra repair did not go beyond what
+sign-off needs, and the ECO took 35 cells instead of 214.
 
 The 1.1 figures of the tree stage and its hold cells come from a rebuild
 of commit 56318e9, which gave the 1.1 clock report of the tree to the
