@@ -166,7 +166,7 @@ Note that OpenSTA passes no clock edge through an ICG cell whose test
 enable is held at 1, and the shift SDC holds ``scan_en`` at 1 by case
 analysis. Read in OpenSTA, the shift SDC therefore leaves the registers
 behind the core clock gates without checks, and its worst hold at FF
-reads +13.6 ps where sign-off, which times them, reads +12.1 ps. The scan
+reads +13.2 ps where sign-off, which times them, reads +12.1 ps. The scan
 inputs of those registers keep their hold checks in ``func``, with the same
 slack, so a parent that times in OpenSTA covers them in that mode.
 

@@ -14,8 +14,8 @@ backend. It takes 16x8-pixel tiles at 4x MSAA from the blend unit, two pixels
 per beat, and writes each tile to the color cache slice either coded or
 uncompressed. The block is one flat level, ``piautos_cce``, built on ASAP7 at
 1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros and about 26,000
-standard cells at synthesis (31,500 after layout, run signoff_closure at
-commit 65469f7, and 31,700 after the hold ECO, run eco_hold). The plan's estimate of
+standard cells at synthesis (32,400 after layout and the hold ECO, run
+rc_derived at commit d19a0e8). The plan's estimate of
 48,000 cells was corrected to about 32,000 at synthesis and 36,300 after
 layout once the RTL was complete, and the core clock gates of section 10
 then took about 5,500 cells of hold multiplexers out of the register banks.
