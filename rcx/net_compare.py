@@ -12,7 +12,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from correlate import CUTS, METALS, plain, routed_lengths  # noqa: E402
+from correlate import METALS, plain, routed_lengths  # noqa: E402
 
 PROBE_OHM = 1000.0
 PROBE_CUTS = ["V1", "V2", "V3", "V4", "V5", "V6"]
@@ -21,7 +21,7 @@ SINK_CLASSES = [(1, 1), (2, 3), (4, 7), (8, 15), (16, 10**6)]
 CAP_CLASSES = [(0.0, 5.0), (5.0, 20.0), (20.0, 1e9)]
 
 
-class SpefError(Exception):
+class InputError(Exception):
     pass
 
 
@@ -70,7 +70,7 @@ def elmore(driver, sinks, caps, resistors, net):
     try:
         delay = np.linalg.solve(reduced, cap[1:])
     except np.linalg.LinAlgError:
-        raise SpefError(f"net {net}: network is not connected to its driver")
+        raise InputError(f"net {net}: network is not connected to its driver")
     return {sink: float(delay[nodes[sink] - 1]) for sink in sinks}
 
 
@@ -103,7 +103,7 @@ def read_spef(path):
                     continue
                 if key == "*D_NET":
                     if c_scale is None or r_scale is None:
-                        raise SpefError("units missing")
+                        raise InputError("units missing")
                     net = {"name": plain(names.get(words[1], words[1])), "pins": {},
                            "caps": {}, "res": [], "total_c": float(words[2]) * c_scale}
                     section = "net"
@@ -134,23 +134,23 @@ def read_spef(path):
                         own = first if belongs(first, net, names) else second
                         net["caps"][own] = net["caps"].get(own, 0.0) + float(words[3]) * c_scale
                     else:
-                        raise SpefError("capacitor line")
+                        raise InputError("capacitor line")
                     continue
                 if section == "*RES":
                     if len(words) != 4:
-                        raise SpefError("resistor line")
+                        raise InputError("resistor line")
                     net["res"].append((node_name(words[1], names), node_name(words[2], names),
                                        float(words[3]) * r_scale))
                     continue
                 if key.startswith("*") or section in (None, "names"):
                     continue
-                raise SpefError("line outside any section")
-            except (SpefError, ValueError, KeyError, IndexError) as error:
-                raise SpefError(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
+                raise InputError("line outside any section")
+            except (InputError, ValueError, KeyError, IndexError) as error:
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
     if net is not None:
-        raise SpefError(f"{path}: net {net['name']} has no *END")
+        raise InputError(f"{path}: net {net['name']} has no *END")
     if not nets:
-        raise SpefError(f"{path}: no net")
+        raise InputError(f"{path}: no net")
     return nets
 
 
@@ -207,7 +207,7 @@ def guide_lengths(path, gcell, units):
                 continue
             if words == ["("]:
                 if name is None:
-                    raise SpefError(f"{path}:{number}: guide without a net")
+                    raise InputError(f"{path}:{number}: guide without a net")
                 boxes = dict.fromkeys(METALS, 0.0)
             elif words == [")"]:
                 nets[name] = boxes
@@ -219,9 +219,9 @@ def guide_lengths(path, gcell, units):
                 span = max(x2 - x1, y2 - y1)
                 boxes[words[4]] += max(span - gcell, 0) / units
             else:
-                raise SpefError(f"{path}:{number}: cannot read guide line '{line.strip()}'")
+                raise InputError(f"{path}:{number}: cannot read guide line '{line.strip()}'")
     if not nets:
-        raise SpefError(f"{path}: no guide")
+        raise InputError(f"{path}: no guide")
     return nets
 
 
@@ -230,7 +230,7 @@ def def_grid(def_path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     steps = re.findall(r"GCELLGRID [XY] \d+ DO \d+ STEP (\d+)", text)
     if not steps:
-        raise SpefError(f"{def_path}: no GCELLGRID")
+        raise InputError(f"{def_path}: no GCELLGRID")
     return int(steps[0]), units
 
 
@@ -243,7 +243,7 @@ def kit_vias(path):
             values[match.group(1)] = float(match.group(2)) * 1e3
     missing = [cut for cut in PROBE_CUTS if cut not in values]
     if missing:
-        raise SpefError(f"{path}: no resistance for {', '.join(missing)}")
+        raise InputError(f"{path}: no resistance for {', '.join(missing)}")
     return values
 
 
@@ -258,7 +258,7 @@ def combine(cases, name):
         weights[cut] = {}
         for sink, base in zero["delay"].items():
             if sink not in probe["delay"] or sink not in kit["delay"]:
-                raise SpefError(f"net {name}: sink {sink} missing with {cut} probed")
+                raise InputError(f"net {name}: sink {sink} missing with {cut} probed")
             weights[cut][sink] = (probe["delay"][sink] - base) / PROBE_OHM
     positions = [sum(cases[cut][name]["probe"][index] for cut in PROBE_CUTS) for index in range(3)]
     return {"total_r": kit["total_r"], "wire_r": zero["total_r"], "total_c": kit["total_c"],
@@ -366,14 +366,14 @@ def read_path_nets(path):
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
         if header != ["endpoint", "net", "kind"]:
-            raise SpefError(f"{path}: unexpected header {header}")
+            raise InputError(f"{path}: unexpected header {header}")
         for number, line in enumerate(stream, 2):
             words = line.rstrip("\n").split("\t")
             if len(words) != 3 or words[2] not in ("clock", "data"):
-                raise SpefError(f"{path}:{number}: cannot read '{line.strip()}'")
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}'")
             nets.setdefault(plain(words[1]), words[2])
     if not nets:
-        raise SpefError(f"{path}: no path net")
+        raise InputError(f"{path}: no path net")
     return nets
 
 
@@ -384,7 +384,7 @@ def read_table(path):
         if match:
             table[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     if not table:
-        raise SpefError(f"{path}: no layer values")
+        raise InputError(f"{path}: no layer values")
     return table
 
 
@@ -409,7 +409,7 @@ def main():
         table = read_table(options.table)
         gcell, units = def_grid(options.def_path)
         if not Path(options.guides).exists():
-            raise SpefError(f"{options.guides}: no guide file")
+            raise InputError(f"{options.guides}: no guide file")
         guides = guide_lengths(options.guides, gcell, units)
         paths = {Path(path).stem.replace("worst_paths_", ""): read_path_nets(path) for path in options.paths}
 
@@ -418,7 +418,7 @@ def main():
         files += [Path(path) for path in stages.values()]
         absent = [str(path) for path in files if not path.exists()]
         if absent:
-            raise SpefError("missing " + ", ".join(absent))
+            raise InputError("missing " + ", ".join(absent))
         with ProcessPoolExecutor(max_workers=options.jobs) as pool:
             parsed = dict(pool.map(read_case, files))
         staged = {label: parsed[str(Path(path))] for label, path in stages.items()}
@@ -428,12 +428,12 @@ def main():
         routes = routed_lengths(options.def_path, options.tech_lef)
         rows, problems = net_rows(estimate, extract, routes, guides, table)
         if problems:
-            raise SpefError(f"{len(problems)} nets not on every side, first: " + "; ".join(problems[:5]))
+            raise InputError(f"{len(problems)} nets not on every side, first: " + "; ".join(problems[:5]))
         for label, names in paths.items():
             unknown = [name for name in names if name not in rows]
             if unknown:
-                raise SpefError(f"{label} paths: {len(unknown)} nets not compared, first {unknown[:3]}")
-    except SpefError as error:
+                raise InputError(f"{label} paths: {len(unknown)} nets not compared, first {unknown[:3]}")
+    except InputError as error:
         sys.exit(f"net_compare: {error}")
 
     out = Path(options.out)
@@ -478,7 +478,7 @@ def main():
     lines.append("")
     try:
         lines += clock_lines(rows, clock, staged, extract["kit"])
-    except SpefError as error:
+    except InputError as error:
         sys.exit(f"net_compare: {error}")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -491,7 +491,7 @@ def clock_lines(rows, clock, staged, extracted):
     def delay(net, label):
         network = rows[net]["est"] if label == "grt" else staged[label].get(net)
         if network is None or not network["delay"]:
-            raise SpefError(f"clock net {net} missing from the {label} estimate")
+            raise InputError(f"clock net {net} missing from the {label} estimate")
         return max(network["delay"].values()) * 1e12
     trunks = [net for net in clock
               if all(sink.endswith(":A") for sink in extracted[net]["delay"])]
