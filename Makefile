@@ -493,13 +493,14 @@ reset-xcheck:
 # ---------------------------------------------------------------- bench, project runs
 # Runs outside the sign-off bench, each built in a folder of its own: the
 # descriptor timing checks bound into tile control with their proof, random
-# synchronizer latency, and the design and the rate rule at six and seven
-# lanes. None counts in the sign-off figures.
+# synchronizer latency, the design and the rate rule at six and seven lanes,
+# and the design beside sign-off mutant 9. None counts in the sign-off
+# figures.
 BENCH_WORK ?= $(BUILD_DIR)/bench_project
 
-.PHONY: bench-project bench-descriptor bench-sync-latency bench-lanes ci-bench
+.PHONY: bench-project bench-descriptor bench-sync-latency bench-lanes bench-mutant-miter ci-bench
 
-bench-project: bench-descriptor bench-sync-latency bench-lanes
+bench-project: bench-descriptor bench-sync-latency bench-lanes bench-mutant-miter
 
 bench-descriptor:
 	@mkdir -p $(BENCH_WORK)
@@ -518,6 +519,16 @@ bench-lanes:
 	    BENCH_BUILD=$(BENCH_WORK)/lanes_$$lanes BENCH_OPTIONS=-DCCE_BENCH_LANES=$$lanes \
 	        BENCH_EXTRA=tb/cce_tile_ctrl_checks.sv BENCH_RUNS=tb/runs_lanes.txt tb/run.sh || exit 1; \
 	done
+
+# The sign-off mutant 9 sources come from a script, and the miter takes the
+# top's place, so that a run fails at any output of the two that differs.
+MITER_WORK := $(BENCH_WORK)/mutant_miter
+
+bench-mutant-miter:
+	$(PYTHON) tb/mutant_miter.py --out $(MITER_WORK)
+	BENCH_BUILD=$(MITER_WORK)/bench BENCH_SWAP=rtl/$(TOP).sv=$(MITER_WORK)/$(TOP)_original.sv \
+	    BENCH_EXTRA="$$(ls $(MITER_WORK)/mutant/*.sv) tb/cce_mutant_miter.sv" \
+	    BENCH_RUNS=tb/runs_mutant_miter.txt tb/run.sh
 # ---------------------------------------------------------------- end of bench, project runs
 
 # ---------------------------------------------------------------- sign-off
