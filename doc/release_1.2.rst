@@ -24,9 +24,10 @@ and the block handed over is the ECO'd one.
 
 ``make signoff`` from a clean checkout rebuilds the base block to GDS, runs
 the ECO, signs off both layouts at the release bars and runs the project's
-own checks and the hand-off view check on the ECO'd block. Run rc_derived
-signed off both layouts with SIGNOFF PASS and nothing open
-(runs/rc_derived.rst).
+own checks and the hand-off view check on the ECO'd block. The release
+run, of commit 30e4ff3, gave SIGNOFF PASS on both layouts with nothing
+open, the same layouts as run rc_derived, and the project's checks and the
+view check passed (runs/release_1.2.rst).
 
 2. Changes
 ==========
@@ -54,6 +55,9 @@ The table below lists what changed since 1.1.
                                     comparison
    Bench clock drift                ``+apb_period_ns`` and ``+apb_phase_ns`` move ``apb_clk``;
                                     tb/runs_clock_drift.txt, for the study of mutant 100
+   Mutant miter project run         ``make bench-mutant-miter``: the design and a copy with
+                                    mutant 9 side by side under the bench (after the release
+                                    commit)
    ===============================  ===============================================================
 
 3. Sign-Off

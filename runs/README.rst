@@ -39,6 +39,7 @@ this folder under the run's name.
    eco_hold         3b433e2  ECO sign-off PASS      +45.9  0    +12.1  --          0    4,824  eco_hold.rst
    release_1.1      63a9766  sign-off PASS, both    +45.9  0    +12.1  --          0    4,824  release_1.1.rst
    rc_derived       d19a0e8  sign-off PASS, both    +43.2  0    +12.1  29 gcells   0    4,869  rc_derived.rst
+   release_1.2      30e4ff3  sign-off PASS, both    +43.2  0    +12.1  29 gcells   0    4,869  release_1.2.rst
    ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
