@@ -36,14 +36,18 @@ module cce_ptr_coder #(
   input  logic [1:0][7:0]  tile_esc_prefix,
   input  logic [1:0][3:0]  tile_esc_len,
 
-  // gather step of the residual path
+  // fragment list step of the residual path
+  output logic             list_valid,
+  output logic             list_first,
+  output logic             list_buf,
+  output logic             list_raw,
+  output logic [2:0]       list_count0,
+  output logic [4:0]       list_ptr0,
+  output logic [4:0]       list_ptr1,
+
+  // subtraction step of the residual path
   output logic             gather_valid,
   output logic             gather_first,
-  output logic             gather_buf,
-  output logic             gather_raw,
-  output logic [2:0]       gather_count0,
-  output logic [4:0]       gather_ptr0,
-  output logic [4:0]       gather_ptr1,
 
   // coded pair to the residual path
   output logic             pair_valid,
@@ -101,21 +105,25 @@ module cce_ptr_coder #(
   endfunction
 
   // ==========================================================================
-  // Map row and table read issue
+  // Map row and table read issue (R+1)
   // ==========================================================================
 
-  logic        map_valid;
-  logic        map_buf;
-  logic        map_first;
-  logic        map_last;
-  logic        map_column0;
-  logic [20:0] map_row;
-  logic [1:0]  map_top0;
-  logic [1:0]  map_top1;
-  logic [1:0]  left_top;
-  logic [5:0]  issue_addr0;
-  logic [5:0]  issue_addr1;
-  logic        issue_ce;
+  logic             map_valid;
+  logic             map_buf;
+  logic             map_first;
+  logic             map_last;
+  logic             map_column0;
+  logic [20:0]      map_row;
+  logic [1:0][20:0] map_rows;
+  logic [1:0][1:0]  top0_by_buf;
+  logic [1:0][1:0]  top1_by_buf;
+  logic [1:0][5:0]  addr0_by_buf;
+  logic [1:0][5:0]  addr1_by_buf;
+  logic [1:0]       map_top0;
+  logic [1:0]       left_top;
+  logic [5:0]       issue_addr0;
+  logic [5:0]       issue_addr1;
+  logic             issue_ce;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,23 +141,35 @@ module cce_ptr_coder #(
     end
   end
 
-  assign map_row  = map_buf ? map_rd1 : map_rd0;
-  assign map_top0 = top_pointer(map_row[8:4]);
-  assign map_top1 = top_pointer(map_row[17:13]);
+  assign map_rows = {map_rd1, map_rd0};
+  assign map_row  = map_rows[map_buf];
+
+  // Table addresses are formed from both map buffers, so that the buffer
+  // select is the last mux ahead of the hold mux and the macros.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      top0_by_buf[p]  = top_pointer(map_rows[p][8:4]);
+      top1_by_buf[p]  = top_pointer(map_rows[p][17:13]);
+      addr0_by_buf[p] = {(map_column0 ? 2'd0 : left_top), map_rows[p][3:0]};
+      addr1_by_buf[p] = {top0_by_buf[p], map_rows[p][12:9]};
+    end
+  end
+
+  assign map_top0 = top0_by_buf[map_buf];
 
   // left neighbour of pixel 2k is pixel 2k-1 of the previous pair
   always_ff @(posedge clk) begin
     if (!rst_n)
       left_top <= 2'd0;
     else if (!freeze && map_valid)
-      left_top <= map_top1;
+      left_top <= top1_by_buf[map_buf];
   end
 
   // A held cycle reads the tables again at the previous addresses, so the
-  // coding step sees the same words in the cycle after the hold.
+  // table words stay valid for the word registers in the cycle after the hold.
   assign tab_rd_ce    = freeze ? issue_ce    : map_valid;
-  assign tab_rd_addr0 = freeze ? issue_addr0 : {(map_column0 ? 2'd0 : left_top), map_row[3:0]};
-  assign tab_rd_addr1 = freeze ? issue_addr1 : {map_top0, map_row[12:9]};
+  assign tab_rd_addr0 = freeze ? issue_addr0 : addr0_by_buf[map_buf];
+  assign tab_rd_addr1 = freeze ? issue_addr1 : addr1_by_buf[map_buf];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,19 +184,68 @@ module cce_ptr_coder #(
   end
 
   // ==========================================================================
-  // Coding step
+  // Table words (R+2)
   // ==========================================================================
 
-  logic        step_valid;
-  logic        step_first;
-  logic        step_last;
-  logic        step_buf;
-  logic [3:0]  step_pattern0;
-  logic [3:0]  step_pattern1;
-  logic [4:0]  step_ptr0;
-  logic [4:0]  step_ptr1;
-  logic [1:0]  step_top0;
-  logic [3:0]  step_count;
+  logic        word_valid;
+  logic        word_first;
+  logic        word_last;
+  logic        word_buf;
+  logic [3:0]  word_pattern0;
+  logic [3:0]  word_pattern1;
+  logic [4:0]  word_ptr0;
+  logic [4:0]  word_ptr1;
+  logic [1:0]  word_top0;
+  logic [3:0]  word_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_last  <= 1'b0;
+      word_buf   <= 1'b0;
+    end else if (!freeze) begin
+      word_valid <= map_valid;
+      word_first <= map_first;
+      word_last  <= map_last;
+      word_buf   <= map_buf;
+    end
+  end
+
+  logic word_clk;
+
+  cce_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (!freeze),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_pattern0 <= map_row[3:0];
+    word_pattern1 <= map_row[12:9];
+    word_ptr0     <= map_row[8:4];
+    word_ptr1     <= map_row[17:13];
+    word_top0     <= map_top0;
+    word_count    <= {1'b0, map_row[20:18]} + 4'd2;
+  end
+
+  // ==========================================================================
+  // Coding step (R+3)
+  // ==========================================================================
+
+  logic         step_valid;
+  logic         step_first;
+  logic         step_last;
+  logic         step_buf;
+  logic [3:0]   step_pattern0;
+  logic [3:0]   step_pattern1;
+  logic [4:0]   step_ptr0;
+  logic [4:0]   step_ptr1;
+  logic [2:0]   step_count0;
+  logic [3:0]   step_count;
+  logic [255:0] step_row0;
+  logic [255:0] step_row1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,10 +254,10 @@ module cce_ptr_coder #(
       step_last  <= 1'b0;
       step_buf   <= 1'b0;
     end else if (!freeze) begin
-      step_valid <= map_valid;
-      step_first <= map_first;
-      step_last  <= map_last;
-      step_buf   <= map_buf;
+      step_valid <= word_valid;
+      step_first <= word_first;
+      step_last  <= word_last;
+      step_buf   <= word_buf;
     end
   end
 
@@ -202,42 +271,64 @@ module cce_ptr_coder #(
   );
 
   always_ff @(posedge step_clk) begin
-    step_pattern0 <= map_row[3:0];
-    step_pattern1 <= map_row[12:9];
-    step_ptr0     <= map_row[8:4];
-    step_ptr1     <= map_row[17:13];
-    step_top0     <= map_top0;
-    step_count    <= {1'b0, map_row[20:18]} + 4'd2;
+    step_pattern0 <= word_pattern0;
+    step_pattern1 <= word_pattern1;
+    step_ptr0     <= word_ptr0;
+    step_ptr1     <= word_ptr1;
+    step_count0   <= {1'b0, word_top0} + 3'd1;
+    step_count    <= word_count;
   end
 
-  logic [3:0]       state;
-  logic [3:0]       state_in;
-  logic [3:0][3:0]  lane1_state;
-  logic [3:0][15:0] lane1_entry;
-  logic [15:0]      entry0;
-  logic [15:0]      entry1;
-  logic [1:0]       class0;
-  logic [1:0]       class1;
-  logic [3:0]       state_out;
+  // The table words leave the macros late in the cycle, so they are
+  // registered before the state loop. Only valid pairs load them.
+  logic step_row_clk;
 
-  assign state_in = step_first ? 4'd0 : state;
-  assign entry0   = tab_rd0[16*state_in +: 16];
-  assign class0   = length_class(entry0[15:12]);
+  cce_clock_gate u_step_row_gate (
+    .clk     (clk),
+    .en      (!freeze & word_valid),
+    .test_en (scan_en),
+    .gclk    (step_row_clk)
+  );
 
-  // Lane 1 selects its entry for each of the four states lane 0 can leave,
-  // in parallel with lane 0, and lane 0's length class picks one.
+  always_ff @(posedge step_row_clk) begin
+    step_row0 <= tab_rd0;
+    step_row1 <= tab_rd1;
+  end
+
+  // length class of every entry, ahead of the state selects
+  logic [15:0][1:0] class_row0;
+  logic [15:0][1:0] class_row1;
+
   always_comb begin
-    for (int kind = 0; kind < 4; kind++) begin
-      lane1_state[kind] = step_state(state_in, 2'(kind));
-      lane1_entry[kind] = tab_rd1[16*lane1_state[kind] +: 16];
+    for (int s = 0; s < 16; s++) begin
+      class_row0[s] = length_class(step_row0[16*s+12 +: 4]);
+      class_row1[s] = length_class(step_row1[16*s+12 +: 4]);
     end
   end
 
-  assign entry1    = lane1_entry[class0];
-  assign class1    = length_class(entry1[15:12]);
-  assign state_out = step_state(lane1_state[class0], class1);
+  // Lane 1 selects its class for each of the four states lane 0 can leave,
+  // in parallel with lane 0, and lane 0's class picks one.
+  logic [3:0]      state;
+  logic [1:0]      class0;
+  logic [3:0][3:0] lane1_by_class;
+  logic [3:0][3:0] out_by_class;
+  logic [3:0]      lane1_state;
+  logic [3:0]      state_out;
 
-  // The gate takes the enable mux off the coding step's path into state.
+  always_comb begin
+    for (int kind = 0; kind < 4; kind++) begin
+      lane1_by_class[kind] = step_state(state, 2'(kind));
+      out_by_class[kind]   = step_state(lane1_by_class[kind], class_row1[lane1_by_class[kind]]);
+    end
+  end
+
+  assign class0      = class_row0[state];
+  assign lane1_state = lane1_by_class[class0];
+  assign state_out   = out_by_class[class0];
+
+  // The last pair of a tile writes state 0, which the gated register then
+  // keeps through any idle gap, so the first pair of the next tile needs no
+  // select in the loop.
   logic state_clk;
 
   cce_clock_gate u_state_gate (
@@ -248,22 +339,115 @@ module cce_ptr_coder #(
   );
 
   always_ff @(posedge state_clk) begin
-    if (!rst_n)
+    if (!rst_n || step_last)
       state <= 4'd0;
     else
       state <= state_out;
   end
 
+  // tile settings: from the slot on a tile's first pair, then held
+  logic       raw_held;
+  logic [5:0] bits_held;
+  logic [7:0] prefix_held;
+  logic [3:0] esc_len_held;
+  logic       raw_now;
+  logic [5:0] bits_now;
+  logic [7:0] prefix_now;
+  logic [3:0] esc_len_now;
+
+  assign raw_now     = step_first ? tile_raw[step_buf]        : raw_held;
+  assign bits_now    = step_first ? tile_bits[step_buf]       : bits_held;
+  assign prefix_now  = step_first ? tile_esc_prefix[step_buf] : prefix_held;
+  assign esc_len_now = step_first ? tile_esc_len[step_buf]    : esc_len_held;
+
+  logic held_clk;
+
+  cce_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!freeze & step_valid & step_first)),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      raw_held     <= 1'b0;
+      bits_held    <= 6'd0;
+      prefix_held  <= 8'd0;
+      esc_len_held <= 4'd1;
+    end else begin
+      raw_held     <= raw_now;
+      bits_held    <= bits_now;
+      prefix_held  <= prefix_now;
+      esc_len_held <= esc_len_now;
+    end
+  end
+
+  assign list_valid  = step_valid;
+  assign list_first  = step_first;
+  assign list_buf    = step_buf;
+  assign list_raw    = raw_now;
+  assign list_count0 = step_count0;
+  assign list_ptr0   = step_ptr0;
+  assign list_ptr1   = step_ptr1;
+
+  function automatic logic [11:0] low_bits(input logic [11:0] value, input logic [3:0] count);
+    return value & ~(12'hfff << count);
+  endfunction
+
+  // Escape codes and the pair's residual sizes do not depend on the state,
+  // so they are formed here and registered with the pair.
+  logic [11:0] prefix;
+  logic [11:0] escape0;
+  logic [11:0] escape1;
+  logic [3:0]  count;
+  logic [5:0]  bits;
+  logic [9:0]  frag_bits;
+  logic [9:0]  room_full;
+  logic [4:0]  room;
+  logic [8:0]  head_bits;
+  logic [8:0]  tail_bits;
+  logic        split_fixed;
+
+  // only the low P bits of the prefix register are sent
+  assign prefix  = low_bits({4'd0, prefix_now}, esc_len_now);
+  assign escape0 = ({8'd0, step_pattern0} << esc_len_now) | prefix;
+  assign escape1 = ({8'd0, step_pattern1} << esc_len_now) | prefix;
+
+  assign count     = raw_now ? 4'd8  : step_count;
+  assign bits      = raw_now ? 6'd32 : bits_now;
+  assign frag_bits = {6'd0, count} * {4'd0, bits};
+  assign head_bits = 9'(SPLIT_FRAGS) * {3'd0, bits};
+  assign tail_bits = {5'd0, count - 4'(SPLIT_FRAGS)} * {3'd0, bits};
+
+  // Bits left for the two codes within 256. Codes take at most 24 bits, so
+  // the room is kept to five bits.
+  assign room_full = 10'd256 - frag_bits;
+  assign room      = (frag_bits <= 10'd225) ? 5'd31 : room_full[4:0];
+
+  // With b = 0 the lanes have nothing to place, so the pair stays whole.
+  assign split_fixed = ((count > 4'(RESIDUAL_LANES)) && bits != 6'd0) || (frag_bits > 10'd256);
+
   // ==========================================================================
-  // Code finish and split decision
+  // Code finish and split decision (R+4)
   // ==========================================================================
 
-  logic        gather_last;
-  logic [3:0]  gather_pattern0;
-  logic [3:0]  gather_pattern1;
-  logic [3:0]  gather_count;
-  logic [15:0] gather_entry0;
-  logic [15:0] gather_entry1;
+  logic         gather_last;
+  logic         gather_buf;
+  logic         gather_raw;
+  logic [255:0] gather_row0;
+  logic [255:0] gather_row1;
+  logic [3:0]   gather_state0;
+  logic [3:0]   gather_state1;
+  logic [11:0]  gather_escape0;
+  logic [11:0]  gather_escape1;
+  logic [3:0]   gather_esc_bits;
+  logic [3:0]   gather_count;
+  logic [8:0]   gather_frag_bits;
+  logic [8:0]   gather_head_bits;
+  logic [8:0]   gather_tail_bits;
+  logic [4:0]   gather_room;
+  logic         gather_split_fixed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,11 +455,13 @@ module cce_ptr_coder #(
       gather_first <= 1'b0;
       gather_last  <= 1'b0;
       gather_buf   <= 1'b0;
+      gather_raw   <= 1'b0;
     end else if (!freeze) begin
       gather_valid <= step_valid;
       gather_first <= step_first;
       gather_last  <= step_last;
       gather_buf   <= step_buf;
+      gather_raw   <= raw_now;
     end
   end
 
@@ -289,77 +475,49 @@ module cce_ptr_coder #(
   );
 
   always_ff @(posedge gather_clk) begin
-    gather_pattern0 <= step_pattern0;
-    gather_pattern1 <= step_pattern1;
-    gather_ptr0     <= step_ptr0;
-    gather_ptr1     <= step_ptr1;
-    gather_count0   <= {1'b0, step_top0} + 3'd1;
-    gather_count    <= step_count;
-    gather_entry0   <= entry0;
-    gather_entry1   <= entry1;
+    gather_state0      <= state;
+    gather_state1      <= lane1_state;
+    gather_escape0     <= escape0;
+    gather_escape1     <= escape1;
+    gather_esc_bits    <= esc_len_now + 4'd4;
+    gather_count       <= count;
+    gather_frag_bits   <= frag_bits[8:0];
+    gather_head_bits   <= head_bits;
+    gather_tail_bits   <= tail_bits;
+    gather_room        <= room;
+    gather_split_fixed <= split_fixed;
   end
 
-  // tile settings: from the slot on a tile's first pair, then held
-  logic       raw_held;
-  logic [5:0] bits_held;
-  logic [7:0] prefix_held;
-  logic [3:0] esc_len_held;
-  logic [5:0] bits_now;
-  logic [7:0] prefix_now;
-  logic [3:0] esc_len_now;
+  // The entries are selected one stage after the loop, from registered
+  // states, so the loop drives no 16-bit select.
+  logic gather_row_clk;
 
-  assign gather_raw  = gather_first ? tile_raw[gather_buf]        : raw_held;
-  assign bits_now    = gather_first ? tile_bits[gather_buf]       : bits_held;
-  assign prefix_now  = gather_first ? tile_esc_prefix[gather_buf] : prefix_held;
-  assign esc_len_now = gather_first ? tile_esc_len[gather_buf]    : esc_len_held;
-
-  logic held_clk;
-
-  cce_clock_gate u_held_gate (
+  cce_clock_gate u_gather_row_gate (
     .clk     (clk),
-    .en      (!rst_n | (!freeze & gather_valid & gather_first)),
+    .en      (!freeze & step_valid),
     .test_en (scan_en),
-    .gclk    (held_clk)
+    .gclk    (gather_row_clk)
   );
 
-  always_ff @(posedge held_clk) begin
-    if (!rst_n) begin
-      raw_held     <= 1'b0;
-      bits_held    <= 6'd0;
-      prefix_held  <= 8'd0;
-      esc_len_held <= 4'd1;
-    end else begin
-      raw_held     <= gather_raw;
-      bits_held    <= bits_now;
-      prefix_held  <= prefix_now;
-      esc_len_held <= esc_len_now;
-    end
+  always_ff @(posedge gather_row_clk) begin
+    gather_row0 <= step_row0;
+    gather_row1 <= step_row1;
   end
 
-  function automatic logic [11:0] low_bits(input logic [11:0] value, input logic [3:0] count);
-    return value & ~(12'hfff << count);
-  endfunction
-
-  logic [11:0] escape0;
-  logic [11:0] escape1;
+  logic [15:0] entry0;
+  logic [15:0] entry1;
   logic [11:0] code0;
   logic [11:0] code1;
   logic [3:0]  length0;
   logic [3:0]  length1;
   logic [23:0] codes;
   logic [4:0]  code_bits;
-  logic [3:0]  count;
-  logic [5:0]  bits;
-  logic [9:0]  bits_all;
   logic [8:0]  bits_head;
-  logic [8:0]  bits_tail;
+  logic [8:0]  bits_all;
   logic        split;
-  logic [11:0] prefix;
 
-  // only the low P bits of the prefix register are sent
-  assign prefix  = low_bits({4'd0, prefix_now}, esc_len_now);
-  assign escape0 = ({8'd0, gather_pattern0} << esc_len_now) | prefix;
-  assign escape1 = ({8'd0, gather_pattern1} << esc_len_now) | prefix;
+  assign entry0 = gather_row0[16*gather_state0 +: 16];
+  assign entry1 = gather_row1[16*gather_state1 +: 16];
 
   always_comb begin
     if (gather_raw) begin
@@ -368,25 +526,20 @@ module cce_ptr_coder #(
       length0 = 4'd0;
       length1 = 4'd0;
     end else begin
-      code0   = (gather_entry0[15:12] == 4'd0) ? escape0 : low_bits(gather_entry0[11:0], gather_entry0[15:12]);
-      code1   = (gather_entry1[15:12] == 4'd0) ? escape1 : low_bits(gather_entry1[11:0], gather_entry1[15:12]);
-      length0 = (gather_entry0[15:12] == 4'd0) ? esc_len_now + 4'd4 : gather_entry0[15:12];
-      length1 = (gather_entry1[15:12] == 4'd0) ? esc_len_now + 4'd4 : gather_entry1[15:12];
+      code0   = (entry0[15:12] == 4'd0) ? gather_escape0  : low_bits(entry0[11:0], entry0[15:12]);
+      code1   = (entry1[15:12] == 4'd0) ? gather_escape1  : low_bits(entry1[11:0], entry1[15:12]);
+      length0 = (entry0[15:12] == 4'd0) ? gather_esc_bits : entry0[15:12];
+      length1 = (entry1[15:12] == 4'd0) ? gather_esc_bits : entry1[15:12];
     end
   end
 
   assign codes     = {12'd0, code0} | ({12'd0, code1} << length0);
   assign code_bits = {1'b0, length0} + {1'b0, length1};
-  assign count     = gather_raw ? 4'd8  : gather_count;
-  assign bits      = gather_raw ? 6'd32 : bits_now;
-  assign bits_all  = {5'd0, code_bits} + {6'd0, count} * {4'd0, bits};
-  assign bits_head = {4'd0, code_bits} + 9'(SPLIT_FRAGS) * {3'd0, bits};
-  assign bits_tail = {5'd0, count - 4'(SPLIT_FRAGS)} * {3'd0, bits};
+  assign bits_head = {4'd0, code_bits} + gather_head_bits;
+  assign bits_all  = {4'd0, code_bits} + gather_frag_bits;
 
   // A pair over 256 bits, or over the residual lanes, is merged in two parts.
-  // With b = 0 the lanes have nothing to place, so the pair stays whole.
-  assign split = gather_valid && !gather_raw
-               && (((count > 4'(RESIDUAL_LANES)) && bits != 6'd0) || (bits_all > 10'd256));
+  assign split = gather_valid && !gather_raw && (gather_split_fixed || (code_bits > gather_room));
 
   assign hold_split_next = hold_stage ? hold_split : (!hold_split && split);
 
@@ -425,11 +578,11 @@ module cce_ptr_coder #(
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_count     <= count;
+    pair_count     <= gather_count;
     pair_codes     <= codes;
     pair_code_bits <= code_bits;
-    pair_bits_head <= split ? bits_head : bits_all[8:0];
-    pair_bits_tail <= bits_tail;
+    pair_bits_head <= split ? bits_head : bits_all;
+    pair_bits_tail <= gather_tail_bits;
   end
 
   // ==========================================================================
@@ -437,15 +590,18 @@ module cce_ptr_coder #(
   // ==========================================================================
 
   table_read_in_encode: assert property (@(posedge clk) disable iff (!rst_n)
-    tab_rd_ce |-> (freeze ? step_valid : map_valid));
+    tab_rd_ce |-> (freeze ? word_valid : map_valid));
 
   map_total_matches: assert property (@(posedge clk) disable iff (!rst_n)
-    map_valid |-> ({2'd0, map_top0} + {2'd0, map_top1} == {1'b0, map_row[20:18]}));
+    map_valid |-> ({2'd0, map_top0} + {2'd0, top1_by_buf[map_buf]} == {1'b0, map_row[20:18]}));
+
+  state_zero_at_tile_start: assert property (@(posedge clk) disable iff (!rst_n)
+    (step_valid && step_first) |-> state == 4'd0);
 
   code_length_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    (gather_valid && !gather_raw) |-> (gather_entry0[15:12] <= 4'd12 && gather_entry1[15:12] <= 4'd12));
+    (gather_valid && !gather_raw) |-> (entry0[15:12] <= 4'd12 && entry1[15:12] <= 4'd12));
 
   escape_length_legal: assert property (@(posedge clk) disable iff (!rst_n)
-    (gather_valid && !gather_raw) |-> (esc_len_now >= 4'd1 && esc_len_now <= 4'd8));
+    (step_valid && !raw_now) |-> (esc_len_now >= 4'd1 && esc_len_now <= 4'd8));
 
 endmodule

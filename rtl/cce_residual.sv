@@ -20,12 +20,16 @@ module cce_residual #(
   input  logic [255:0]      color_rd0,
   input  logic [255:0]      color_rd1,
 
-  // gather step from the pointer coder
+  // fragment list step from the pointer coder
+  input  logic              list_valid,
+  input  logic              list_first,
+  input  logic              list_buf,
+  input  logic              list_raw,
+  input  logic [2:0]        list_count0,
+
+  // subtraction step from the pointer coder
   input  logic              gather_valid,
   input  logic              gather_first,
-  input  logic              gather_buf,
-  input  logic              gather_raw,
-  input  logic [2:0]        gather_count0,
 
   // raw expander
   output logic [255:0]      expand_row,
@@ -129,7 +133,7 @@ module cce_residual #(
   assign expand_row = row_step;
 
   // ==========================================================================
-  // Fragment list
+  // Fragment list (R+3)
   // ==========================================================================
 
   // Pixel 1's fragments follow pixel 0's count, and slots past either
@@ -144,7 +148,7 @@ module cce_residual #(
     for (int j = 0; j < 8; j++) begin
       gathered[j] = 32'd0;
       for (int n = 1; n <= 4; n++)
-        if (gather_count0 == 3'(n)) begin
+        if (list_count0 == 3'(n)) begin
           if (j < n)
             gathered[j] = row_slots[j];
           else if (j - n < 4)
@@ -163,7 +167,7 @@ module cce_residual #(
   );
 
   always_ff @(posedge list_clk)
-    frag_list <= gather_raw ? expand_word : gathered;
+    frag_list <= list_raw ? expand_word : gathered;
 
   // ==========================================================================
   // Subtraction settings
@@ -174,44 +178,146 @@ module cce_residual #(
   logic [15:0]     width_now;
   logic [31:0]     sub_min;
   logic [3:0][7:0] sub_mask;
-  logic [3:0]      sub_offset_g;
-  logic [4:0]      sub_offset_b;
-  logic [4:0]      sub_offset_a;
-  logic [5:0]      sub_bits;
+  logic [15:0]     sub_width;
 
-  assign width_now = gather_raw ? 16'h8888 : tile_width[gather_buf];
+  assign width_now = list_raw ? 16'h8888 : tile_width[list_buf];
 
   logic sub_clk;
 
   cce_clock_gate u_sub_gate (
     .clk     (clk),
-    .en      (!rst_n | (!freeze & gather_valid & gather_first)),
+    .en      (!rst_n | (!freeze & list_valid & list_first)),
     .test_en (scan_en),
     .gclk    (sub_clk)
   );
 
   always_ff @(posedge sub_clk) begin
     if (!rst_n) begin
-      sub_min      <= 32'd0;
-      sub_mask     <= '0;
-      sub_offset_g <= 4'd0;
-      sub_offset_b <= 5'd0;
-      sub_offset_a <= 5'd0;
-      sub_bits     <= 6'd0;
+      sub_min   <= 32'd0;
+      sub_mask  <= '0;
+      sub_width <= 16'd0;
     end else begin
-      sub_min      <= gather_raw ? 32'd0 : tile_min[gather_buf];
+      sub_min   <= list_raw ? 32'd0 : tile_min[list_buf];
       for (int c = 0; c < 4; c++)
         sub_mask[c] <= 8'(~(9'h1ff << width_now[4*c +: 4]));
-      sub_offset_g <= width_now[3:0];
-      sub_offset_b <= {1'b0, width_now[3:0]} + {1'b0, width_now[7:4]};
-      sub_offset_a <= {1'b0, width_now[3:0]} + {1'b0, width_now[7:4]} + {1'b0, width_now[11:8]};
-      sub_bits     <= {2'd0, width_now[3:0]} + {2'd0, width_now[7:4]}
-                    + {2'd0, width_now[11:8]} + {2'd0, width_now[15:12]};
+      sub_width <= width_now;
     end
   end
 
+  // Field offsets and fragment size of the tile in the lanes. They load as
+  // a tile's first pair leaves the subtraction, because the pair ahead of it
+  // may still be in the lanes.
+  logic [3:0]      place_offset_g;
+  logic [4:0]      place_offset_b;
+  logic [4:0]      place_offset_a;
+  logic [5:0]      place_frag_bits;
+  logic [31:0]     place_min;
+  logic [3:0][7:0] place_mask;
+
+  logic place_clk;
+
+  cce_clock_gate u_place_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!freeze & gather_valid & gather_first)),
+    .test_en (scan_en),
+    .gclk    (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    if (!rst_n) begin
+      place_offset_g  <= 4'd0;
+      place_offset_b  <= 5'd0;
+      place_offset_a  <= 5'd0;
+      place_frag_bits <= 6'd0;
+    end else begin
+      place_offset_g  <= sub_width[3:0];
+      place_offset_b  <= {1'b0, sub_width[3:0]} + {1'b0, sub_width[7:4]};
+      place_offset_a  <= {1'b0, sub_width[3:0]} + {1'b0, sub_width[7:4]} + {1'b0, sub_width[11:8]};
+      place_frag_bits <= {2'd0, sub_width[3:0]} + {2'd0, sub_width[7:4]}
+                       + {2'd0, sub_width[11:8]} + {2'd0, sub_width[15:12]};
+    end
+  end
+
+  // Below eight lanes the tail of a split pair is subtracted while the pair
+  // is in the lanes, with its own tile's minimum and masks.
+  if (LANES < 8) begin : g_tail_settings
+    logic [31:0]     minimum;
+    logic [3:0][7:0] mask;
+
+    always_ff @(posedge place_clk) begin
+      if (!rst_n) begin
+        minimum <= 32'd0;
+        mask    <= '0;
+      end else begin
+        minimum <= sub_min;
+        mask    <= sub_mask;
+      end
+    end
+
+    assign place_min  = minimum;
+    assign place_mask = mask;
+  end else begin : g_no_tail_settings
+    assign place_min  = 32'd0;
+    assign place_mask = '0;
+  end
+
   // ==========================================================================
-  // Residual lanes
+  // Subtraction (R+4)
+  // ==========================================================================
+
+  function automatic logic [31:0] difference(input logic [31:0] color, input logic [31:0] minimum,
+                                             input logic [3:0][7:0] mask);
+    logic [31:0] result;
+    for (int c = 0; c < 4; c++)
+      result[8*c +: 8] = (color[8*c +: 8] - minimum[8*c +: 8]) & mask[c];
+    return result;
+  endfunction
+
+  // The first cycle of a split pair holds every stage before the lanes, so
+  // the difference registers take the pair's tail instead: slots from
+  // SPLIT_FRAGS on move down to lane 0. A slot above the lanes holds its
+  // fragment unsubtracted, which the lane's subtractor then takes.
+  logic [7:0][31:0] diff_value;
+  logic [7:0][31:0] diff_next;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0]     source;
+      logic [31:0]     minimum;
+      logic [3:0][7:0] mask;
+      logic            tail_slot;
+      tail_slot = hold_split && (SPLIT_FRAGS + i < 8);
+      source    = frag_list[i];
+      minimum   = sub_min;
+      mask      = sub_mask;
+      if (tail_slot && SPLIT_FRAGS + i >= LANES) begin
+        source  = diff_value[(SPLIT_FRAGS + i) % 8];
+        minimum = place_min;
+        mask    = place_mask;
+      end
+      if (i >= LANES)
+        diff_next[i] = frag_list[i];
+      else if (tail_slot && SPLIT_FRAGS + i < LANES)
+        diff_next[i] = diff_value[(SPLIT_FRAGS + i) % 8];
+      else
+        diff_next[i] = difference(source, minimum, mask);
+    end
+  end
+
+  logic diff_clk;
+
+  cce_clock_gate u_diff_gate (
+    .clk     (clk),
+    .en      (!hold_stage),
+    .test_en (scan_en),
+    .gclk    (diff_clk)
+  );
+
+  always_ff @(posedge diff_clk)
+    diff_value <= diff_next;
+
+  // ==========================================================================
+  // Residual lanes (R+5)
   // ==========================================================================
 
   logic             second;
@@ -243,18 +349,13 @@ module cce_residual #(
   always_comb begin
     lane_value = '0;
     for (int i = 0; i < LANES; i++) begin
-      logic [31:0]     source;
-      logic [3:0][7:0] difference;
-      source = frag_list[i];
-      if (tail_part)
-        source = (SPLIT_FRAGS + i < 8) ? frag_list[(SPLIT_FRAGS + i) % 8] : 32'd0;
-      for (int c = 0; c < 4; c++)
-        difference[c] = (source[8*c +: 8] - sub_min[8*c +: 8]) & sub_mask[c];
+      logic [3:0][7:0] fields;
+      fields = diff_value[i];
       if (4'(i) < lane_count)
-        lane_value[i] = {24'd0, difference[0]}
-                      | shift32({24'd0, difference[1]}, {1'b0, sub_offset_g})
-                      | shift32({24'd0, difference[2]}, sub_offset_b)
-                      | shift32({24'd0, difference[3]}, sub_offset_a);
+        lane_value[i] = {24'd0, fields[0]}
+                      | shift32({24'd0, fields[1]}, {1'b0, place_offset_g})
+                      | shift32({24'd0, fields[2]}, place_offset_b)
+                      | shift32({24'd0, fields[3]}, place_offset_a);
     end
   end
 
@@ -304,14 +405,14 @@ module cce_residual #(
   // take every slot unchanged.
   always_ff @(posedge lane_clk) begin
     for (int i = 0; i < 8; i++)
-      lane_result[i] <= (i < LANES) ? lane_value[i] : (pair_raw ? frag_list[i] : 32'd0);
+      lane_result[i] <= (i < LANES) ? lane_value[i] : (pair_raw ? diff_value[i] : 32'd0);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       lane_frag_bits <= 6'd0;
     else if (!hold_stage && pair_valid && pair_first)
-      lane_frag_bits <= sub_bits;
+      lane_frag_bits <= place_frag_bits;
   end
 
   // ==========================================================================
@@ -448,6 +549,6 @@ module cce_residual #(
     tree_valid |-> (tree_bits >= 9'd1 && tree_bits <= 9'd256));
 
   lanes_cover_pair: assert property (@(posedge clk) disable iff (!rst_n)
-    (pair_valid && !pair_raw && sub_bits != 6'd0) |-> (lane_count <= 4'(LANES)));
+    (pair_valid && !pair_raw && place_frag_bits != 6'd0) |-> (lane_count <= 4'(LANES)));
 
 endmodule

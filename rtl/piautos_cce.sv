@@ -371,13 +371,15 @@ module piautos_cce #(
   logic [5:0]   tab_rd_addr1;
   logic [255:0] tab_rd0;
   logic [255:0] tab_rd1;
+  logic         list_valid;
+  logic         list_first;
+  logic         list_buf;
+  logic         list_raw;
+  logic [2:0]   list_count0;
+  logic [4:0]   list_ptr0;
+  logic [4:0]   list_ptr1;
   logic         gather_valid;
   logic         gather_first;
-  logic         gather_buf;
-  logic         gather_raw;
-  logic [2:0]   gather_count0;
-  logic [4:0]   gather_ptr0;
-  logic [4:0]   gather_ptr1;
   logic         pair_valid;
   logic         pair_first;
   logic         pair_last;
@@ -413,13 +415,15 @@ module piautos_cce #(
     .tile_bits       (tile_bits),
     .tile_esc_prefix (tile_esc_prefix),
     .tile_esc_len    (tile_esc_len),
+    .list_valid      (list_valid),
+    .list_first      (list_first),
+    .list_buf        (list_buf),
+    .list_raw        (list_raw),
+    .list_count0     (list_count0),
+    .list_ptr0       (list_ptr0),
+    .list_ptr1       (list_ptr1),
     .gather_valid    (gather_valid),
     .gather_first    (gather_first),
-    .gather_buf      (gather_buf),
-    .gather_raw      (gather_raw),
-    .gather_count0   (gather_count0),
-    .gather_ptr0     (gather_ptr0),
-    .gather_ptr1     (gather_ptr1),
     .pair_valid      (pair_valid),
     .pair_first      (pair_first),
     .pair_last       (pair_last),
@@ -456,11 +460,13 @@ module piautos_cce #(
     .hold_stage     (hold_stage),
     .color_rd0      (color_rd0),
     .color_rd1      (color_rd1),
+    .list_valid     (list_valid),
+    .list_first     (list_first),
+    .list_buf       (list_buf),
+    .list_raw       (list_raw),
+    .list_count0    (list_count0),
     .gather_valid   (gather_valid),
     .gather_first   (gather_first),
-    .gather_buf     (gather_buf),
-    .gather_raw     (gather_raw),
-    .gather_count0  (gather_count0),
     .expand_row     (expand_row),
     .expand_word    (expand_word),
     .pair_valid     (pair_valid),
@@ -487,8 +493,8 @@ module piautos_cce #(
 
   cce_raw_expand u_raw_expand (
     .expand_row  (expand_row),
-    .expand_ptr0 (gather_ptr0),
-    .expand_ptr1 (gather_ptr1),
+    .expand_ptr0 (list_ptr0),
+    .expand_ptr1 (list_ptr1),
     .expand_word (expand_word)
   );
 
