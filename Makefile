@@ -3,12 +3,29 @@
 # ============================================================================
 
 PROJECT_DIR    := $(CURDIR)
-BUILD_DIR      := $(CURDIR)/build
+
+# ---------------------------------------------------------------- grade
+# GRADE selects the core clock: 1000 for the 1.0 GHz grade, 1250 for the
+# 1.25 GHz grade. Each grade has its own constraints, flow settings, build
+# folder and sign-off configuration, on the same RTL.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+GRADE_SUFFIX :=
+BUILD_DIR    := $(CURDIR)/build
+else ifeq ($(GRADE),1250)
+GRADE_SUFFIX := _1250
+BUILD_DIR    := $(CURDIR)/build/grade_1250
+else
+$(error GRADE is 1000 or 1250, not $(GRADE))
+endif
+CONFIG         := piautos_cce$(GRADE_SUFFIX)
 STAMPS         := $(BUILD_DIR)/stamps
 TOP            := piautos_cce
 RESIDUAL_LANES ?= 8
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SDC       := constraints/func.sdc
+FLOW_SDC       := constraints/func$(GRADE_SUFFIX).sdc
+GRADE_SDC      := $(FLOW_SDC) constraints/shift$(GRADE_SUFFIX).sdc constraints/func_common.sdc \
+                  constraints/shift_common.sdc constraints/common.sdc constraints/scan_ports.sdc
 PYTHON         ?= python3
 FLOW_HOME      ?= /opt/orfs/flow
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
@@ -71,9 +88,16 @@ tech-repeat: tech
 # ---------------------------------------------------------------- synthesis
 SYNTH_DIR := $(BUILD_DIR)/synth
 
+# Synthesis maps to every flavour at 1.0 GHz. The 1.25 GHz grade maps flops
+# to LVT and logic to LVT or RVT, so that SLVT comes only from repair.
+SYNTH_LIB_FILES = $(TECH_LIB_SS)
+ifeq ($(GRADE),1250)
+SYNTH_LIB_FILES = $(foreach lib,$(TECH_LIB_SS),$(if $(findstring _SLVT_,$(lib))$(findstring _SEQ_RVT_,$(lib)),,$(lib)))
+endif
+
 $(STAMPS)/synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
-	$(call content_stamp,$(TOP) $(RESIDUAL_LANES) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/*.sdc $(STAMPS)/tech.sha)
+	$(call content_stamp,$(TOP) $(RESIDUAL_LANES) $(RTL_FILES) $(notdir $(SYNTH_LIB_FILES)),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(GRADE_SDC) $(STAMPS)/tech.sha)
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha $(BUILD_DIR)/tech/tech.mk
 	$(call synthesize,$(SYNTH_DIR),$(RESIDUAL_LANES))
@@ -130,11 +154,11 @@ RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
 LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-           WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base \
+           WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
            TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" \
            $(LAYOUT_TOOL_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v constraints/*.sdc flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(GRADE_SDC) flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) flow/pdn.tcl flow/scan_swap.tcl \
                    flow/scan_common.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/macro_place.tcl \
                    $(LAYOUT_DIR)/pin_place.tcl tools/tools.mk $(STAMPS)/tech.sha
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl rcx/layer_rc.tcl \
@@ -231,10 +255,10 @@ include flow/eco.mk
 ECO_DIR     := $(BUILD_DIR)/eco
 ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/$(TOP)/eco
 ECO_SCRIPTS := flow/eco.mk flow/eco_load.tcl flow/eco_endpoints.tcl flow/eco_hold.tcl flow/grt_pre.tcl \
-               rcx/extract.tcl constraints/*.sdc
+               rcx/extract.tcl $(GRADE_SDC)
 LAYOUT_ECO   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-               WORK_HOME=$(ECO_DIR)/flow FLOW_VARIANT=eco \
+               WORK_HOME=$(ECO_DIR)/flow FLOW_VARIANT=eco GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
                TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" $(LAYOUT_TOOL_VARS)
 
 # $(call eco_session,SCRIPT,ODB,SPEF,LOG,SETTINGS): one session of the router
@@ -256,7 +280,7 @@ endef
 define eco_endpoints
 	for mode in func shift; do \
 	    $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$$mode.log,\
-	        ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	        ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
 	    grep "eco_endpoints:" $(1)/endpoints_$$mode.log; \
 	done
 endef
@@ -281,7 +305,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha
 	    fi; \
 	    mkdir -p $(ECO_DIR)/round_$$round; \
 	    $(call eco_session,flow/eco_hold.tcl,$$start/eco.odb,$$start/$(TOP).spef,$(ECO_DIR)/round_$$round/eco.log,\
-	        ECO_SDC=constraints/func.sdc ECO_ROUND=$$round ECO_OUT=$(ECO_DIR)/round_$$round \
+	        ECO_SDC=$(FLOW_SDC) ECO_ROUND=$$round ECO_OUT=$(ECO_DIR)/round_$$round \
 	        ECO_ENDPOINT_LISTS="$$start/endpoints_func.tsv $$start/endpoints_shift.tsv" \
 	        ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	        ECO_CELLS="$(TECH_HOLD)" ECO_FILL="$(TECH_FILL)"); \
@@ -316,10 +340,10 @@ eco-record: $(ECO_RESULTS)/6_final.gds
 	last=$$(ls -d $(ECO_DIR)/round_* | sort -t_ -k2 -n | tail -1); \
 	for mode in func shift; do \
 	    $(call eco_session,flow/eco_report.tcl,$(ECO_DIR)/round_0/eco.odb,$(ECO_DIR)/round_0/$(TOP).spef,\
-	        $(ECO_DIR)/report_before_$$mode.log,ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode \
+	        $(ECO_DIR)/report_before_$$mode.log,ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
 	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_before_$$mode.tsv); \
 	    $(call eco_session,flow/eco_report.tcl,$$last/eco.odb,$$last/$(TOP).spef,\
-	        $(ECO_DIR)/report_after_$$mode.log,ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode \
+	        $(ECO_DIR)/report_after_$$mode.log,ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
 	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_after_$$mode.tsv); \
 	done
 	$(PYTHON) scripts/eco_record.py --eco $(ECO_DIR) --start-def $(RESULTS)/6_final.def \
@@ -422,7 +446,7 @@ HANDOFF_EXTRACTION ?= $(ECO_RCX_DIR)/$(TOP).spef
 define handoff_view
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(TECH_LIB_$(1))" HANDOFF_TOP=$(TOP) \
 	HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$(TECH_LEF_MERGED) \
-	HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) HANDOFF_SDC=constraints/func.sdc \
+	HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) HANDOFF_SDC=$(FLOW_SDC) \
 	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/view_$(1).log; exit 1; }
 	$(PYTHON) scripts/liberty_supplies.py $(HANDOFF_WORK)/$(TOP)_$(1).lib $(HANDOFF_DIR)/lib/$(TOP)_$(1).lib \
@@ -438,7 +462,7 @@ HANDOFF_BLOCK = HANDOFF_CORNERS="SS TT FF" HANDOFF_LIBS_SS="$(TECH_LIB_SS)" HAND
 # session that reads the committed constraints as sign-off does, then read
 # alone by a fresh session in the work folder
 define handoff_constraints
-	$(HANDOFF_BLOCK) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_RECORD=$(HANDOFF_WORK)/session_$(1).sdc \
+	$(HANDOFF_BLOCK) HANDOFF_SDC=constraints/$(1)$(GRADE_SUFFIX).sdc HANDOFF_RECORD=$(HANDOFF_WORK)/session_$(1).sdc \
 	HANDOFF_FIGURES=$(HANDOFF_WORK)/session_$(1).tsv HANDOFF_STANDALONE=$(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc \
 	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/session_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/session_$(1).log; exit 1; }

@@ -29,8 +29,8 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_*]
 # clk and apb_clk are asynchronous. Every crossing is a toggle request
 # through a two-flop synchronizer with its data held stable, so its delay is
 # bounded to one core period and its hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
@@ -38,5 +38,5 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # rst_n and apb_rst_n are asynchronous. They clear the reset synchronizers
 # and gate the port handshakes, so they are bounded like a crossing and have
 # no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]

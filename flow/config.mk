@@ -11,7 +11,9 @@ export ASAP7_USE_VT        = LVT
 # ---------------------------------------------------------------- inputs
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/piautos_cce.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
-export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+GRADE    ?= 1000
+FLOW_SDC ?= constraints/func.sdc
+export SDC_FILE            = $(PROJECT_DIR)/$(FLOW_SDC)
 
 # ---------------------------------------------------------------- technology
 include $(BUILD_DIR)/tech/tech.mk
@@ -66,3 +68,9 @@ include $(PROJECT_DIR)/flow/cts.mk
 include $(PROJECT_DIR)/flow/grt.mk
 include $(PROJECT_DIR)/flow/route.mk
 include $(PROJECT_DIR)/flow/finish.mk
+
+# ---------------------------------------------------------------- grade
+# The 1.25 GHz grade's changes to the settings above, by stage.
+ifeq ($(GRADE),1250)
+include $(PROJECT_DIR)/flow/grade_1250.mk
+endif

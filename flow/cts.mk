@@ -15,6 +15,6 @@ export CCE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Timing repair runs in the post-tree hook, after the SDC has been read
 # again with propagated clocks, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CCE_SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+export CCE_SDC_FILE           = $(PROJECT_DIR)/$(FLOW_SDC)
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl

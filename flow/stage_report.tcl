@@ -2,9 +2,11 @@
 # stage_report.tcl: setup and hold by corner against the stage margin
 # ============================================================================
 # The setup margins are those of the Piautos-CCE Implementation Flow,
-# section 4, in ps. Hold must not be negative at any stage after the tree.
+# section 4, in ps. Placement may miss by 5% of the core period. Hold must
+# not be negative at any stage after the tree.
 
-set setup_targets {3_place -50 4_cts 30 5_1_grt 30 6_final 0}
+set place_target  [expr {round(-0.05 * [get_property [get_clocks clk] period])}]
+set setup_targets [list 3_place $place_target 4_cts 30 5_1_grt 30 6_final 0]
 set setup_target  [dict get $setup_targets $::report_stage]
 
 # Worst slack, total negative slack and failing endpoints of one side.

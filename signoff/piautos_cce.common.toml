@@ -1,46 +1,11 @@
 # ----------------------------------------------------------------------------
-# piautos_cce.common.toml: modes, ports and crossings of every layout
+# piautos_cce.common.toml: ports, power and crossings of both grades
 # ----------------------------------------------------------------------------
 
-design = "design.json"
-
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
 # ---------------------------------------------------------------- ports
-# Budgets that the specification leaves to the project: the scan chains and
-# the clock and reset inputs in functional mode, and every port in shift.
-[[timing.port]]
-name      = "scan_in[15]"
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_out[15]"
-modes     = ["func"]
-output_ns = [0.0, 2.5]
-load_ff   = 4.0
-
-[[timing.port]]
-name      = "scan_en"
-modes     = ["func"]
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
+# Budgets that the specification leaves to the project: the clock and reset
+# inputs in functional mode, and every port in shift. The scan chains in
+# functional mode follow the grade's period.
 [[timing.port]]
 name      = "*clk"
 modes     = ["func"]

@@ -2,7 +2,7 @@
 # piautos_cce.toml: sign-off configuration of piautos_cce
 # ----------------------------------------------------------------------------
 
-include = ["signoff/piautos_cce.limits.toml", "signoff/piautos_cce.common.toml"]
+include = ["signoff/piautos_cce.limits.toml", "signoff/piautos_cce.modes.toml", "signoff/piautos_cce.common.toml"]
 
 # ---------------------------------------------------------------- layout
 # The router's own database is not readable by the open tools, so the

@@ -2,7 +2,7 @@
 # piautos_cce_eco.toml: sign-off configuration of the hold ECO
 # ----------------------------------------------------------------------------
 
-include = ["signoff/piautos_cce.limits.toml", "signoff/piautos_cce.common.toml"]
+include = ["signoff/piautos_cce.limits.toml", "signoff/piautos_cce.modes.toml", "signoff/piautos_cce.common.toml"]
 
 # ---------------------------------------------------------------- layout
 [files]

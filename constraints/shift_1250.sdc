@@ -1,0 +1,7 @@
+# ============================================================================
+# shift_1250.sdc: scan shift mode of the 1.25 GHz grade
+# ============================================================================
+# Times in ps, capacitance in fF.
+
+set core_period 800
+source constraints/shift_common.sdc

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# piautos_cce_1250.modes.toml: design, modes and scan budgets of the 1.25 GHz grade
+# ----------------------------------------------------------------------------
+
+design = "design_1250.json"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1250.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_1250.sdc"]
+
+# ---------------------------------------------------------------- scan ports
+# The scan chains carry no functional data, so in functional mode each gets
+# half its clock's period: 0.4 ns on clk (800 ps period) and 2.5 ns on apb_clk.
+[[timing.port]]
+name      = "scan_in[15]"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[15]"
+modes     = ["func"]
+output_ns = [0.0, 2.5]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
