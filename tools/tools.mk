@@ -17,7 +17,7 @@ define synthesize
 	@echo "synthesis: $(TOP), RESIDUAL_LANES=$(2), log in $(1)/synth.log"
 	@SYNTH_OUT_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_BY_UNIT=$(3) \
 	SYNTH_RESIDUAL_LANES=$(2) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
-	SYNTH_LIBS="$(TECH_LIB_SS)" SYNTH_LEF=$(TECH_LEF_MERGED) \
+	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_LEF=$(TECH_LEF_MERGED) \
 	SYNTH_DONT_USE="$(TECH_SYNTH_DONT_USE)" \
 	SYNTH_TIE_HIGH="$(TECH_TIE_HIGH)" SYNTH_TIE_LOW="$(TECH_TIE_LOW)" \
 	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
