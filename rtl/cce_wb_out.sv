@@ -68,7 +68,15 @@ module cce_wb_out (
   assign drain_done = last_read;
   assign stage_rd_ce[0] = issue & !active_stage;
   assign stage_rd_ce[1] = issue & active_stage;
-  assign issue_addr = {active_base[31:5] + {21'd0, stage_rd_addr}, active_base[4:0]};
+
+  // The word index is added to the low six bits of the word address only.
+  // Its carry takes the upper bits from a copy of the base incremented once
+  // per drain, to keep a 27-bit add off the read address path.
+  logic [6:0]  index_sum;
+  logic [20:0] base_upper_next;
+
+  assign index_sum = {1'b0, active_base[10:5]} + {1'b0, stage_rd_addr};
+  assign issue_addr = {index_sum[6] ? base_upper_next : active_base[31:11], index_sum[5:0], active_base[4:0]};
 
   // A drain requested during another waits as pending, and the next one
   // starts in the cycle after the last read, to keep the staging port busy.
@@ -115,6 +123,30 @@ module cce_wb_out (
       active_base <= drain_addr;
     end
   end
+
+  // The incremented copy loads in the cycle after the base. The first read
+  // of a drain has index 0, which never carries, so the copy is ready for
+  // the second.
+  logic base_loaded;
+  logic upper_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_loaded <= 1'b0;
+    end else begin
+      base_loaded <= start;
+    end
+  end
+
+  cce_clock_gate u_upper_gate (
+    .clk     (clk),
+    .en      (base_loaded),
+    .test_en (scan_en),
+    .gclk    (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk)
+    base_upper_next <= active_base[31:11] + 21'd1;
 
   // drain_start comes from the packer's last-write decode, too deep for a
   // gate enable. A drain can wait only behind an active one, so the pending
@@ -178,6 +210,9 @@ module cce_wb_out (
   logic [WORD_BITS-1:0] entry [DEPTH];
   logic [DEPTH-1:0]     write_select;
   logic [DEPTH-1:0]     read_select [SELECT_COPIES];
+  logic [SELECT_COPIES-1:0] select_valid;
+  logic [SELECT_COPIES-1:0] select_take;
+  logic                 fill_valid;
   logic                 take;
 
   // Entries load straight from the macro outputs, in the one cycle that
@@ -207,32 +242,48 @@ module cce_wb_out (
     end
   end
 
-  // wb_ready reaches only the fill count and the select copies. The port
-  // alone is gated by the asynchronous reset. The logic takes the word as
-  // held, and the synchronous reset of the flops that take loads qualifies
-  // it. The status word has no reset, so queue_valid carries its own.
+  // wb_ready reaches only the fill count and the select copies, each
+  // through an AND gate of its own with its own copy of fill[0], so no
+  // shared take net lies between the port and those flops. The port alone is
+  // gated by the asynchronous reset. The logic takes the word as held, and
+  // the synchronous reset of the flops that take loads qualifies it. The
+  // status word has no reset, so queue_valid carries its own.
   assign wb_valid = fill[0] & rst_async_n;
   assign queue_valid = fill[0] & rst_n;
-  assign take = fill[0] & wb_ready;
+  assign take = fill_valid & wb_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= 3'b000;
+      fill_valid <= 1'b0;
     end else if (in_flight && !take) begin
       fill <= {fill[1:0], 1'b1};
+      fill_valid <= 1'b1;
     end else if (take && !in_flight) begin
       fill <= {1'b0, fill[2:1]};
+      fill_valid <= fill[1];
     end
   end
 
   // Each copy of the one-hot select drives at most 32 bits of the output
   // mux, so the port paths need no buffer tree behind the select flops.
+  // Each copy also keeps its own valid bit, which follows fill[0].
+  assign select_take = select_valid & {SELECT_COPIES{wb_ready}};
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < SELECT_COPIES; g++) begin
       if (!rst_n) begin
         read_select[g] <= 3'b001;
-      end else if (take) begin
-        read_select[g] <= {read_select[g][1:0], read_select[g][2]};
+        select_valid[g] <= 1'b0;
+      end else begin
+        if (select_take[g]) begin
+          read_select[g] <= {read_select[g][1:0], read_select[g][2]};
+        end
+        if (in_flight && !select_take[g]) begin
+          select_valid[g] <= 1'b1;
+        end else if (select_take[g] && !in_flight) begin
+          select_valid[g] <= fill[1];
+        end
       end
     end
   end
@@ -274,5 +325,9 @@ module cce_wb_out (
     assert property (@(posedge clk) disable iff (!rst_n) read_select[g] == read_select[0])
       else $error("output select copies disagree");
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   fill_valid == fill[0] && select_valid == {SELECT_COPIES{fill[0]}})
+    else $error("copies of the queue's valid bit disagree");
 
 endmodule
