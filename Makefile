@@ -328,9 +328,18 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco: $(ECO_RESULTS)/6_final.gds
 
 # The block handed over, and the one that the pictures, records and final
-# checks read.
+# checks read: the ECO'd block where the grade has a hold ECO.
+GRADE_ECO_1000 := yes
+GRADE_ECO_1250 :=
+GRADE_ECO      := $(GRADE_ECO_$(GRADE))
+ifeq ($(GRADE_ECO),yes)
 FINAL_RESULTS := $(ECO_RESULTS)
-FINAL_SIGNOFF := $(BUILD_DIR)/signoff/$(TOP)_eco
+FINAL_CONFIG  := $(CONFIG)_eco
+else
+FINAL_RESULTS := $(RESULTS)
+FINAL_CONFIG  := $(CONFIG)
+endif
+FINAL_SIGNOFF := $(BUILD_DIR)/signoff/$(FINAL_CONFIG)
 
 # The run record's tables: every endpoint that the ECO took, timed before
 # and after in each mode, the cells by type and unit, and the nets rerouted.
@@ -369,8 +378,11 @@ define draw_layout
 	openroad -no_init -exit flow/picture.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+PICTURE_DIR := $(PROJECT_DIR)/doc/images$(if $(GRADE_SUFFIX),/grade$(GRADE_SUFFIX))
+
 picture: $(FINAL_RESULTS)/6_final.gds
-	$(call draw_layout,$(PROJECT_DIR)/doc/images,$(LAYOUT_DIR)/picture.log)
+	@mkdir -p $(PICTURE_DIR)
+	$(call draw_layout,$(PICTURE_DIR),$(LAYOUT_DIR)/picture.log)
 
 # ---------------------------------------------------------------- hand-off records
 # Path excerpts of the last whole sign-off, the global-route usage by gcell
@@ -415,7 +427,7 @@ rc-correlation: $(RESULTS)/6_final.gds
 	    || { tail -5 $(RCX_DIR)/net_compare.log; exit 1; }
 	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
-	    --probes $(RCX_PROBES) --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
+	    --probes $(RCX_PROBES) --table rcx/layer_rc.tcl --record rcx/correlation$(GRADE_SUFFIX).rst $(RC_FIT)
 
 # The ECO'd block extracted and timed the same way, against the 1.0 block's
 # global-route estimates, which the ECO leaves as they are.
@@ -437,7 +449,7 @@ rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
 HANDOFF_DIR        := $(BUILD_DIR)/handoff
 HANDOFF_WORK       := $(BUILD_DIR)/handoff_work
 HANDOFF_RESULTS    ?= $(FINAL_RESULTS)
-HANDOFF_EXTRACTION ?= $(ECO_RCX_DIR)/$(TOP).spef
+HANDOFF_EXTRACTION ?= $(if $(filter yes,$(GRADE_ECO)),$(ECO_RCX_DIR),$(RCX_DIR))/$(TOP).spef
 
 .PHONY: handoff check-views
 
@@ -472,7 +484,7 @@ define handoff_constraints
 	    || { tail -20 readback_$(1).log; exit 1; }
 endef
 
-handoff: rc-correlation-eco
+handoff: $(if $(filter yes,$(GRADE_ECO)),rc-correlation-eco,rc-correlation)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
@@ -490,7 +502,7 @@ handoff: rc-correlation-eco
 check-views:
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --session $(HANDOFF_WORK) \
 	    --def $(HANDOFF_RESULTS)/6_final.def --netlist $(HANDOFF_RESULTS)/6_final.v --extraction $(HANDOFF_EXTRACTION) \
-	    --config signoff/$(TOP)_eco.toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
+	    --config signoff/$(FINAL_CONFIG).toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
 	    --kit-lib TT=$(firstword $(TECH_LIB_TT)) --kit-lib FF=$(firstword $(TECH_LIB_FF)) \
 	    > $(HANDOFF_WORK)/check_views.txt; status=$$?; cat $(HANDOFF_WORK)/check_views.txt; exit $$status
 
@@ -502,7 +514,7 @@ power-sources: $(RESULTS)/3_place.odb
 
 # ---------------------------------------------------------------- early sign-off
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
+	signoff run signoff/$(CONFIG).toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
 
 # ---------------------------------------------------------------- project checks
 include tools/equiv.mk
@@ -513,17 +525,22 @@ include tools/equiv.mk
 test-model:
 	$(PYTHON) -m pytest -q tests/
 
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) \
+                  --floorplan $(LAYOUT_DIR)/floorplan.mk --chains $(REPORTS)/scan_chains.txt
+
 check-floorplan: $(RESULTS)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py
+	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_place.def
 
 check-floorplan-final: $(FINAL_RESULTS)/6_final.gds
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def
+	$(FLOORPLAN_CHECK) --def $(FINAL_RESULTS)/6_final.def
 
 scan-shift: $(PLACED_NETLIST)
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains $(REPORTS)/scan_chains.txt \
+	    --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
 
 scan-shift-final: $(FINAL_RESULTS)/6_final.gds
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt \
+	    --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
@@ -571,31 +588,47 @@ bench-mutant-miter:
 
 # ---------------------------------------------------------------- sign-off
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-# The whole sign-off of the routed 1.0 block and of the block after its
-# hold ECO, one after the other at the release bars, which allow nothing
-# open. Then the project's own checks on the ECO'd block, its hand-off
-# views and the records.
-signoff: $(FINAL_RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml --release --out $(BUILD_DIR)/signoff/$(TOP)
-	signoff run signoff/$(TOP)_eco.toml --release --out $(FINAL_SIGNOFF)
+# Both grades, one after the other, each from its own build folder.
+.PHONY: signoff signoff-grade signoff-record signoff-record-grade
+signoff:
+	$(MAKE) --no-print-directory signoff-grade GRADE=1000
+	$(MAKE) --no-print-directory signoff-grade GRADE=1250
+
+# The whole sign-off of the grade's routed block and, where the grade has
+# one, of the block after its hold ECO, one after the other at the release
+# bars, which allow nothing open. Then the project's own checks on the
+# block handed over, its hand-off views and the records.
+signoff-grade: $(FINAL_RESULTS)/6_final.gds
+	signoff run signoff/$(CONFIG).toml --release --out $(BUILD_DIR)/signoff/$(CONFIG)
+ifeq ($(GRADE_ECO),yes)
+	signoff run signoff/$(FINAL_CONFIG).toml --release --out $(FINAL_SIGNOFF)
 	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation rc-correlation-eco \
 	    handoff records
+else
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation handoff records
+endif
 
-# A sign-off run of both that renews runs/signoff.csv, after a change that
-# moves the main figures. A release run compares with the record and
-# cannot write it.
-signoff-record: $(FINAL_RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml --record --out $(BUILD_DIR)/signoff/$(TOP)
-	signoff run signoff/$(TOP)_eco.toml --record --out $(FINAL_SIGNOFF)
+# A sign-off run of every configuration that renews runs/signoff.csv, after
+# a change that moves the main figures. A release run compares with the
+# record and cannot write it.
+signoff-record:
+	$(MAKE) --no-print-directory signoff-record-grade GRADE=1000
+	$(MAKE) --no-print-directory signoff-record-grade GRADE=1250
+
+signoff-record-grade: $(FINAL_RESULTS)/6_final.gds
+	signoff run signoff/$(CONFIG).toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)
+ifeq ($(GRADE_ECO),yes)
+	signoff run signoff/$(FINAL_CONFIG).toml --record --out $(FINAL_SIGNOFF)
+endif
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, and the first failure fails the whole.
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset
+ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset ci-grade
 
 ci-model:
 	$(MAKE) --no-print-directory test-model
@@ -620,6 +653,13 @@ ci-floorplan: ci-place
 
 ci-reset:
 	$(MAKE) --no-print-directory reset-xcheck
+
+# The 1.25 GHz grade: its bench through the locked design description, and
+# its flow through placement with the early sign-off and the floorplan check.
+ci-grade:
+	signoff run signoff/piautos_cce_1250.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_1250
+	$(MAKE) --no-print-directory GRADE=1250 place
+	$(MAKE) --no-print-directory GRADE=1250 early check-floorplan
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha \

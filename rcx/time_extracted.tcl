@@ -21,5 +21,8 @@ set ::endpoint_dir $::env(RCX_OUT)
 set ::endpoint_set extracted_endpoints
 source [file join $::env(RCX_FLOW_DIR) endpoint_dump.tcl]
 
+set ::wb_paths_out $::env(RCX_OUT)/wb_paths.tsv
+source [file join $::env(RCX_FLOW_DIR) wb_paths.tcl]
+
 set ::path_count 200
 source [file join [file dirname [info script]] path_nets.tcl]

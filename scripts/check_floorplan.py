@@ -372,7 +372,8 @@ def main():
     parser = argparse.ArgumentParser()
     results = "build/flow/results/asap7/piautos_cce/base"
     parser.add_argument("--def", dest="def_file", type=Path, default=Path(f"{results}/3_place.def"))
-    parser.add_argument("--config", type=Path, default=Path("flow/config.mk"))
+    parser.add_argument("--config", type=Path, nargs="+", default=[Path("flow/config.mk")],
+                        help="flow settings, later files replacing earlier ones")
     parser.add_argument("--floorplan", type=Path, default=Path("build/flow/floorplan.mk"))
     parser.add_argument("--chains", type=Path,
                         default=Path("build/flow/reports/asap7/piautos_cce/base/scan_chains.txt"))
@@ -381,7 +382,9 @@ def main():
     def body(report):
         lef = layout_db.read_lef(layout_db.kit_lef_files())
         design = layout_db.read_def(options.def_file)
-        settings = layout_db.read_make_settings(options.config)
+        settings = {}
+        for config in options.config:
+            settings.update(layout_db.read_make_settings(config))
         settings.update(layout_db.read_make_settings(options.floorplan))
         try:
             core = tuple(float(value) for value in settings["CORE_AREA"].split())
