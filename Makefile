@@ -3,12 +3,29 @@
 # ============================================================================
 
 PROJECT_DIR    := $(CURDIR)
-BUILD_DIR      := $(CURDIR)/build
+
+# ---------------------------------------------------------------- grade
+# GRADE selects the core clock: 1000 for the 1.0 GHz grade, 1250 for the
+# 1.25 GHz grade. Each grade has its own constraints, flow settings, build
+# folder and sign-off configuration, on the same RTL.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+GRADE_SUFFIX :=
+BUILD_DIR    := $(CURDIR)/build
+else ifeq ($(GRADE),1250)
+GRADE_SUFFIX := _1250
+BUILD_DIR    := $(CURDIR)/build/grade_1250
+else
+$(error GRADE is 1000 or 1250, not $(GRADE))
+endif
+CONFIG         := piautos_cce$(GRADE_SUFFIX)
 STAMPS         := $(BUILD_DIR)/stamps
 TOP            := piautos_cce
 RESIDUAL_LANES ?= 8
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SDC       := constraints/func.sdc
+FLOW_SDC       := constraints/func$(GRADE_SUFFIX).sdc
+GRADE_SDC      := $(FLOW_SDC) constraints/shift$(GRADE_SUFFIX).sdc constraints/func_common.sdc \
+                  constraints/shift_common.sdc constraints/common.sdc constraints/scan_ports.sdc
 PYTHON         ?= python3
 FLOW_HOME      ?= /opt/orfs/flow
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
@@ -71,9 +88,16 @@ tech-repeat: tech
 # ---------------------------------------------------------------- synthesis
 SYNTH_DIR := $(BUILD_DIR)/synth
 
+# Synthesis maps to every flavour at 1.0 GHz. The 1.25 GHz grade maps flops
+# to LVT and logic to LVT or RVT, so that SLVT comes only from repair.
+SYNTH_LIB_FILES = $(TECH_LIB_SS)
+ifeq ($(GRADE),1250)
+SYNTH_LIB_FILES = $(foreach lib,$(TECH_LIB_SS),$(if $(findstring _SLVT_,$(lib))$(findstring _SEQ_RVT_,$(lib)),,$(lib)))
+endif
+
 $(STAMPS)/synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
-	$(call content_stamp,$(TOP) $(RESIDUAL_LANES) $(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/*.sdc $(STAMPS)/tech.sha)
+	$(call content_stamp,$(TOP) $(RESIDUAL_LANES) $(RTL_FILES) $(notdir $(SYNTH_LIB_FILES)),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(GRADE_SDC) $(STAMPS)/tech.sha)
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha $(BUILD_DIR)/tech/tech.mk
 	$(call synthesize,$(SYNTH_DIR),$(RESIDUAL_LANES))
@@ -130,11 +154,11 @@ RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
 LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-           WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base \
+           WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
            TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" \
            $(LAYOUT_TOOL_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v constraints/*.sdc flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(GRADE_SDC) flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) flow/pdn.tcl flow/scan_swap.tcl \
                    flow/scan_common.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/macro_place.tcl \
                    $(LAYOUT_DIR)/pin_place.tcl tools/tools.mk $(STAMPS)/tech.sha
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl rcx/layer_rc.tcl \
@@ -231,10 +255,10 @@ include flow/eco.mk
 ECO_DIR     := $(BUILD_DIR)/eco
 ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/$(TOP)/eco
 ECO_SCRIPTS := flow/eco.mk flow/eco_load.tcl flow/eco_endpoints.tcl flow/eco_hold.tcl flow/grt_pre.tcl \
-               rcx/extract.tcl constraints/*.sdc
+               rcx/extract.tcl $(GRADE_SDC)
 LAYOUT_ECO   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-               WORK_HOME=$(ECO_DIR)/flow FLOW_VARIANT=eco \
+               WORK_HOME=$(ECO_DIR)/flow FLOW_VARIANT=eco GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
                TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" $(LAYOUT_TOOL_VARS)
 
 # $(call eco_session,SCRIPT,ODB,SPEF,LOG,SETTINGS): one session of the router
@@ -256,7 +280,7 @@ endef
 define eco_endpoints
 	for mode in func shift; do \
 	    $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$$mode.log,\
-	        ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	        ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
 	    grep "eco_endpoints:" $(1)/endpoints_$$mode.log; \
 	done
 endef
@@ -281,7 +305,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha
 	    fi; \
 	    mkdir -p $(ECO_DIR)/round_$$round; \
 	    $(call eco_session,flow/eco_hold.tcl,$$start/eco.odb,$$start/$(TOP).spef,$(ECO_DIR)/round_$$round/eco.log,\
-	        ECO_SDC=constraints/func.sdc ECO_ROUND=$$round ECO_OUT=$(ECO_DIR)/round_$$round \
+	        ECO_SDC=$(FLOW_SDC) ECO_ROUND=$$round ECO_OUT=$(ECO_DIR)/round_$$round \
 	        ECO_ENDPOINT_LISTS="$$start/endpoints_func.tsv $$start/endpoints_shift.tsv" \
 	        ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	        ECO_CELLS="$(TECH_HOLD)" ECO_FILL="$(TECH_FILL)"); \
@@ -304,9 +328,18 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco: $(ECO_RESULTS)/6_final.gds
 
 # The block handed over, and the one that the pictures, records and final
-# checks read.
+# checks read: the ECO'd block where the grade has a hold ECO.
+GRADE_ECO_1000 := yes
+GRADE_ECO_1250 :=
+GRADE_ECO      := $(GRADE_ECO_$(GRADE))
+ifeq ($(GRADE_ECO),yes)
 FINAL_RESULTS := $(ECO_RESULTS)
-FINAL_SIGNOFF := $(BUILD_DIR)/signoff/$(TOP)_eco
+FINAL_CONFIG  := $(CONFIG)_eco
+else
+FINAL_RESULTS := $(RESULTS)
+FINAL_CONFIG  := $(CONFIG)
+endif
+FINAL_SIGNOFF := $(BUILD_DIR)/signoff/$(FINAL_CONFIG)
 
 # The run record's tables: every endpoint that the ECO took, timed before
 # and after in each mode, the cells by type and unit, and the nets rerouted.
@@ -316,10 +349,10 @@ eco-record: $(ECO_RESULTS)/6_final.gds
 	last=$$(ls -d $(ECO_DIR)/round_* | sort -t_ -k2 -n | tail -1); \
 	for mode in func shift; do \
 	    $(call eco_session,flow/eco_report.tcl,$(ECO_DIR)/round_0/eco.odb,$(ECO_DIR)/round_0/$(TOP).spef,\
-	        $(ECO_DIR)/report_before_$$mode.log,ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode \
+	        $(ECO_DIR)/report_before_$$mode.log,ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
 	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_before_$$mode.tsv); \
 	    $(call eco_session,flow/eco_report.tcl,$$last/eco.odb,$$last/$(TOP).spef,\
-	        $(ECO_DIR)/report_after_$$mode.log,ECO_SDC=constraints/$$mode.sdc ECO_MODE=$$mode \
+	        $(ECO_DIR)/report_after_$$mode.log,ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
 	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_after_$$mode.tsv); \
 	done
 	$(PYTHON) scripts/eco_record.py --eco $(ECO_DIR) --start-def $(RESULTS)/6_final.def \
@@ -345,8 +378,11 @@ define draw_layout
 	openroad -no_init -exit flow/picture.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+PICTURE_DIR := $(PROJECT_DIR)/doc/images$(if $(GRADE_SUFFIX),/grade$(GRADE_SUFFIX))
+
 picture: $(FINAL_RESULTS)/6_final.gds
-	$(call draw_layout,$(PROJECT_DIR)/doc/images,$(LAYOUT_DIR)/picture.log)
+	@mkdir -p $(PICTURE_DIR)
+	$(call draw_layout,$(PICTURE_DIR),$(LAYOUT_DIR)/picture.log)
 
 # ---------------------------------------------------------------- hand-off records
 # Path excerpts of the last whole sign-off, the global-route usage by gcell
@@ -391,7 +427,7 @@ rc-correlation: $(RESULTS)/6_final.gds
 	    || { tail -5 $(RCX_DIR)/net_compare.log; exit 1; }
 	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
-	    --probes $(RCX_PROBES) --table rcx/layer_rc.tcl --record rcx/correlation.rst $(RC_FIT)
+	    --probes $(RCX_PROBES) --table rcx/layer_rc.tcl --record rcx/correlation$(GRADE_SUFFIX).rst $(RC_FIT)
 
 # The ECO'd block extracted and timed the same way, against the 1.0 block's
 # global-route estimates, which the ECO leaves as they are.
@@ -413,7 +449,7 @@ rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
 HANDOFF_DIR        := $(BUILD_DIR)/handoff
 HANDOFF_WORK       := $(BUILD_DIR)/handoff_work
 HANDOFF_RESULTS    ?= $(FINAL_RESULTS)
-HANDOFF_EXTRACTION ?= $(ECO_RCX_DIR)/$(TOP).spef
+HANDOFF_EXTRACTION ?= $(if $(filter yes,$(GRADE_ECO)),$(ECO_RCX_DIR),$(RCX_DIR))/$(TOP).spef
 
 .PHONY: handoff check-views
 
@@ -422,7 +458,7 @@ HANDOFF_EXTRACTION ?= $(ECO_RCX_DIR)/$(TOP).spef
 define handoff_view
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(TECH_LIB_$(1))" HANDOFF_TOP=$(TOP) \
 	HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$(TECH_LEF_MERGED) \
-	HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) HANDOFF_SDC=constraints/func.sdc \
+	HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_EXTRACTION) HANDOFF_SDC=$(FLOW_SDC) \
 	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/view_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/view_$(1).log; exit 1; }
 	$(PYTHON) scripts/liberty_supplies.py $(HANDOFF_WORK)/$(TOP)_$(1).lib $(HANDOFF_DIR)/lib/$(TOP)_$(1).lib \
@@ -438,7 +474,7 @@ HANDOFF_BLOCK = HANDOFF_CORNERS="SS TT FF" HANDOFF_LIBS_SS="$(TECH_LIB_SS)" HAND
 # session that reads the committed constraints as sign-off does, then read
 # alone by a fresh session in the work folder
 define handoff_constraints
-	$(HANDOFF_BLOCK) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_RECORD=$(HANDOFF_WORK)/session_$(1).sdc \
+	$(HANDOFF_BLOCK) HANDOFF_SDC=constraints/$(1)$(GRADE_SUFFIX).sdc HANDOFF_RECORD=$(HANDOFF_WORK)/session_$(1).sdc \
 	HANDOFF_FIGURES=$(HANDOFF_WORK)/session_$(1).tsv HANDOFF_STANDALONE=$(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc \
 	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/session_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/session_$(1).log; exit 1; }
@@ -448,7 +484,7 @@ define handoff_constraints
 	    || { tail -20 readback_$(1).log; exit 1; }
 endef
 
-handoff: rc-correlation-eco
+handoff: $(if $(filter yes,$(GRADE_ECO)),rc-correlation-eco,rc-correlation)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
@@ -466,7 +502,7 @@ handoff: rc-correlation-eco
 check-views:
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --session $(HANDOFF_WORK) \
 	    --def $(HANDOFF_RESULTS)/6_final.def --netlist $(HANDOFF_RESULTS)/6_final.v --extraction $(HANDOFF_EXTRACTION) \
-	    --config signoff/$(TOP)_eco.toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
+	    --config signoff/$(FINAL_CONFIG).toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
 	    --kit-lib TT=$(firstword $(TECH_LIB_TT)) --kit-lib FF=$(firstword $(TECH_LIB_FF)) \
 	    > $(HANDOFF_WORK)/check_views.txt; status=$$?; cat $(HANDOFF_WORK)/check_views.txt; exit $$status
 
@@ -478,7 +514,7 @@ power-sources: $(RESULTS)/3_place.odb
 
 # ---------------------------------------------------------------- early sign-off
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
+	signoff run signoff/$(CONFIG).toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
 
 # ---------------------------------------------------------------- project checks
 include tools/equiv.mk
@@ -489,17 +525,22 @@ include tools/equiv.mk
 test-model:
 	$(PYTHON) -m pytest -q tests/
 
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) \
+                  --floorplan $(LAYOUT_DIR)/floorplan.mk --chains $(REPORTS)/scan_chains.txt
+
 check-floorplan: $(RESULTS)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py
+	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_place.def
 
 check-floorplan-final: $(FINAL_RESULTS)/6_final.gds
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def
+	$(FLOORPLAN_CHECK) --def $(FINAL_RESULTS)/6_final.def
 
 scan-shift: $(PLACED_NETLIST)
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains $(REPORTS)/scan_chains.txt \
+	    --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
 
 scan-shift-final: $(FINAL_RESULTS)/6_final.gds
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt \
+	    --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
@@ -547,31 +588,47 @@ bench-mutant-miter:
 
 # ---------------------------------------------------------------- sign-off
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-# The whole sign-off of the routed 1.0 block and of the block after its
-# hold ECO, one after the other at the release bars, which allow nothing
-# open. Then the project's own checks on the ECO'd block, its hand-off
-# views and the records.
-signoff: $(FINAL_RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml --release --out $(BUILD_DIR)/signoff/$(TOP)
-	signoff run signoff/$(TOP)_eco.toml --release --out $(FINAL_SIGNOFF)
+# Both grades, one after the other, each from its own build folder.
+.PHONY: signoff signoff-grade signoff-record signoff-record-grade
+signoff:
+	$(MAKE) --no-print-directory signoff-grade GRADE=1000
+	$(MAKE) --no-print-directory signoff-grade GRADE=1250
+
+# The whole sign-off of the grade's routed block and, where the grade has
+# one, of the block after its hold ECO, one after the other at the release
+# bars, which allow nothing open. Then the project's own checks on the
+# block handed over, its hand-off views and the records.
+signoff-grade: $(FINAL_RESULTS)/6_final.gds
+	signoff run signoff/$(CONFIG).toml --release --out $(BUILD_DIR)/signoff/$(CONFIG)
+ifeq ($(GRADE_ECO),yes)
+	signoff run signoff/$(FINAL_CONFIG).toml --release --out $(FINAL_SIGNOFF)
 	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation rc-correlation-eco \
 	    handoff records
+else
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation handoff records
+endif
 
-# A sign-off run of both that renews runs/signoff.csv, after a change that
-# moves the main figures. A release run compares with the record and
-# cannot write it.
-signoff-record: $(FINAL_RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml --record --out $(BUILD_DIR)/signoff/$(TOP)
-	signoff run signoff/$(TOP)_eco.toml --record --out $(FINAL_SIGNOFF)
+# A sign-off run of every configuration that renews runs/signoff.csv, after
+# a change that moves the main figures. A release run compares with the
+# record and cannot write it.
+signoff-record:
+	$(MAKE) --no-print-directory signoff-record-grade GRADE=1000
+	$(MAKE) --no-print-directory signoff-record-grade GRADE=1250
+
+signoff-record-grade: $(FINAL_RESULTS)/6_final.gds
+	signoff run signoff/$(CONFIG).toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)
+ifeq ($(GRADE_ECO),yes)
+	signoff run signoff/$(FINAL_CONFIG).toml --record --out $(FINAL_SIGNOFF)
+endif
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, and the first failure fails the whole.
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset
+ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset ci-grade
 
 ci-model:
 	$(MAKE) --no-print-directory test-model
@@ -596,6 +653,13 @@ ci-floorplan: ci-place
 
 ci-reset:
 	$(MAKE) --no-print-directory reset-xcheck
+
+# The 1.25 GHz grade: its bench through the locked design description, and
+# its flow through placement with the early sign-off and the floorplan check.
+ci-grade:
+	signoff run signoff/piautos_cce_1250.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_1250
+	$(MAKE) --no-print-directory GRADE=1250 place
+	$(MAKE) --no-print-directory GRADE=1250 early check-floorplan
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha \
