@@ -309,23 +309,73 @@ and color rows are read.
 
 .. table:: Encode stages
 
-   =========  ===========================================================================
+   =========  ==================================================================================
    Cycle      Work
-   =========  ===========================================================================
+   =========  ==================================================================================
    R          Map and color read of row k (address from ``u_tile_ctrl``)
    R+1        Table addresses from the map row, code table reads issued, color row registered
-   R+2        Coding step: two lanes, 16:1 entry select, escape, next state, registered
-   R+2..R+4   Residual subtraction, width compaction, concatenation by fragment count
-   R+5        Chunk registered with its length
-   R+6        Merge into the 512-bit accumulator, staging write when 256 bits are present
-   =========  ===========================================================================
+   R+2        Code table words registered. Tile's code sizes and escape setting taken, escape
+              codes and residual sizes formed. Color row registered again
+   R+3        Coding step: length classes of both words, class selects and next state of both
+              lanes, state registered. Lane 0's code length. Raw decision taken. Fragment list
+              gathered, or samples expanded for an uncompressed tile
+   R+4        Code finish: entries selected by the registered states, escapes, split decision.
+              Residual subtraction of every lane
+   R+5        Residual fields placed in ``RESIDUAL_LANES`` lanes
+   R+6        Concatenation by fragment count, first two levels
+   R+7        Concatenation, last level and codes. Chunk registered with its length
+   R+8        Merge into the 512-bit accumulator, staging write when 256 bits are present
+   =========  ==================================================================================
 
-The exact stage counts of the residual path may differ by one; the coded
-results are delayed to match. A chunk over 256 bits, or a pair with more
-fragments than ``RESIDUAL_LANES``, is merged over two cycles. The stage that
-needs the second cycle raises a hold from a flop, and every stage before it,
-read addresses included, keeps its value for that cycle. The macros are read
-again at the held address, so their data stays valid.
+A chunk over 256 bits, or a pair with more fragments than
+``RESIDUAL_LANES``, is merged over two cycles. The decision is made in R+4,
+and the pair's first cycle in the lanes raises a hold from a flop. Every
+stage before the lanes, read addresses and table words included, keeps its
+value for that cycle. The macros are read again at the held address, so
+their data stays valid. The first cycle places the pair's first seven
+fragments (six at six lanes) with both codes, and the second the rest. The
+difference registers alone load in the held cycle. They move the rest of
+the pair into lane 0 upward, so the second cycle places it with no select in
+the lanes. Below eight lanes a fragment of the rest was not subtracted in
+R+4, and the lane's subtractor takes it in the held cycle with its own
+tile's minimum.
+
+The adaptation state is written 0 by the last pair of each tile, and by
+reset. Its register is clocked only for valid pairs, so it keeps that 0
+through any idle gap and the first pair of the next tile needs no select.
+The registered table words add a cycle between the map read and the coding
+step. The map and color reads keep their cycles, because at full rate each
+buffer is busy in every cycle, and the residual path takes the subtraction
+stage to stay aligned with the codes.
+
+The stages were changed for the 1.25 GHz grade, whose 0.800 ns period left
+the coding step and the lanes of release 1.2 short of time. Both grades
+share the RTL. The changes and their reasons are listed below.
+
+.. table:: Pipeline changes for the 1.25 GHz grade
+
+   ==============================================  ====================================================================
+   Change                                          Reason
+   ==============================================  ====================================================================
+   Table words registered in R+2, step in R+3      The macro read (240 ps with its derate) left the state loop too
+                                                   little of the cycle
+   Length classes of all 16 entries formed         The state loop holds only two class selects and next-state steps.
+   from the registered words, lane 1's next        Lane 1's select for each class of lane 0 runs beside lane 0's
+   state formed for each class of lane 0
+   State written 0 by a tile's last pair           The first-pair select (``step_first``) left the loop and the
+                                                   lane 1 entry select
+   Entries selected in R+4 from registered         No 16-bit select hangs on the loop. Lane 0's length is selected
+   states, lane 0's length in R+3                  in R+3, so the split decision waits only for lane 1's entry
+   Code sizes and escape setting taken in R+2,     The slot select and the size multiply left the split decision.
+   raw decision in R+3                             The slot holds its descriptor from R+2 of the first pair (section 8)
+   Table addresses formed from both map            The map buffer select is the last mux ahead of the code tables
+   buffers
+   Subtraction in R+4, field placement in R+5,     The tail select and subtraction left the path from ``pair_split``
+   tail shifted in the difference registers        to the lane results. The stage also aligns the residuals with the
+                                                   codes
+   Field offsets loaded as a tile's first pair     The last pair of the tile before may still be in the lanes
+   leaves the subtraction
+   ==============================================  ====================================================================
 
 At a tile boundary the bits of the old tile that remain after its last full
 word move into a 256-bit tail register, which is written to the old staging
@@ -373,6 +423,51 @@ The signals below join the units. All are on ``clk`` unless noted, and
 ``scan_buf_free`` rises in the cycle after the encode's last read of the
 pair. ``u_frag_in`` holds beats in its skid entries while it is low, so the
 first write of a tile can follow that read with no idle cycle.
+
+``u_tile_ctrl`` keeps the settings of each buffer pair's tile in a slot
+(``tile_bits``, ``tile_min``, ``tile_width``, ``tile_esc_prefix``,
+``tile_esc_len``, ``tile_addr`` and ``tile_raw``). ``u_ptr_coder`` reads a
+tile's code sizes and escape setting in R+2 of its first pair and its raw
+decision in R+3, and ``u_residual`` reads its minimum and widths in R+3. The
+descriptor is written two cycles after the handoff and the raw decision one
+cycle later, and the first read follows the handoff, so the slot is in place
+in both cycles. A slot is not written again before its buffer pair has been
+read to its last row.
+
+The coder passes each pair to the residual path in three steps, as the
+table below gives. Each signal is registered in the coder, except
+``list_raw``, which selects the slot's raw decision on a tile's first pair.
+
+.. table:: Pointer coder to residual path
+
+   ======================  =====  ===========================================================
+   Signal                  Width  Meaning
+   ======================  =====  ===========================================================
+   ``list_valid``          1      A pair is in R+3, the fragment list
+   ``list_first``          1      It is its tile's first pair
+   ``list_buf``            1      Its buffer pair
+   ``list_raw``            1      Its tile is uncompressed
+   ``list_count0``         3      Fragment count of pixel 0 (1 to 4)
+   ``list_ptr0``           5      Renumbered pointers of pixel 0 (map row bits [8:4]), to
+                                  ``u_raw_expand``
+   ``list_ptr1``           5      The same for pixel 1 (map row bits [17:13])
+   ``gather_valid``        1      A pair is in R+4, the subtraction
+   ``gather_first``        1      It is its tile's first pair
+   ``pair_valid``          1      A pair is in R+5, the lanes
+   ``pair_first``          1      It is its tile's first pair
+   ``pair_last``           1      It is its tile's last pair
+   ``pair_buf``            1      Its buffer pair
+   ``pair_raw``            1      Its tile is uncompressed
+   ``pair_split``          1      It is merged in two parts
+   ``pair_count``          4      Fragments of the pair (8 for an uncompressed tile)
+   ``pair_codes``          24     Code of pixel 0, then code of pixel 1 from bit ``len0``
+   ``pair_code_bits``      5      ``len0 + len1``
+   ``pair_bits_head``      9      Chunk length, or that of the first part of a split pair
+   ``pair_bits_tail``      9      Residual bits of the second part of a split pair
+   ``hold_split``          1      The first cycle of a split pair in the lanes. Every stage
+                                  before the lanes holds
+   ``hold_split_next``     1      Next value of ``hold_split``, to ``u_tile_ctrl``
+   ======================  =====  ===========================================================
 
 .. table:: Tile control to writeback
 

@@ -74,15 +74,14 @@ module cce_ptr_coder #(
   // ==========================================================================
 
   // Length classes: 0 escape, 1 shorter (1 to 3), 2 steady (4 to 6), 3 longer.
+  // They are written as gates, because synthesis maps the range compares to
+  // carry chains, which sit at the head of the state loop.
   function automatic logic [1:0] length_class(input logic [3:0] length);
-    if (length == 4'd0)
-      return 2'd0;
-    else if (length <= 4'd3)
-      return 2'd1;
-    else if (length <= 4'd6)
-      return 2'd2;
-    else
-      return 2'd3;
+    logic shorter;
+    logic longer;
+    shorter = !length[3] && !length[2] && (length[1] || length[0]);
+    longer  = length[3] || (length[2] && length[1] && length[0]);
+    return {length[3] || length[2], shorter || longer};
   endfunction
 
   function automatic logic [3:0] step_state(input logic [3:0] state, input logic [1:0] kind);
@@ -184,8 +183,12 @@ module cce_ptr_coder #(
   end
 
   // ==========================================================================
-  // Table words (R+2)
+  // Table words and tile settings (R+2)
   // ==========================================================================
+
+  function automatic logic [11:0] low_bits(input logic [11:0] value, input logic [3:0] count);
+    return value & ~(12'hfff << count);
+  endfunction
 
   logic        word_valid;
   logic        word_first;
@@ -230,6 +233,53 @@ module cce_ptr_coder #(
     word_count    <= {1'b0, map_row[20:18]} + 4'd2;
   end
 
+  // Tile settings: from the slot on a tile's first pair, then held. The
+  // descriptor is written two cycles after the handoff, so the slot holds
+  // it when the first pair is here. The raw decision comes a cycle later
+  // and is taken in the coding step.
+  logic [5:0] bits_held;
+  logic [7:0] prefix_held;
+  logic [3:0] esc_len_held;
+  logic [5:0] bits_now;
+  logic [7:0] prefix_now;
+  logic [3:0] esc_len_now;
+
+  assign bits_now    = word_first ? tile_bits[word_buf]       : bits_held;
+  assign prefix_now  = word_first ? tile_esc_prefix[word_buf] : prefix_held;
+  assign esc_len_now = word_first ? tile_esc_len[word_buf]    : esc_len_held;
+
+  logic held_clk;
+
+  cce_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!freeze & word_valid & word_first)),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      bits_held    <= 6'd0;
+      prefix_held  <= 8'd0;
+      esc_len_held <= 4'd1;
+    end else begin
+      bits_held    <= bits_now;
+      prefix_held  <= prefix_now;
+      esc_len_held <= esc_len_now;
+    end
+  end
+
+  // Escape codes and the pair's residual sizes do not depend on the state,
+  // so they are formed here and registered with the pair.
+  logic [11:0] prefix;
+  logic [11:0] escape0;
+  logic [11:0] escape1;
+
+  // only the low P bits of the prefix register are sent
+  assign prefix  = low_bits({4'd0, prefix_now}, esc_len_now);
+  assign escape0 = ({8'd0, word_pattern0} << esc_len_now) | prefix;
+  assign escape1 = ({8'd0, word_pattern1} << esc_len_now) | prefix;
+
   // ==========================================================================
   // Coding step (R+3)
   // ==========================================================================
@@ -238,12 +288,17 @@ module cce_ptr_coder #(
   logic         step_first;
   logic         step_last;
   logic         step_buf;
-  logic [3:0]   step_pattern0;
-  logic [3:0]   step_pattern1;
   logic [4:0]   step_ptr0;
   logic [4:0]   step_ptr1;
   logic [2:0]   step_count0;
   logic [3:0]   step_count;
+  logic [5:0]   step_bits;
+  logic [9:0]   step_frag_bits;
+  logic [8:0]   step_head_bits;
+  logic [8:0]   step_tail_bits;
+  logic [11:0]  step_escape0;
+  logic [11:0]  step_escape1;
+  logic [3:0]   step_esc_bits;
   logic [255:0] step_row0;
   logic [255:0] step_row1;
 
@@ -271,12 +326,17 @@ module cce_ptr_coder #(
   );
 
   always_ff @(posedge step_clk) begin
-    step_pattern0 <= word_pattern0;
-    step_pattern1 <= word_pattern1;
-    step_ptr0     <= word_ptr0;
-    step_ptr1     <= word_ptr1;
-    step_count0   <= {1'b0, word_top0} + 3'd1;
-    step_count    <= word_count;
+    step_ptr0      <= word_ptr0;
+    step_ptr1      <= word_ptr1;
+    step_count0    <= {1'b0, word_top0} + 3'd1;
+    step_count     <= word_count;
+    step_bits      <= bits_now;
+    step_frag_bits <= {6'd0, word_count} * {4'd0, bits_now};
+    step_head_bits <= 9'(SPLIT_FRAGS) * {3'd0, bits_now};
+    step_tail_bits <= {5'd0, word_count - 4'(SPLIT_FRAGS)} * {3'd0, bits_now};
+    step_escape0   <= escape0;
+    step_escape1   <= escape1;
+    step_esc_bits  <= esc_len_now + 4'd4;
   end
 
   // The table words leave the macros late in the cycle, so they are
@@ -295,30 +355,51 @@ module cce_ptr_coder #(
     step_row1 <= tab_rd1;
   end
 
-  // length class of every entry, ahead of the state selects
+  // length and length class of every entry, ahead of the state selects
+  logic [15:0][3:0] length_row0;
+  logic [15:0][3:0] length_row1;
   logic [15:0][1:0] class_row0;
   logic [15:0][1:0] class_row1;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      class_row0[s] = length_class(step_row0[16*s+12 +: 4]);
-      class_row1[s] = length_class(step_row1[16*s+12 +: 4]);
+      length_row0[s] = step_row0[16*s+12 +: 4];
+      length_row1[s] = step_row1[16*s+12 +: 4];
+      class_row0[s]  = length_class(length_row0[s]);
+      class_row1[s]  = length_class(length_row1[s]);
     end
   end
 
-  // Lane 1 selects its class for each of the four states lane 0 can leave,
-  // in parallel with lane 0, and lane 0's class picks one.
-  logic [3:0]      state;
-  logic [1:0]      class0;
-  logic [3:0][3:0] lane1_by_class;
-  logic [3:0][3:0] out_by_class;
-  logic [3:0]      lane1_state;
-  logic [3:0]      state_out;
+  // Lane 1's state is formed for each of the four classes lane 0 can
+  // select, and its next state for each class that lane 1 then selects, all
+  // from the state alone. Lane 1's class and length for each class of lane 0
+  // are selected by the state register from a fixed reordering of the row,
+  // so the table words enter the loop only through those selects, and lane
+  // 0's class picks the result.
+  logic [3:0]             state;
+  logic [1:0]             class0;
+  logic [3:0][3:0]        lane1_by_class;
+  logic [3:0][15:0][1:0]  class1_rows;
+  logic [3:0][15:0][3:0]  length1_rows;
+  logic [3:0][1:0]        class1_by_class;
+  logic [3:0][3:0]        length1_by_class;
+  logic [3:0][3:0][3:0]   next_by_classes;
+  logic [3:0][3:0]        out_by_class;
+  logic [3:0]             lane1_state;
+  logic [3:0]             state_out;
 
   always_comb begin
     for (int kind = 0; kind < 4; kind++) begin
-      lane1_by_class[kind] = step_state(state, 2'(kind));
-      out_by_class[kind]   = step_state(lane1_by_class[kind], class_row1[lane1_by_class[kind]]);
+      for (int s = 0; s < 16; s++) begin
+        class1_rows[kind][s]  = class_row1[step_state(4'(s), 2'(kind))];
+        length1_rows[kind][s] = length_row1[step_state(4'(s), 2'(kind))];
+      end
+      lane1_by_class[kind]   = step_state(state, 2'(kind));
+      class1_by_class[kind]  = class1_rows[kind][state];
+      length1_by_class[kind] = length1_rows[kind][state];
+      for (int kind1 = 0; kind1 < 4; kind1++)
+        next_by_classes[kind][kind1] = step_state(lane1_by_class[kind], 2'(kind1));
+      out_by_class[kind] = next_by_classes[kind][class1_by_class[kind]];
     end
   end
 
@@ -345,42 +426,26 @@ module cce_ptr_coder #(
       state <= state_out;
   end
 
-  // tile settings: from the slot on a tile's first pair, then held
-  logic       raw_held;
-  logic [5:0] bits_held;
-  logic [7:0] prefix_held;
-  logic [3:0] esc_len_held;
-  logic       raw_now;
-  logic [5:0] bits_now;
-  logic [7:0] prefix_now;
-  logic [3:0] esc_len_now;
+  // raw decision: from the slot on a tile's first pair, then held
+  logic raw_held;
+  logic raw_now;
 
-  assign raw_now     = step_first ? tile_raw[step_buf]        : raw_held;
-  assign bits_now    = step_first ? tile_bits[step_buf]       : bits_held;
-  assign prefix_now  = step_first ? tile_esc_prefix[step_buf] : prefix_held;
-  assign esc_len_now = step_first ? tile_esc_len[step_buf]    : esc_len_held;
+  assign raw_now = step_first ? tile_raw[step_buf] : raw_held;
 
-  logic held_clk;
+  logic raw_clk;
 
-  cce_clock_gate u_held_gate (
+  cce_clock_gate u_raw_gate (
     .clk     (clk),
     .en      (!rst_n | (!freeze & step_valid & step_first)),
     .test_en (scan_en),
-    .gclk    (held_clk)
+    .gclk    (raw_clk)
   );
 
-  always_ff @(posedge held_clk) begin
-    if (!rst_n) begin
-      raw_held     <= 1'b0;
-      bits_held    <= 6'd0;
-      prefix_held  <= 8'd0;
-      esc_len_held <= 4'd1;
-    end else begin
-      raw_held     <= raw_now;
-      bits_held    <= bits_now;
-      prefix_held  <= prefix_now;
-      esc_len_held <= esc_len_now;
-    end
+  always_ff @(posedge raw_clk) begin
+    if (!rst_n)
+      raw_held <= 1'b0;
+    else
+      raw_held <= raw_now;
   end
 
   assign list_valid  = step_valid;
@@ -391,63 +456,84 @@ module cce_ptr_coder #(
   assign list_ptr0   = step_ptr0;
   assign list_ptr1   = step_ptr1;
 
-  function automatic logic [11:0] low_bits(input logic [11:0] value, input logic [3:0] count);
-    return value & ~(12'hfff << count);
-  endfunction
+  // Both code lengths are selected here, so that the split decision in the
+  // next stage starts from registers.
+  logic [3:0]      length0_raw;
+  logic [3:0]      length1_raw;
+  logic [3:0]      escape1_by_class;
+  logic [3:0][3:0] coded1_by_class;
+  logic            escape_sel1;
+  logic [3:0]      length0_coded;
+  logic [3:0]      length1_coded;
+  logic [3:0]      length0;
+  logic [3:0]      length1;
 
-  // Escape codes and the pair's residual sizes do not depend on the state,
-  // so they are formed here and registered with the pair.
-  logic [11:0] prefix;
-  logic [11:0] escape0;
-  logic [11:0] escape1;
-  logic [3:0]  count;
-  logic [5:0]  bits;
-  logic [9:0]  frag_bits;
-  logic [9:0]  room_full;
-  logic [4:0]  room;
-  logic [8:0]  head_bits;
-  logic [8:0]  tail_bits;
-  logic        split_fixed;
+  always_comb begin
+    for (int kind = 0; kind < 4; kind++) begin
+      escape1_by_class[kind] = length1_by_class[kind] == 4'd0;
+      coded1_by_class[kind]  = escape1_by_class[kind] ? step_esc_bits : length1_by_class[kind];
+    end
+  end
 
-  // only the low P bits of the prefix register are sent
-  assign prefix  = low_bits({4'd0, prefix_now}, esc_len_now);
-  assign escape0 = ({8'd0, step_pattern0} << esc_len_now) | prefix;
-  assign escape1 = ({8'd0, step_pattern1} << esc_len_now) | prefix;
+  assign length0_raw   = length_row0[state];
+  assign length1_raw   = length1_by_class[class0];
+  assign escape_sel1   = escape1_by_class[class0];
+  assign length0_coded = (length0_raw == 4'd0) ? step_esc_bits : length0_raw;
+  assign length1_coded = coded1_by_class[class0];
+  assign length0       = raw_now ? 4'd0 : length0_coded;
+  assign length1       = raw_now ? 4'd0 : length1_coded;
 
-  assign count     = raw_now ? 4'd8  : step_count;
-  assign bits      = raw_now ? 6'd32 : bits_now;
-  assign frag_bits = {6'd0, count} * {4'd0, bits};
-  assign head_bits = 9'(SPLIT_FRAGS) * {3'd0, bits};
-  assign tail_bits = {5'd0, count - 4'(SPLIT_FRAGS)} * {3'd0, bits};
+  // Sizes of a coded pair. The raw decision arrives late and drives the
+  // residual path's selects, so it enters only the registered results that
+  // an uncompressed pair uses: no codes and 256 bits.
+  logic [3:0] count;
+  logic [9:0] room_full;
+  logic [4:0] room;
+  logic [5:0] room_left;
+  logic [8:0] all_bits;
+  logic [8:0] head_bits;
+  logic [8:0] tail_bits;
+  logic       split_fixed;
 
-  // Bits left for the two codes within 256. Codes take at most 24 bits, so
-  // the room is kept to five bits.
-  assign room_full = 10'd256 - frag_bits;
-  assign room      = (frag_bits <= 10'd225) ? 5'd31 : room_full[4:0];
+  assign count     = raw_now ? 4'd8 : step_count;
+  assign all_bits  = raw_now ? 9'd256 : step_frag_bits[8:0] + {5'd0, length0_coded};
+  assign head_bits = step_head_bits + {5'd0, length0_coded};
+  assign tail_bits = raw_now ? 9'((8 - SPLIT_FRAGS) * 32) : step_tail_bits;
+
+  // Bits left for lane 1's code within 256. Codes take at most 24 bits, so
+  // the room is kept to five bits, and a pair with no room left for lane 1
+  // is split whatever lane 1 selects.
+  assign room_full = 10'd256 - step_frag_bits;
+  assign room      = (step_frag_bits <= 10'd225) ? 5'd31 : room_full[4:0];
+  assign room_left = {1'b0, room} - {2'd0, length0_coded};
 
   // With b = 0 the lanes have nothing to place, so the pair stays whole.
-  assign split_fixed = ((count > 4'(RESIDUAL_LANES)) && bits != 6'd0) || (frag_bits > 10'd256);
+  assign split_fixed = ((step_count > 4'(RESIDUAL_LANES)) && step_bits != 6'd0)
+                     || (step_frag_bits > 10'd256) || room_left[5];
 
   // ==========================================================================
   // Code finish and split decision (R+4)
   // ==========================================================================
 
-  logic         gather_last;
-  logic         gather_buf;
-  logic         gather_raw;
-  logic [255:0] gather_row0;
-  logic [255:0] gather_row1;
-  logic [3:0]   gather_state0;
-  logic [3:0]   gather_state1;
-  logic [11:0]  gather_escape0;
-  logic [11:0]  gather_escape1;
-  logic [3:0]   gather_esc_bits;
-  logic [3:0]   gather_count;
-  logic [8:0]   gather_frag_bits;
-  logic [8:0]   gather_head_bits;
-  logic [8:0]   gather_tail_bits;
-  logic [4:0]   gather_room;
-  logic         gather_split_fixed;
+  logic              gather_last;
+  logic              gather_buf;
+  logic              gather_raw;
+  logic [15:0][11:0] gather_codes0;
+  logic [15:0][11:0] gather_codes1;
+  logic [3:0]        gather_state0;
+  logic [3:0]        gather_state1;
+  logic [3:0]        gather_length0;
+  logic [3:0]        gather_length1;
+  logic              gather_escape_sel0;
+  logic              gather_escape_sel1;
+  logic [11:0]       gather_escape0;
+  logic [11:0]       gather_escape1;
+  logic [3:0]        gather_count;
+  logic [8:0]        gather_all_bits;
+  logic [8:0]        gather_head_bits;
+  logic [8:0]        gather_tail_bits;
+  logic [4:0]        gather_room;
+  logic              gather_split_fixed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -477,69 +563,63 @@ module cce_ptr_coder #(
   always_ff @(posedge gather_clk) begin
     gather_state0      <= state;
     gather_state1      <= lane1_state;
-    gather_escape0     <= escape0;
-    gather_escape1     <= escape1;
-    gather_esc_bits    <= esc_len_now + 4'd4;
+    gather_length0     <= length0;
+    gather_length1     <= length1;
+    gather_escape_sel0 <= length0_raw == 4'd0;
+    gather_escape_sel1 <= escape_sel1;
+    gather_escape0     <= step_escape0;
+    gather_escape1     <= step_escape1;
     gather_count       <= count;
-    gather_frag_bits   <= frag_bits[8:0];
+    gather_all_bits    <= all_bits;
     gather_head_bits   <= head_bits;
     gather_tail_bits   <= tail_bits;
-    gather_room        <= room;
+    gather_room        <= room_left[4:0];
     gather_split_fixed <= split_fixed;
   end
 
-  // The entries are selected one stage after the loop, from registered
-  // states, so the loop drives no 16-bit select.
-  logic gather_row_clk;
+  // The code fields are selected one stage after the loop, from registered
+  // states, so the loop drives no 12-bit select.
+  logic gather_codes_clk;
 
-  cce_clock_gate u_gather_row_gate (
+  cce_clock_gate u_gather_codes_gate (
     .clk     (clk),
     .en      (!freeze & step_valid),
     .test_en (scan_en),
-    .gclk    (gather_row_clk)
+    .gclk    (gather_codes_clk)
   );
 
-  always_ff @(posedge gather_row_clk) begin
-    gather_row0 <= step_row0;
-    gather_row1 <= step_row1;
+  always_ff @(posedge gather_codes_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      gather_codes0[s] <= step_row0[16*s +: 12];
+      gather_codes1[s] <= step_row1[16*s +: 12];
+    end
   end
 
-  logic [15:0] entry0;
-  logic [15:0] entry1;
   logic [11:0] code0;
   logic [11:0] code1;
-  logic [3:0]  length0;
-  logic [3:0]  length1;
   logic [23:0] codes;
   logic [4:0]  code_bits;
   logic [8:0]  bits_head;
   logic [8:0]  bits_all;
   logic        split;
 
-  assign entry0 = gather_row0[16*gather_state0 +: 16];
-  assign entry1 = gather_row1[16*gather_state1 +: 16];
-
   always_comb begin
     if (gather_raw) begin
-      code0   = 12'd0;
-      code1   = 12'd0;
-      length0 = 4'd0;
-      length1 = 4'd0;
+      code0 = 12'd0;
+      code1 = 12'd0;
     end else begin
-      code0   = (entry0[15:12] == 4'd0) ? gather_escape0  : low_bits(entry0[11:0], entry0[15:12]);
-      code1   = (entry1[15:12] == 4'd0) ? gather_escape1  : low_bits(entry1[11:0], entry1[15:12]);
-      length0 = (entry0[15:12] == 4'd0) ? gather_esc_bits : entry0[15:12];
-      length1 = (entry1[15:12] == 4'd0) ? gather_esc_bits : entry1[15:12];
+      code0 = gather_escape_sel0 ? gather_escape0 : low_bits(gather_codes0[gather_state0], gather_length0);
+      code1 = gather_escape_sel1 ? gather_escape1 : low_bits(gather_codes1[gather_state1], gather_length1);
     end
   end
 
-  assign codes     = {12'd0, code0} | ({12'd0, code1} << length0);
-  assign code_bits = {1'b0, length0} + {1'b0, length1};
-  assign bits_head = {4'd0, code_bits} + gather_head_bits;
-  assign bits_all  = {4'd0, code_bits} + gather_frag_bits;
+  assign codes     = {12'd0, code0} | ({12'd0, code1} << gather_length0);
+  assign code_bits = {1'b0, gather_length0} + {1'b0, gather_length1};
+  assign bits_head = gather_head_bits + {5'd0, gather_length1};
+  assign bits_all  = gather_all_bits + {5'd0, gather_length1};
 
   // A pair over 256 bits, or over the residual lanes, is merged in two parts.
-  assign split = gather_valid && !gather_raw && (gather_split_fixed || (code_bits > gather_room));
+  assign split = gather_valid && !gather_raw && (gather_split_fixed || ({1'b0, gather_length1} > gather_room));
 
   assign hold_split_next = hold_stage ? hold_split : (!hold_split && split);
 
@@ -599,9 +679,9 @@ module cce_ptr_coder #(
     (step_valid && step_first) |-> state == 4'd0);
 
   code_length_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    (gather_valid && !gather_raw) |-> (entry0[15:12] <= 4'd12 && entry1[15:12] <= 4'd12));
+    (step_valid && !raw_now) |-> (length0_raw <= 4'd12 && length1_raw <= 4'd12));
 
   escape_length_legal: assert property (@(posedge clk) disable iff (!rst_n)
-    (step_valid && !raw_now) |-> (esc_len_now >= 4'd1 && esc_len_now <= 4'd8));
+    (step_valid && !raw_now) |-> (step_esc_bits >= 4'd5 && step_esc_bits <= 4'd12));
 
 endmodule
