@@ -377,6 +377,7 @@ module cce_ptr_coder #(
   // so the table words enter the loop only through those selects, and lane
   // 0's class picks the result.
   logic [3:0]             state;
+  logic [3:0]             length_state;
   logic [1:0]             class0;
   logic [3:0][3:0]        lane1_by_class;
   logic [3:0][15:0][1:0]  class1_rows;
@@ -396,7 +397,7 @@ module cce_ptr_coder #(
       end
       lane1_by_class[kind]   = step_state(state, 2'(kind));
       class1_by_class[kind]  = class1_rows[kind][state];
-      length1_by_class[kind] = length1_rows[kind][state];
+      length1_by_class[kind] = length1_rows[kind][length_state];
       for (int kind1 = 0; kind1 < 4; kind1++)
         next_by_classes[kind][kind1] = step_state(lane1_by_class[kind], 2'(kind1));
       out_by_class[kind] = next_by_classes[kind][class1_by_class[kind]];
@@ -404,7 +405,7 @@ module cce_ptr_coder #(
   end
 
   assign class0      = class_row0[state];
-  assign lane1_state = lane1_by_class[class0];
+  assign lane1_state = step_state(length_state, class0);
   assign state_out   = out_by_class[class0];
 
   // The last pair of a tile writes state 0, which the gated register then
@@ -419,11 +420,16 @@ module cce_ptr_coder #(
     .gclk    (state_clk)
   );
 
+  // A copy of the state selects the code lengths and the entries, so that
+  // the loop's own register drives only the class selects.
   always_ff @(posedge state_clk) begin
-    if (!rst_n || step_last)
-      state <= 4'd0;
-    else
-      state <= state_out;
+    if (!rst_n || step_last) begin
+      state        <= 4'd0;
+      length_state <= 4'd0;
+    end else begin
+      state        <= state_out;
+      length_state <= state_out;
+    end
   end
 
   // raw decision: from the slot on a tile's first pair, then held
@@ -475,7 +481,7 @@ module cce_ptr_coder #(
     end
   end
 
-  assign length0_raw   = length_row0[state];
+  assign length0_raw   = length_row0[length_state];
   assign length1_raw   = length1_by_class[class0];
   assign escape_sel1   = escape1_by_class[class0];
   assign length0_coded = (length0_raw == 4'd0) ? step_esc_bits : length0_raw;
@@ -561,7 +567,7 @@ module cce_ptr_coder #(
   );
 
   always_ff @(posedge gather_clk) begin
-    gather_state0      <= state;
+    gather_state0      <= length_state;
     gather_state1      <= lane1_state;
     gather_length0     <= length0;
     gather_length1     <= length1;
@@ -676,7 +682,7 @@ module cce_ptr_coder #(
     map_valid |-> ({2'd0, map_top0} + {2'd0, top1_by_buf[map_buf]} == {1'b0, map_row[20:18]}));
 
   state_zero_at_tile_start: assert property (@(posedge clk) disable iff (!rst_n)
-    (step_valid && step_first) |-> state == 4'd0);
+    (step_valid && step_first) |-> (state == 4'd0 && length_state == 4'd0));
 
   code_length_bound: assert property (@(posedge clk) disable iff (!rst_n)
     (step_valid && !raw_now) |-> (length0_raw <= 4'd12 && length1_raw <= 4'd12));
