@@ -364,12 +364,14 @@ share the RTL. The changes and their reasons are listed below.
    state formed for each class of lane 0
    State written 0 by a tile's last pair           The first-pair select (``step_first``) left the loop and the
                                                    lane 1 entry select
+   A second state register for the length and      The loop's register drives only the class selects, so its
+   entry selects                                   buffering left the loop
    Entries selected in R+4 from registered         No 16-bit select hangs on the loop. Lane 0's length is selected
    states, lane 0's length in R+3                  in R+3, so the split decision waits only for lane 1's entry
    Code sizes and escape setting taken in R+2,     The slot select and the size multiply left the split decision.
    raw decision in R+3                             The slot holds its descriptor from R+2 of the first pair (section 8)
-   Table addresses formed from both map            The map buffer select is the last mux ahead of the code tables
-   buffers
+   Table addresses formed from both map            The map buffer select is the last mux ahead of the code tables,
+   buffers, with their own buffer select flop      and its flop drives no other load
    Subtraction in R+4, field placement in R+5,     The tail select and subtraction left the path from ``pair_split``
    tail shifted in the difference registers        to the lane results. The stage also aligns the residuals with the
                                                    codes

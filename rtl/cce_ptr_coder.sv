@@ -109,6 +109,7 @@ module cce_ptr_coder #(
 
   logic             map_valid;
   logic             map_buf;
+  logic             map_addr_buf;
   logic             map_first;
   logic             map_last;
   logic             map_column0;
@@ -126,17 +127,19 @@ module cce_ptr_coder #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      map_valid   <= 1'b0;
-      map_buf     <= 1'b0;
-      map_first   <= 1'b0;
-      map_last    <= 1'b0;
-      map_column0 <= 1'b0;
+      map_valid    <= 1'b0;
+      map_buf      <= 1'b0;
+      map_addr_buf <= 1'b0;
+      map_first    <= 1'b0;
+      map_last     <= 1'b0;
+      map_column0  <= 1'b0;
     end else if (!freeze) begin
-      map_valid   <= rd_valid;
-      map_buf     <= rd_buf;
-      map_first   <= rd_row == 6'd0;
-      map_last    <= rd_row == 6'd63;
-      map_column0 <= rd_row[2:0] == 3'd0;
+      map_valid    <= rd_valid;
+      map_buf      <= rd_buf;
+      map_addr_buf <= rd_buf;
+      map_first    <= rd_row == 6'd0;
+      map_last     <= rd_row == 6'd63;
+      map_column0  <= rd_row[2:0] == 3'd0;
     end
   end
 
@@ -144,7 +147,8 @@ module cce_ptr_coder #(
   assign map_row  = map_rows[map_buf];
 
   // Table addresses are formed from both map buffers, so that the buffer
-  // select is the last mux ahead of the hold mux and the macros.
+  // select is the last mux ahead of the hold mux and the macros. It has a
+  // register of its own, because map_buf also selects the whole row.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       top0_by_buf[p]  = top_pointer(map_rows[p][8:4]);
@@ -167,8 +171,8 @@ module cce_ptr_coder #(
   // A held cycle reads the tables again at the previous addresses, so the
   // table words stay valid for the word registers in the cycle after the hold.
   assign tab_rd_ce    = freeze ? issue_ce    : map_valid;
-  assign tab_rd_addr0 = freeze ? issue_addr0 : addr0_by_buf[map_buf];
-  assign tab_rd_addr1 = freeze ? issue_addr1 : addr1_by_buf[map_buf];
+  assign tab_rd_addr0 = freeze ? issue_addr0 : addr0_by_buf[map_addr_buf];
+  assign tab_rd_addr1 = freeze ? issue_addr1 : addr1_by_buf[map_addr_buf];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
