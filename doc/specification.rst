@@ -314,13 +314,14 @@ and color rows are read.
    =========  ==================================================================================
    R          Map and color read of row k (address from ``u_tile_ctrl``)
    R+1        Table addresses from the map row, code table reads issued, color row registered
-   R+2        Code table words registered. Tile's code sizes and escape setting taken, escape
-              codes and residual sizes formed. Color row registered again
-   R+3        Coding step: length classes of both words, class selects and next state of both
-              lanes, state registered. Lane 0's code length. Raw decision taken. Fragment list
-              gathered, or samples expanded for an uncompressed tile
-   R+4        Code finish: entries selected by the registered states, escapes, split decision.
-              Residual subtraction of every lane
+   R+2        Code table words registered with each entry's length class and code length.
+              Tile's code sizes and escape setting taken, escape codes and residual sizes
+              formed. Color row registered again
+   R+3        Coding step: class selects and next state of both lanes, state registered. Both
+              code lengths selected. Raw decision taken. Fragment list gathered, or samples
+              expanded for an uncompressed tile
+   R+4        Code finish: code fields selected by the registered states, escapes, split
+              decision. Residual subtraction of every lane
    R+5        Residual fields placed in ``RESIDUAL_LANES`` lanes
    R+6        Concatenation by fragment count, first two levels
    R+7        Concatenation, last level and codes. Chunk registered with its length
@@ -354,30 +355,33 @@ share the RTL. The changes and their reasons are listed below.
 
 .. table:: Pipeline changes for the 1.25 GHz grade
 
-   ==============================================  ====================================================================
-   Change                                          Reason
-   ==============================================  ====================================================================
-   Table words registered in R+2, step in R+3      The macro read (240 ps with its derate) left the state loop too
-                                                   little of the cycle
-   Length classes of all 16 entries formed         The state loop holds only two class selects and next-state steps.
-   from the registered words, lane 1's next        Lane 1's select for each class of lane 0 runs beside lane 0's
-   state formed for each class of lane 0
-   State written 0 by a tile's last pair           The first-pair select (``step_first``) left the loop and the
-                                                   lane 1 entry select
-   A second state register for the length and      The loop's register drives only the class selects, so its
-   entry selects                                   buffering left the loop
-   Entries selected in R+4 from registered         No 16-bit select hangs on the loop. Lane 0's length is selected
-   states, lane 0's length in R+3                  in R+3, so the split decision waits only for lane 1's entry
-   Code sizes and escape setting taken in R+2,     The slot select and the size multiply left the split decision.
-   raw decision in R+3                             The slot holds its descriptor from R+2 of the first pair (section 8)
-   Table addresses formed from both map            The map buffer select is the last mux ahead of the code tables,
-   buffers, with their own buffer select flop      and its flop drives no other load
-   Subtraction in R+4, field placement in R+5,     The tail select and subtraction left the path from ``pair_split``
-   tail shifted in the difference registers        to the lane results. The stage also aligns the residuals with the
-                                                   codes
-   Field offsets loaded as a tile's first pair     The last pair of the tile before may still be in the lanes
-   leaves the subtraction
-   ==============================================  ====================================================================
+   ===============================  ===========================================================================
+   Change                           Reason
+   ===============================  ===========================================================================
+   Table words registered in R+2    The macro read (240 ps with its derate) left the state loop too little of
+                                    the cycle. The coding step moves to R+3
+   Classes and lengths registered   Each entry's length class and code length are registered with the words,
+                                    so the state loop starts from registers
+   Lane 1 formed per lane 0 class   Lane 1's class select and next state for each class of lane 0 run beside
+                                    lane 0's select, so the loop holds two selects and a next-state step
+   State cleared by the last pair   The first-pair select (``step_first``) left the loop and the lane 1
+                                    entry select
+   Second state register            A copy selects the lengths and code fields, so the loop's register
+                                    drives only the class selects and its buffering left the loop
+   Code fields selected in R+4      No 12-bit select hangs on the loop. Both lengths are selected in R+3,
+                                    so the split decision starts from registers
+   Tile settings taken in R+2       Code sizes and the escape setting are taken from the slot in R+2 and
+                                    the raw decision in R+3 (section 8), so the slot select and the size
+                                    multiply left the split decision
+   Table addresses per buffer       Both map buffers' addresses are formed and a flop of its own selects
+                                    one, last ahead of the code tables
+   Subtraction stage in R+4         The tail select and subtraction left the path from ``pair_split`` to
+                                    the lane results, the tail moves in the difference registers, and the
+                                    stage aligns the residuals with the codes
+   Offsets loaded from R+4          The field offsets load as a tile's first pair leaves the subtraction,
+                                    because the tile before may still be in the lanes
+   Offsets copied per lane          One set of offsets needed a buffer tree to every lane's field shifts
+   ===============================  ===========================================================================
 
 At a tile boundary the bits of the old tile that remain after its last full
 word move into a 256-bit tail register, which is written to the old staging

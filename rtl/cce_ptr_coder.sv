@@ -284,6 +284,30 @@ module cce_ptr_coder #(
   assign escape0 = ({8'd0, word_pattern0} << esc_len_now) | prefix;
   assign escape1 = ({8'd0, word_pattern1} << esc_len_now) | prefix;
 
+  // Each entry's length class, and its emitted code length with escapes
+  // taken as P + 4, are formed as the words leave the macros and registered
+  // with them, so the state loop starts from registered classes.
+  logic [3:0]        esc_bits;
+  logic [15:0][11:0] word_codes0;
+  logic [15:0][11:0] word_codes1;
+  logic [15:0][3:0]  word_lengths0;
+  logic [15:0][3:0]  word_lengths1;
+  logic [15:0][1:0]  word_classes0;
+  logic [15:0][1:0]  word_classes1;
+
+  assign esc_bits = esc_len_now + 4'd4;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      word_codes0[s]   = tab_rd0[16*s +: 12];
+      word_codes1[s]   = tab_rd1[16*s +: 12];
+      word_classes0[s] = length_class(tab_rd0[16*s+12 +: 4]);
+      word_classes1[s] = length_class(tab_rd1[16*s+12 +: 4]);
+      word_lengths0[s] = (tab_rd0[16*s+12 +: 4] == 4'd0) ? esc_bits : tab_rd0[16*s+12 +: 4];
+      word_lengths1[s] = (tab_rd1[16*s+12 +: 4] == 4'd0) ? esc_bits : tab_rd1[16*s+12 +: 4];
+    end
+  end
+
   // ==========================================================================
   // Coding step (R+3)
   // ==========================================================================
@@ -300,11 +324,14 @@ module cce_ptr_coder #(
   logic [9:0]   step_frag_bits;
   logic [8:0]   step_head_bits;
   logic [8:0]   step_tail_bits;
-  logic [11:0]  step_escape0;
-  logic [11:0]  step_escape1;
-  logic [3:0]   step_esc_bits;
-  logic [255:0] step_row0;
-  logic [255:0] step_row1;
+  logic [11:0]       step_escape0;
+  logic [11:0]       step_escape1;
+  logic [15:0][11:0] step_codes0;
+  logic [15:0][11:0] step_codes1;
+  logic [15:0][3:0]  step_lengths0;
+  logic [15:0][3:0]  step_lengths1;
+  logic [15:0][1:0]  step_classes0;
+  logic [15:0][1:0]  step_classes1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,7 +367,6 @@ module cce_ptr_coder #(
     step_tail_bits <= {5'd0, word_count - 4'(SPLIT_FRAGS)} * {3'd0, bits_now};
     step_escape0   <= escape0;
     step_escape1   <= escape1;
-    step_esc_bits  <= esc_len_now + 4'd4;
   end
 
   // The table words leave the macros late in the cycle, so they are
@@ -355,31 +381,20 @@ module cce_ptr_coder #(
   );
 
   always_ff @(posedge step_row_clk) begin
-    step_row0 <= tab_rd0;
-    step_row1 <= tab_rd1;
-  end
-
-  // length and length class of every entry, ahead of the state selects
-  logic [15:0][3:0] length_row0;
-  logic [15:0][3:0] length_row1;
-  logic [15:0][1:0] class_row0;
-  logic [15:0][1:0] class_row1;
-
-  always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      length_row0[s] = step_row0[16*s+12 +: 4];
-      length_row1[s] = step_row1[16*s+12 +: 4];
-      class_row0[s]  = length_class(length_row0[s]);
-      class_row1[s]  = length_class(length_row1[s]);
-    end
+    step_codes0   <= word_codes0;
+    step_codes1   <= word_codes1;
+    step_lengths0 <= word_lengths0;
+    step_lengths1 <= word_lengths1;
+    step_classes0 <= word_classes0;
+    step_classes1 <= word_classes1;
   end
 
   // Lane 1's state is formed for each of the four classes lane 0 can
   // select, and its next state for each class that lane 1 then selects, all
   // from the state alone. Lane 1's class and length for each class of lane 0
   // are selected by the state register from a fixed reordering of the row,
-  // so the table words enter the loop only through those selects, and lane
-  // 0's class picks the result.
+  // so the registered classes enter the loop only through those selects,
+  // and lane 0's class picks the result.
   logic [3:0]             state;
   logic [3:0]             length_state;
   logic [1:0]             class0;
@@ -396,8 +411,8 @@ module cce_ptr_coder #(
   always_comb begin
     for (int kind = 0; kind < 4; kind++) begin
       for (int s = 0; s < 16; s++) begin
-        class1_rows[kind][s]  = class_row1[step_state(4'(s), 2'(kind))];
-        length1_rows[kind][s] = length_row1[step_state(4'(s), 2'(kind))];
+        class1_rows[kind][s]  = step_classes1[step_state(4'(s), 2'(kind))];
+        length1_rows[kind][s] = step_lengths1[step_state(4'(s), 2'(kind))];
       end
       lane1_by_class[kind]   = step_state(state, 2'(kind));
       class1_by_class[kind]  = class1_rows[kind][state];
@@ -408,7 +423,7 @@ module cce_ptr_coder #(
     end
   end
 
-  assign class0      = class_row0[state];
+  assign class0      = step_classes0[state];
   assign lane1_state = step_state(length_state, class0);
   assign state_out   = out_by_class[class0];
 
@@ -467,29 +482,16 @@ module cce_ptr_coder #(
   assign list_ptr1   = step_ptr1;
 
   // Both code lengths are selected here, so that the split decision in the
-  // next stage starts from registers.
-  logic [3:0]      length0_raw;
-  logic [3:0]      length1_raw;
-  logic [3:0]      escape1_by_class;
-  logic [3:0][3:0] coded1_by_class;
-  logic            escape_sel1;
-  logic [3:0]      length0_coded;
-  logic [3:0]      length1_coded;
-  logic [3:0]      length0;
-  logic [3:0]      length1;
+  // next stage starts from registers. Class 0 marks an escape.
+  logic [3:0] length0_coded;
+  logic [3:0] length1_coded;
+  logic [1:0] class1;
+  logic [3:0] length0;
+  logic [3:0] length1;
 
-  always_comb begin
-    for (int kind = 0; kind < 4; kind++) begin
-      escape1_by_class[kind] = length1_by_class[kind] == 4'd0;
-      coded1_by_class[kind]  = escape1_by_class[kind] ? step_esc_bits : length1_by_class[kind];
-    end
-  end
-
-  assign length0_raw   = length_row0[length_state];
-  assign length1_raw   = length1_by_class[class0];
-  assign escape_sel1   = escape1_by_class[class0];
-  assign length0_coded = (length0_raw == 4'd0) ? step_esc_bits : length0_raw;
-  assign length1_coded = coded1_by_class[class0];
+  assign length0_coded = step_lengths0[length_state];
+  assign length1_coded = length1_by_class[class0];
+  assign class1        = class1_by_class[class0];
   assign length0       = raw_now ? 4'd0 : length0_coded;
   assign length1       = raw_now ? 4'd0 : length1_coded;
 
@@ -575,8 +577,8 @@ module cce_ptr_coder #(
     gather_state1      <= lane1_state;
     gather_length0     <= length0;
     gather_length1     <= length1;
-    gather_escape_sel0 <= length0_raw == 4'd0;
-    gather_escape_sel1 <= escape_sel1;
+    gather_escape_sel0 <= class0 == 2'd0;
+    gather_escape_sel1 <= class1 == 2'd0;
     gather_escape0     <= step_escape0;
     gather_escape1     <= step_escape1;
     gather_count       <= count;
@@ -600,8 +602,8 @@ module cce_ptr_coder #(
 
   always_ff @(posedge gather_codes_clk) begin
     for (int s = 0; s < 16; s++) begin
-      gather_codes0[s] <= step_row0[16*s +: 12];
-      gather_codes1[s] <= step_row1[16*s +: 12];
+      gather_codes0[s] <= step_codes0[s];
+      gather_codes1[s] <= step_codes1[s];
     end
   end
 
@@ -689,9 +691,9 @@ module cce_ptr_coder #(
     (step_valid && step_first) |-> (state == 4'd0 && length_state == 4'd0));
 
   code_length_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    (step_valid && !raw_now) |-> (length0_raw <= 4'd12 && length1_raw <= 4'd12));
+    (step_valid && !raw_now) |-> (length0_coded <= 4'd12 && length1_coded <= 4'd12));
 
   escape_length_legal: assert property (@(posedge clk) disable iff (!rst_n)
-    (step_valid && !raw_now) |-> (step_esc_bits >= 4'd5 && step_esc_bits <= 4'd12));
+    (step_valid && !raw_now && class0 == 2'd0) |-> (length0_coded >= 4'd5 && length0_coded <= 4'd12));
 
 endmodule

@@ -206,13 +206,14 @@ module cce_residual #(
 
   // Field offsets and fragment size of the tile in the lanes. They load as
   // a tile's first pair leaves the subtraction, because the pair ahead of it
-  // may still be in the lanes.
-  logic [3:0]      place_offset_g;
-  logic [4:0]      place_offset_b;
-  logic [4:0]      place_offset_a;
-  logic [5:0]      place_frag_bits;
-  logic [31:0]     place_min;
-  logic [3:0][7:0] place_mask;
+  // may still be in the lanes. Each lane has its own copy of the offsets,
+  // which select every bit of its field shifts.
+  logic [LANES-1:0][3:0] place_offset_g;
+  logic [LANES-1:0][4:0] place_offset_b;
+  logic [LANES-1:0][4:0] place_offset_a;
+  logic [5:0]            place_frag_bits;
+  logic [31:0]           place_min;
+  logic [3:0][7:0]       place_mask;
 
   logic place_clk;
 
@@ -225,14 +226,16 @@ module cce_residual #(
 
   always_ff @(posedge place_clk) begin
     if (!rst_n) begin
-      place_offset_g  <= 4'd0;
-      place_offset_b  <= 5'd0;
-      place_offset_a  <= 5'd0;
+      place_offset_g  <= '0;
+      place_offset_b  <= '0;
+      place_offset_a  <= '0;
       place_frag_bits <= 6'd0;
     end else begin
-      place_offset_g  <= sub_width[3:0];
-      place_offset_b  <= {1'b0, sub_width[3:0]} + {1'b0, sub_width[7:4]};
-      place_offset_a  <= {1'b0, sub_width[3:0]} + {1'b0, sub_width[7:4]} + {1'b0, sub_width[11:8]};
+      for (int i = 0; i < LANES; i++) begin
+        place_offset_g[i] <= sub_width[3:0];
+        place_offset_b[i] <= {1'b0, sub_width[3:0]} + {1'b0, sub_width[7:4]};
+        place_offset_a[i] <= {1'b0, sub_width[3:0]} + {1'b0, sub_width[7:4]} + {1'b0, sub_width[11:8]};
+      end
       place_frag_bits <= {2'd0, sub_width[3:0]} + {2'd0, sub_width[7:4]}
                        + {2'd0, sub_width[11:8]} + {2'd0, sub_width[15:12]};
     end
@@ -353,9 +356,9 @@ module cce_residual #(
       fields = diff_value[i];
       if (4'(i) < lane_count)
         lane_value[i] = {24'd0, fields[0]}
-                      | shift32({24'd0, fields[1]}, {1'b0, place_offset_g})
-                      | shift32({24'd0, fields[2]}, place_offset_b)
-                      | shift32({24'd0, fields[3]}, place_offset_a);
+                      | shift32({24'd0, fields[1]}, {1'b0, place_offset_g[i]})
+                      | shift32({24'd0, fields[2]}, place_offset_b[i])
+                      | shift32({24'd0, fields[3]}, place_offset_a[i]);
     end
   end
 
