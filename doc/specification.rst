@@ -317,9 +317,10 @@ and color rows are read.
    R+2        Code table words registered with each entry's length class and code length.
               Tile's code sizes and escape setting taken, escape codes and residual sizes
               formed. Color row registered again
-   R+3        Coding step: class selects and next state of both lanes, state registered. Both
-              code lengths selected. Raw decision taken. Fragment list gathered, or samples
-              expanded for an uncompressed tile
+   R+3        Coding step: the pair's next state formed for each of the 16 states and selected
+              by the state, state registered. Lane 1's state and both code lengths selected.
+              Raw decision taken. Fragment list gathered, or samples expanded for an
+              uncompressed tile
    R+4        Code finish: code fields selected by the registered states, escapes, split
               decision. Residual subtraction of every lane
    R+5        Residual fields placed in ``RESIDUAL_LANES`` lanes
@@ -362,12 +363,13 @@ share the RTL. The changes and their reasons are listed below.
                                     the cycle. The coding step moves to R+3
    Classes and lengths registered   Each entry's length class and code length are registered with the words,
                                     so the state loop starts from registers
-   Lane 1 formed per lane 0 class   Lane 1's class select and next state for each class of lane 0 run beside
-                                    lane 0's select, so the loop holds two selects and a next-state step
+   Next state formed per state      For each value of the state, lane 0's class picks lane 1's state and
+                                    lane 1's class the next state, from registers alone. Lane 0 still passes
+                                    its state to lane 1 within the cycle, and the loop holds one 16:1 select
    State cleared by the last pair   The first-pair select (``step_first``) left the loop and the lane 1
                                     entry select
-   Second state register            A copy selects the lengths and code fields, so the loop's register
-                                    drives only the class selects and its buffering left the loop
+   Second state register            A copy selects lane 1's state, the lengths and the code fields, so the
+                                    loop's register drives only its own select
    Code fields selected in R+4      No 12-bit select hangs on the loop. Both lengths are selected in R+3,
                                     so the split decision starts from registers
    Tile settings taken in R+2       Code sizes and the escape setting are taken from the slot in R+2 and

@@ -389,43 +389,46 @@ module cce_ptr_coder #(
     step_classes1 <= word_classes1;
   end
 
-  // Lane 1's state is formed for each of the four classes lane 0 can
-  // select, and its next state for each class that lane 1 then selects, all
-  // from the state alone. Lane 1's class and length for each class of lane 0
-  // are selected by the state register from a fixed reordering of the row,
-  // so the registered classes enter the loop only through those selects,
-  // and lane 0's class picks the result.
-  logic [3:0]             state;
-  logic [3:0]             length_state;
-  logic [1:0]             class0;
-  logic [3:0][3:0]        lane1_by_class;
-  logic [3:0][15:0][1:0]  class1_rows;
-  logic [3:0][15:0][3:0]  length1_rows;
-  logic [3:0][1:0]        class1_by_class;
-  logic [3:0][3:0]        length1_by_class;
-  logic [3:0][3:0][3:0]   next_by_classes;
-  logic [3:0][3:0]        out_by_class;
-  logic [3:0]             lane1_state;
-  logic [3:0]             state_out;
+  // For each of the 16 values the state can hold, lane 1's state, class and
+  // length and the pair's next state are formed from the registered classes
+  // and lengths alone: lane 0's class picks one of four fixed states for
+  // lane 1, and lane 1's class one of four next states. The loop then holds
+  // a single 16:1 select by the state.
+  logic [3:0]       state;
+  logic [3:0]       length_state;
+  logic [15:0][3:0] lane1_of;
+  logic [15:0][1:0] class1_of;
+  logic [15:0][3:0] length1_of;
+  logic [15:0][3:0] next_of;
+  logic [1:0]       class0;
+  logic [1:0]       class1;
+  logic [3:0]       lane1_state;
+  logic [3:0]       state_out;
 
   always_comb begin
-    for (int kind = 0; kind < 4; kind++) begin
-      for (int s = 0; s < 16; s++) begin
-        class1_rows[kind][s]  = step_classes1[step_state(4'(s), 2'(kind))];
-        length1_rows[kind][s] = step_lengths1[step_state(4'(s), 2'(kind))];
+    for (int s = 0; s < 16; s++) begin
+      logic [3:0][3:0]      lane1_by_class;
+      logic [3:0][1:0]      class1_by_class;
+      logic [3:0][3:0]      length1_by_class;
+      logic [3:0][3:0][3:0] next_by_classes;
+      for (int kind = 0; kind < 4; kind++) begin
+        lane1_by_class[kind]   = step_state(4'(s), 2'(kind));
+        class1_by_class[kind]  = step_classes1[lane1_by_class[kind]];
+        length1_by_class[kind] = step_lengths1[lane1_by_class[kind]];
+        for (int kind1 = 0; kind1 < 4; kind1++)
+          next_by_classes[kind][kind1] = step_state(lane1_by_class[kind], 2'(kind1));
       end
-      lane1_by_class[kind]   = step_state(state, 2'(kind));
-      class1_by_class[kind]  = class1_rows[kind][state];
-      length1_by_class[kind] = length1_rows[kind][length_state];
-      for (int kind1 = 0; kind1 < 4; kind1++)
-        next_by_classes[kind][kind1] = step_state(lane1_by_class[kind], 2'(kind1));
-      out_by_class[kind] = next_by_classes[kind][class1_by_class[kind]];
+      lane1_of[s]   = lane1_by_class[step_classes0[s]];
+      class1_of[s]  = class1_by_class[step_classes0[s]];
+      length1_of[s] = length1_by_class[step_classes0[s]];
+      next_of[s]    = next_by_classes[step_classes0[s]][class1_of[s]];
     end
   end
 
-  assign class0      = step_classes0[state];
-  assign lane1_state = step_state(length_state, class0);
-  assign state_out   = out_by_class[class0];
+  assign state_out   = next_of[state];
+  assign class0      = step_classes0[length_state];
+  assign class1      = class1_of[length_state];
+  assign lane1_state = lane1_of[length_state];
 
   // The last pair of a tile writes state 0, which the gated register then
   // keeps through any idle gap, so the first pair of the next tile needs no
@@ -439,8 +442,8 @@ module cce_ptr_coder #(
     .gclk    (state_clk)
   );
 
-  // A copy of the state selects the code lengths and the entries, so that
-  // the loop's own register drives only the class selects.
+  // A copy of the state selects lane 1's state, the code lengths and the
+  // code fields, so that the loop's own register drives only its select.
   always_ff @(posedge state_clk) begin
     if (!rst_n || step_last) begin
       state        <= 4'd0;
@@ -485,13 +488,11 @@ module cce_ptr_coder #(
   // next stage starts from registers. Class 0 marks an escape.
   logic [3:0] length0_coded;
   logic [3:0] length1_coded;
-  logic [1:0] class1;
   logic [3:0] length0;
   logic [3:0] length1;
 
   assign length0_coded = step_lengths0[length_state];
-  assign length1_coded = length1_by_class[class0];
-  assign class1        = class1_by_class[class0];
+  assign length1_coded = length1_of[length_state];
   assign length0       = raw_now ? 4'd0 : length0_coded;
   assign length1       = raw_now ? 4'd0 : length1_coded;
 
