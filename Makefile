@@ -280,7 +280,7 @@ endef
 define eco_endpoints
 	for mode in func shift; do \
 	    $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$$mode.log,\
-	        ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	        ECO_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
 	    grep "eco_endpoints:" $(1)/endpoints_$$mode.log; \
 	done
 endef
@@ -330,7 +330,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # The block handed over, and the one that the pictures, records and final
 # checks read: the ECO'd block where the grade has a hold ECO.
 GRADE_ECO_1000 := yes
-GRADE_ECO_1250 :=
+GRADE_ECO_1250 := yes
 GRADE_ECO      := $(GRADE_ECO_$(GRADE))
 ifeq ($(GRADE_ECO),yes)
 FINAL_RESULTS := $(ECO_RESULTS)
@@ -349,10 +349,10 @@ eco-record: $(ECO_RESULTS)/6_final.gds
 	last=$$(ls -d $(ECO_DIR)/round_* | sort -t_ -k2 -n | tail -1); \
 	for mode in func shift; do \
 	    $(call eco_session,flow/eco_report.tcl,$(ECO_DIR)/round_0/eco.odb,$(ECO_DIR)/round_0/$(TOP).spef,\
-	        $(ECO_DIR)/report_before_$$mode.log,ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
+	        $(ECO_DIR)/report_before_$$mode.log,ECO_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
 	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_before_$$mode.tsv); \
 	    $(call eco_session,flow/eco_report.tcl,$$last/eco.odb,$$last/$(TOP).spef,\
-	        $(ECO_DIR)/report_after_$$mode.log,ECO_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
+	        $(ECO_DIR)/report_after_$$mode.log,ECO_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
 	        ECO_PINS=$(ECO_DIR)/eco_endpoints.txt ECO_REPORT=$(ECO_DIR)/report_after_$$mode.tsv); \
 	done
 	$(PYTHON) scripts/eco_record.py --eco $(ECO_DIR) --start-def $(RESULTS)/6_final.def \

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# piautos_cce_1250_eco.toml: sign-off configuration of the 1.25 GHz hold ECO
+# ----------------------------------------------------------------------------
+
+include = ["signoff/piautos_cce_1250.limits.toml", "signoff/piautos_cce_1250.modes.toml",
+           "signoff/piautos_cce.common.toml"]
+
+# ---------------------------------------------------------------- layout
+[files]
+synth = "build/grade_1250/synth/piautos_cce.v"
+def   = "build/grade_1250/eco/flow/results/asap7/piautos_cce/eco/6_final.def"
+gds   = "build/grade_1250/eco/flow/results/asap7/piautos_cce/eco/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# The ECO adds delay cells (eco_hold_*) at hold endpoints of the grade's
+# routed base block and places fill again around them (ECO_FILL_*). The
+# frozen check passes fill cells by and allows added buffers, so no name is
+# excepted.
+[frozen]
+start  = "build/grade_1250/flow/results/asap7/piautos_cce/base/6_final.def"
+keep   = ["ports", "pins", "outline", "logic", "placement", "clock_tree"]
+reason = "hold ECO on the routed base block of the 1.25 GHz grade: delay cells at load pins, every other cell in place and of the same size"
+
+# ---------------------------------------------------------------- goals
+# Hold at the fast corner must reach the ECO margin in both modes, setup at
+# the slow corner may lose at most 5 ps against the grade's base block, and
+# the delay cells stay within 1% of the synthesized cells.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.012
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.012
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.0349
+
+[[goal]]
+figure = "cells_added"
+max    = 274
