@@ -147,7 +147,72 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        is in scan or encode, and otherwise refuses with PSLVERR.
      - ``tables`` run: commit racing ``CTRL.ENABLE``.
 
-2. Notes
+2. Review of the 1.25 GHz Grade
+===============================
+
+The plan for the 1.25 GHz grade was reviewed before its design work by a
+reader with only the requirements, the plan and the released design's
+records and RTL. Each finding below was checked against the release
+records and the RTL, and the specification carries its fix.
+
+.. list-table:: Findings on the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The list of paths to fix quoted release 1.0's five worst paths.
+       Release 1.2's worst, the staging read address (``stage_rd_addr[0]``
+       to ``read_addr[31]``, a 27-bit add at +43.2 ps), becomes -156.8 ps
+       at 0.800 ns, and the lane 1 entry from ``step_first`` -71 ps. Every
+       register path under 200 ps of slack fails, with every ``wb_*`` path
+       under 70 ps and every ``frag_*`` path under 110 ps.
+     - High
+     - The list is taken from release 1.2's endpoints timed at 0.800 ns and
+       from a placement of its RTL at the grade's settings, by unit and path
+       class. The read address adds the word index to its low bits only, and
+       the coder's entries are selected one stage later.
+     - Run grade_measure (1,057 endpoints in 11 groups), and placed timing
+       of the changed RTL at SS (run grade_freeze).
+   * - G2
+     - One RTL serves both grades, so the grade's RTL changes rebuild the
+       1.0 GHz block differently from release 1.2, and its ECO goals and
+       records no longer describe what the checkout builds.
+     - Medium
+     - The 1.0 GHz grade is released again on the new RTL, with its ECO
+       goals set again from its new base and a full sign-off. Release 1.2
+       stays buildable from its own commit.
+     - ``make signoff`` from a clean checkout, both grades and both ECOs
+       (run release_2.0), and the table of 1.0 GHz figures against release
+       1.2 in the release record.
+   * - G3
+     - Output flops on ``wb_data``, ``wb_addr`` and ``wb_size`` would put
+       ``wb_ready`` on 296 load enables, about 295 ps against 250 ps at
+       0.800 ns. The select copies end the ready path and start the output
+       path, so their clock only moves slack between the two, whose sum
+       was 520 ps at 1.0 GHz against 500 ps at 0.800 ns.
+     - Medium
+     - No output flops. Each select copy and the fill count take
+       ``wb_ready`` through a gate of their own with their own valid bit,
+       and the sum of the two paths is reported for each copy.
+     - Sign-off's ``wb_*`` paths at SS and FF in ``func``, and the sum of
+       the two paths by select copy in the grade's run record.
+   * - G4
+     - Kept at 650 ps, the writeback budget leaves the block 800 - 650 - 30
+       = 120 ps, which no valid/ready port of this width meets. The 520 ps
+       budget rested on an unstated premise about the parent.
+     - Medium
+     - The grade states as a requirement on the parent that the blend unit,
+       the crossbar and the cache slice close at 1.25 GHz and give each side
+       the same share of the cycle as at 1.0 GHz (45% and 65%).
+     - The grade's sign-off ``sdc`` check against the locked shares, and
+       the budgets by grade in the Piautos-CCE Integration Notes, section 4.
+
+3. Notes
 ========
 
 The budget notes of the review are carried by the specification and the

@@ -449,9 +449,42 @@ uncompressed tile.
    =========  ==========  ================================  ===============
    Mode       ``clk``     ``apb_clk``                       Case analysis
    =========  ==========  ================================  ===============
-   ``func``   1.000 ns    5.000 ns, asynchronous to clk     ``scan_en = 0``
+   ``func``   0.800 ns    5.000 ns, asynchronous to clk     ``scan_en = 0``
+              1.000 ns
    ``shift``  10.0 ns     10.0 ns, asynchronous to clk      ``scan_en = 1``
    =========  ==========  ================================  ===============
+
+The block is built in two grades from one RTL, each with its own layout,
+flow settings and sign-off configuration. The function, the rate rule in
+cycles, the macros, the outline, the pin edges, the layers and the ``apb_clk``
+and ``shift`` clocks are the same in both. The port budgets keep their
+share of the core period, which the parent must give at either grade. In
+the performance part the blend unit, the memory crossbar with its
+arbitration and the cache slice close at 1.25 GHz, and the parent's budget
+gives each side the same share of the cycle as at 1.0 GHz. At 650 ps the
+writeback budget would leave the block 120 ps of a 0.800 ns cycle, which no
+valid/ready port of this width meets.
+
+.. table:: Grades
+
+   ================================  ===================  ===================
+   Item                              1.0 GHz grade        1.25 GHz grade
+   ================================  ===================  ===================
+   ``clk`` in ``func``, SS           1.000 ns             0.800 ns
+   Fragment input, in and out        450 ps (45%)         360 ps (45%)
+   Writeback, in and out             650 ps (65%)         520 ps (65%)
+   APB, on ``apb_clk``               2.5 ns               2.5 ns
+   Scan ports on ``clk``, ``func``   500 ps (50%)         400 ps (50%)
+   Crossing and reset bound          1.0 ns               0.8 ns
+   Setup and hold uncertainty        30 and 8 ps          30 and 8 ps
+   Macro power for the drop          6 and 1 mW           7.5 and 1.25 mW
+   Sign-off configuration            ``piautos_cce``      ``piautos_cce_1250``
+   Constraints (``func``)            func.sdc             func_1250.sdc
+   ================================  ===================  ===================
+
+Uncertainty stays in picoseconds at both grades, because jitter and the
+clock's distribution error do not scale with the period. The scan ports
+carry no functional data, so in ``func`` each gets half the core period.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock in both
 modes, with 5% OCV, and 10% on the typical-only fakeram views. There are no
@@ -480,7 +513,7 @@ or more that stay ungated are listed below.
    =================  ================================================  ====  =========================================================
    Unit               Registers                                         Bits  Reason
    =================  ================================================  ====  =========================================================
-   ``u_wb_out``       ``read_select`` (ten copies)                      30    Enabled by ``wb_ready``, which arrives 650 ps into the
+   ``u_wb_out``       ``read_select``, ``select_valid`` (ten copies)    40    Enabled by ``wb_ready``, which arrives 65% into the
                                                                               cycle, and launches the writeback output paths
    ``u_ptr_coder``    ``issue_ce``, ``issue_addr0``, ``issue_addr1``    13    Loads every cycle (table address of a held repeat read)
    ``u_tile_ctrl``    ``issued_ce``, ``issued_addr``                    8     Loads every cycle (buffer address of a held repeat read)
@@ -577,9 +610,10 @@ power only.
 The grid is M1 and M2 followpins, M5 and M6 straps, M7 straps, and M8 and M9
 straps of 1.6 um, with the block's supply pins on M9. Static IR drop is at
 most 2% of the supply on each rail, taking 6 mW for each 64x256 macro and
-1 mW for each 64x21. The kit's Liberty already gives every fakeram 2.69 mW
-at 1 GHz from its clock pin, so the drop analysis adds 3.31 mW to each 64x256
-and nothing to each 64x21. SRAM clocks are never gated. The parent grid is
+1 mW for each 64x21 at 1.0 GHz, scaled with the clock to 7.5 and 1.25 mW at
+1.25 GHz. The kit's Liberty already gives every fakeram 2.69 mW at 1 GHz
+(3.36 mW at 1.25 GHz) from its clock pin, so the drop analysis adds 3.31 mW
+(4.14 mW) to each 64x256 and nothing to each 64x21. SRAM clocks are never gated. The parent grid is
 taken to join each M9 strap at least every 40 um.
 
 13. Test
