@@ -24,6 +24,20 @@ write_guides $::env(RESULTS_DIR)/route.guide
 read_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 
+# ---------------------------------------------------------------- hold on the guides
+# Where the grade asks for it, hold is repaired again on the guides'
+# estimate, and the new cells are placed and routed before the guides are
+# written once more.
+if {[info exists ::env(CCE_HOLD_ON_GUIDES)] && $::env(CCE_HOLD_ON_GUIDES)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    write_guides $::env(RESULTS_DIR)/route.guide
+    read_guides $::env(RESULTS_DIR)/route.guide
+    estimate_parasitics -global_routing
+}
+
 set ::report_stage 5_1_grt
 source [file join $flow_dir stage_report.tcl]
 source [file join $flow_dir clock_report.tcl]
