@@ -383,6 +383,12 @@ share the RTL. The changes and their reasons are listed below.
    Offsets loaded from R+4          The field offsets load as a tile's first pair leaves the subtraction,
                                     because the tile before may still be in the lanes
    Offsets copied per lane          One set of offsets needed a buffer tree to every lane's field shifts
+   Staging read address split       The word index is added to the low six bits of the word address, and the
+                                    carry selects a copy of the upper bits incremented once per drain. The
+                                    27-bit add (+43.2 ps at 1.0 GHz) was release 1.2's worst path
+   Own valid bit per select copy    ``wb_ready`` reaches the fill count and each output select copy through a
+                                    gate of its own, with no shared ``take`` net, so the ready and output
+                                    paths through the copies fit the 0.800 ns cycle together
    ===============================  ===========================================================================
 
 At a tile boundary the bits of the old tile that remain after its last full

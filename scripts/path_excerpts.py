@@ -40,8 +40,9 @@ PORTS = [
 
 # ---------------------------------------------------------------- stages
 # Each register is given the cycle whose work it captures, counted from R,
-# the cycle of the map and color read. The residual path takes R+3 to R+5,
-# so chunks are registered in R+6 and merged in R+7.
+# the cycle of the map and color read. The code table words are registered
+# in R+2, the coding step is R+3 and the residual path takes R+3 to R+6, so
+# chunks are registered in R+7 and merged in R+8.
 STAGES = {
     "u_tile_ctrl": [
         (r"(rd_|issued_|enc_buf)", "R read"),
@@ -51,23 +52,25 @@ STAGES = {
         (r"", "control"),
     ],
     "u_ptr_coder": [
-        (r"map_", "R read"),
-        (r"(step_|issue_|left_top)", "R+1 table read"),
-        (r"(state|gather_)", "R+2 coding step"),
-        (r"(pair_|hold_split|raw_held|bits_held|prefix_held|esc_len_held)", "R+3 code finish"),
+        (r"(map_valid|map_buf|map_first|map_last|map_column0)", "R read"),
+        (r"(word_|issue_|left_top|map_addr_buf)", "R+1 table read"),
+        (r"step_", "R+2 table words"),
+        (r"(state|length_state|gather_)", "R+3 coding step"),
+        (r"(pair_|hold_split|raw_held|bits_held|prefix_held|esc_len_held)", "R+4 code finish"),
         (r"", "encode"),
     ],
     "u_residual": [
         (r"row_buf", "R read"),
         (r"row_fetch", "R+1 table read"),
-        (r"row_step", "R+2 coding step"),
+        (r"row_step", "R+2 table words"),
         (r"(frag_list|sub_)", "R+3 residual"),
-        (r"(lane_|second)", "R+4 residual"),
-        (r"(tree_|raw_lanes)", "R+5 residual"),
-        (r"chunk_", "R+6 chunk"),
+        (r"(minimum|mask|diff_value|second|place_)", "R+4 subtraction"),
+        (r"lane_", "R+5 lanes"),
+        (r"tree_", "R+6 concatenation"),
+        (r"(chunk_|raw_lanes)", "R+7 chunk"),
         (r"", "encode"),
     ],
-    "u_packer":     [(r"", "R+7 merge")],
+    "u_packer":     [(r"", "R+8 merge")],
     "u_frag_in":    [(r"", "scan phase")],
     "u_scan":       [(r"", "scan phase")],
     "u_wb_out":     [(r"", "drain phase")],
@@ -77,7 +80,7 @@ STAGES = {
     "u_color_buf":  [(r"", "scan write, R read")],
     "u_map_buf":    [(r"", "scan write, R read")],
     "u_code_tab":   [(r"", "R+1 table read")],
-    "u_stage_buf":  [(r"", "R+7 write, drain read")],
+    "u_stage_buf":  [(r"", "R+8 write, drain read")],
 }
 
 PORT_STAGES = {"frag_": "scan phase", "wb_": "drain phase", "apb_": "APB", "scan_": "test"}
