@@ -23,8 +23,9 @@ reason = "hold ECO on the routed base block of the 1.25 GHz grade: delay cells a
 
 # ---------------------------------------------------------------- goals
 # Hold at the fast corner must reach the ECO margin in both modes, setup at
-# the slow corner may lose at most 5 ps against the grade's base block, and
-# the delay cells stay within 1% of the synthesized cells.
+# the slow corner may lose at most 5 ps against the grade's base block
+# (37.0 ps, run grade_freeze), and the delay cells stay within 1% of the
+# synthesized cells (30,013).
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.012
@@ -35,8 +36,8 @@ min    = 0.012
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0349
+min    = 0.0320
 
 [[goal]]
 figure = "cells_added"
-max    = 274
+max    = 300

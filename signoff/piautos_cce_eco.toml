@@ -21,9 +21,9 @@ reason = "hold ECO on the routed base block: delay cells at load pins, every oth
 
 # ---------------------------------------------------------------- goals
 # Hold at the fast corner must reach the ECO margin in both modes, setup at
-# the slow corner may lose at most 5 ps against the base block (43.2 ps, run
-# rc_derived), and the delay cells stay within 1% of the synthesized cells
-# (26,231).
+# the slow corner may lose at most 5 ps against the base block (59.9 ps, run
+# grade_freeze), and the delay cells stay within 1% of the synthesized cells
+# (29,088).
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.012
@@ -34,8 +34,8 @@ min    = 0.012
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0382
+min    = 0.0549
 
 [[goal]]
 figure = "cells_added"
-max    = 262
+max    = 290
