@@ -12,14 +12,6 @@ ECO_TIMER_GAP   = 0.1
 ECO_HOLD_GUARD  = 3
 ECO_SETUP_FLOOR = 100
 
-# At 0.800 ns the select copies of the writeback queue lie at the hold
-# margin from wb_ready and keep only about 67 ps of setup at SS, so the
-# 1.25 GHz grade takes a delay cell wherever 40 ps of setup remain, which
-# is over its setup goal against the base block.
-ifeq ($(GRADE),1250)
-ECO_SETUP_FLOOR = 40
-endif
-
 # ---------------------------------------------------------------- rounds
 # A round that leaves endpoints under the margin is followed by another on
 # its own routed database, up to this many.
