@@ -313,6 +313,13 @@ kept 213 ps or more of extracted slack in every run. The RC correlation
 lists the largest loss under 200 ps for each build, and the margins are
 derived again when it exceeds 25 ps.
 
+In run grade_freeze it exceeded that at both grades: 47.5 ps at
+``u_stage_buf1`` ``addr_in[4]`` at 1.0 GHz and 34.5 ps at ``u_frag_in``
+``beat_tile_addr[23]`` at 1.25 GHz, against the 30 ps margin. The endpoints
+that met the margin at global route kept at least 40.8 and 37.9 ps of
+extracted slack, so none missed sign-off. The margins were not derived again for release
+2.0, and this stays open in the README.
+
 4.2 Macro Data Inputs
 ---------------------
 
@@ -526,12 +533,32 @@ endpoints read within 3.6% at SS and 4.5% at FF.
    Endpoints at FF, mean and max   +2.1%, +4.5%
    ==============================  ==============================
 
-The remaining error lies in the clock trunks, which route with double
-spacing and extract at about 0.13 fF/um, while the layer values and
-factors are fitted to all nets. At FF it leaves about 0.5 points of the
-5%. M7 carries 9% of the wire, and its fitted capacitance moves by about
-5% from one placement to the next, so it is the first layer to leave the
-limit. The table is written again when the record shows that.
+The remaining error lies in the clock nets, whose estimate reads their
+capacitance a few percent high, while the layer values and factors are
+fitted to all nets. M7 carries 9% of the wire, and its fitted capacitance
+moves by about 5% from one placement to the next, so it is the first
+layer to leave the limit. The table is written again when the record shows
+that.
+
+The re-pipelined RTL of release 2.0 changed the block, and the release 1.2
+table read it outside the limits: the 200 worst endpoints up to 6.4% late
+at FF on the 1.0 GHz grade (``wb_data`` outputs, whose launch clock runs
+through a 147 um clock net estimated 19% high in capacitance), and M3
+capacitance 5.3% high on the 1.25 GHz grade. The table was fitted again on
+the 1.0 GHz grade's layout of the new RTL. It moved by at most 1.6% in C
+and 8% in one via value, and with it both grades' own layouts read within
+the limits (run grade_freeze).
+
+.. table:: Correlation of run grade_freeze, each grade on its own layout
+
+   ==============================  ==============  ==============
+   Figure                          1.0 GHz         1.25 GHz
+   ==============================  ==============  ==============
+   Per-layer C, table against fit  within 1.6%     within 2.1%
+   Per-layer R, table against fit  within 0.1%     within 0.1%
+   Endpoints at SS, mean and max   +1.1%, +2.2%    +0.6%, +2.2%
+   Endpoints at FF, mean and max   +1.5%, +3.3%    +1.4%, +3.7%
+   ==============================  ==============  ==============
 
 8. Status
 =========
@@ -547,7 +574,7 @@ extraction. The flow times the functional mode only, and the hold ECO and
 sign-off time both modes.
 
 9. Technology Set-up for Later Blocks
-=====================================
+====================================
 
 Every later render-backend block on ASAP7 builds its technology set-up with
 the same generator and kit settings as ``piautos_cce``. tech/ holds only
@@ -721,3 +748,58 @@ goals are hold at FF of at least 12 ps in both modes, setup at SS of at
 least 38.2 ps (5 ps under the base block's 43.2 ps, run rc_derived) and at
 most 262 cells added (1% of the 26,231 synthesized cells).
 
+11. The 1.25 GHz Grade
+======================
+
+``make GRADE=1250`` builds the grade in build/grade_1250 from the same RTL,
+floorplan script, grid, layer table and hook scripts. The grade's own
+inputs are its constraints (constraints/func_1250.sdc and shift_1250.sdc,
+which set the core period and source the shared mode files), its flow
+settings (flow/grade_1250.mk, read last by config.mk) and its sign-off
+configurations (signoff/piautos_cce_1250.toml and the ECO's). Every other
+setting is the 1.0 GHz grade's.
+
+.. table:: Settings of the 1.25 GHz grade
+
+   =========================  =================================  =========================================================
+   Setting                    Value                              Reason
+   =========================  =================================  =========================================================
+   Synthesis libraries        LVT, and RVT without flops         LVT gives the flops and the clock buffers, RVT the logic
+                                                                 where timing allows, and SLVT comes only from repair. On
+                                                                 the release 1.2 RTL this cost 1.5 ps at placement and
+                                                                 took SLVT out of synthesis (run grade_measure).
+   Placement margin           -40 ps                             5% of the period, as at 1.0 GHz.
+   Setup margin, repairs      30 ps                              The losses from tree to extraction are wire and derate
+                                                                 effects in ps, which do not scale with the period.
+   Hold margin, repairs       12 ps                              As at 1.0 GHz (section 4.3).
+   Hold on the guides         Repaired again after global route  The repair at global route resizes most cells, hold
+                                                                 cells among them, and mends hold on live routes that read
+                                                                 the nets to the fakeram data inputs short. Without the
+                                                                 second pass the guides read 2.3 ps at FF and the routed
+                                                                 block -0.02 ps at ``u_map_buf0`` ``wd_in[17]``. With it,
+                                                                 12.1 ps and 11.2 ps, for 225 more hold cells.
+   Hold ECO                   The 1.0 GHz grade's settings       Section 10, with the grade's own configuration and goals.
+   =========================  =================================  =========================================================
+
+A hold margin of 22 ps was tried first for the same loss. It took 5,010
+hold cells after the tree against 2,668, could not reach its margin
+(RSZ-0064) and left 3.7 ps routed, so it was not kept.
+
+The table below gives each grade's slack by stage in the build of run
+grade_freeze (ps, flow's own estimates and extraction).
+
+.. table:: Slack by stage and grade, run grade_freeze
+
+   ============  ============  ============  ============  ============
+   Stage         1.0 GHz SS    1.0 GHz FF    1.25 GHz SS   1.25 GHz FF
+                 setup         hold          setup         hold
+   ============  ============  ============  ============  ============
+   Placement     +42.7         -8.4          -0.3          -9.2
+   Clock tree    +42.9         +12.0         +30.1         +12.0
+   Global route  +40.3         +1.5          +35.9         +12.1
+   Routed        +41.5         +3.8          +33.7         +11.5
+   ============  ============  ============  ============  ============
+
+Placement hold is with ideal clocks. The 1.0 GHz grade keeps its released
+settings, so its hold at global route reads low on the guides as the
+grade's did, and the ECO takes its 64 endpoints under the margin.

@@ -12,13 +12,15 @@ Piautos-CCE Encoder Specification
 Piautos-CCE is the multisample color compression encoder of one render
 backend. It takes 16x8-pixel tiles at 4x MSAA from the blend unit, two pixels
 per beat, and writes each tile to the color cache slice either coded or
-uncompressed. The block is one flat level, ``piautos_cce``, built on ASAP7 at
-1.0 GHz at SS (0.63 V, 100 C), with eight SRAM macros and about 26,000
-standard cells at synthesis (32,400 after layout and the hold ECO, run
-rc_derived at commit d19a0e8). The plan's estimate of
-48,000 cells was corrected to about 32,000 at synthesis and 36,300 after
-layout once the RTL was complete, and the core clock gates of section 10
-then took about 5,500 cells of hold multiplexers out of the register banks.
+uncompressed. The block is one flat level, ``piautos_cce``, built on ASAP7 in
+two grades from one RTL, at 1.0 GHz and at 1.25 GHz at SS (0.63 V, 100 C),
+with eight SRAM macros (section 10). It has about 29,100 standard cells at
+synthesis for the 1.0 GHz grade and 30,000 for the 1.25 GHz grade, and about
+36,000 after layout and the hold ECO (run grade_freeze). The plan's estimate
+of 48,000 cells was corrected to about 32,000 at synthesis and 36,300 after
+layout once the RTL was complete, the core clock gates of section 10 then
+took about 5,500 cells of hold multiplexers out of the register banks, and
+the pipeline stages of section 7 added about 1,400 flops.
 
 A tile passes through three phases, each on its own buffer, so three tiles
 are in flight at once.
@@ -611,10 +613,10 @@ keeps its select. The fragment input register and the scan unit's pair
 figures have no load enable of their own and are gated by the valid bit of
 the data they carry, because nothing reads them while it is low.
 
-The synthesized netlist holds 38 gates on ``clk`` and 33 on ``apb_clk``. Of
-the 5,651 flops on ``clk``, 5,465 (96.7%) are clocked through a gate
-(scripts/clock_gate_count.py counts them, run clock_gating at commit
-8357380). The ``clk`` banks of eight bits
+The synthesized netlist holds 45 gates on ``clk`` and 33 on ``apb_clk``. Of
+the 7,121 flops on ``clk``, 6,917 (97.1%) are clocked through a gate
+(scripts/clock_gate_count.py counts them, run grade_freeze at commit
+decec4d, the same at both grades). The ``clk`` banks of eight bits
 or more that stay ungated are listed below.
 
 .. table:: Ungated banks on clk
@@ -630,7 +632,7 @@ or more that stay ungated are listed below.
    ``u_wb_out``       ``active``, ``pending``, ``stage_rd_addr``        8     Drain state, updated in every cycle of a drain
    =================  ================================================  ====  =========================================================
 
-The other 119 ungated flops are control registers of one to seven bits
+The other 127 ungated flops are control registers of one to seven bits
 (valid flags, counters, holds and the reset and crossing synchronizers), for
 which a gate would cost about as much as it saves.
 
