@@ -499,10 +499,12 @@ handoff: $(if $(filter yes,$(GRADE_ECO)),rc-correlation-eco,rc-correlation)
 
 # Fails on any view that disagrees with the routed block or with the
 # constraints that sign-off reads, or leaves a port short of its budget at SS.
+VIEWS_CONFIG ?= signoff/$(FINAL_CONFIG).toml
+
 check-views:
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --session $(HANDOFF_WORK) \
 	    --def $(HANDOFF_RESULTS)/6_final.def --netlist $(HANDOFF_RESULTS)/6_final.v --extraction $(HANDOFF_EXTRACTION) \
-	    --config signoff/$(FINAL_CONFIG).toml --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
+	    --config $(VIEWS_CONFIG) --kit-lib SS=$(firstword $(TECH_LIB_SS)) \
 	    --kit-lib TT=$(firstword $(TECH_LIB_TT)) --kit-lib FF=$(firstword $(TECH_LIB_FF)) \
 	    > $(HANDOFF_WORK)/check_views.txt; status=$$?; cat $(HANDOFF_WORK)/check_views.txt; exit $$status
 

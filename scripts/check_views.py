@@ -551,6 +551,25 @@ def config_entries(path):
     return clocks, ports, inserted
 
 
+def budgets_in_ns(clocks, ports):
+    """Port budgets given as a share of the period, in ns of the first named
+    clock of each mode, which is the core clock that the shares follow."""
+    converted = []
+    for entry in ports:
+        entry = dict(entry)
+        for share, bound in (("input_pct", "input_ns"), ("output_pct", "output_ns")):
+            if share not in entry:
+                continue
+            modes = entry.get("modes")
+            clock = next((clock for clock in clocks if clock["name"] != "*"
+                          and (modes is None or set(modes) & set(clock.get("modes", modes)))), None)
+            if clock is None:
+                raise ParseError(f"no clock for the share of {entry['name']}")
+            entry[bound] = [clock["period_ns"] * value / 100 for value in entry.pop(share)]
+        converted.append(entry)
+    return converted
+
+
 def name_matches(pattern, name):
     if not any(char in pattern for char in "*?"):
         return pattern == name
@@ -937,6 +956,7 @@ def main():
                 raise ParseError(f"no constraints of the {corner} session ({path})")
             sessions[corner] = session_constraints(path)
         config_clocks, config_ports, inserted = config_entries(options.config)
+        config_ports = budgets_in_ns(config_clocks, config_ports)
         check_sessions(report, sessions, config_clocks)
 
         for corner in CORNERS:
