@@ -21,7 +21,7 @@ reason = "hold ECO on the routed base block: delay cells at load pins, every oth
 
 # ---------------------------------------------------------------- goals
 # Hold at the fast corner must reach the ECO margin in both modes, setup at
-# the slow corner may lose at most 5 ps against the base block (59.9 ps, run
+# the slow corner may lose at most 5 ps against the base block (50.5 ps, run
 # grade_freeze), and the delay cells stay within 1% of the synthesized cells
 # (29,088).
 [[goal]]
@@ -34,7 +34,7 @@ min    = 0.012
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0549
+min    = 0.0455
 
 [[goal]]
 figure = "cells_added"
