@@ -88,14 +88,18 @@ PORT_STAGES = {"frag_": "scan phase", "wb_": "drain phase", "apb_": "APB", "scan
 # ---------------------------------------------------------------- known risks
 # Endpoints of the known-risk paths, from the RTL. wb_ready reaches only the
 # fill count and the output select copies of the writeback queue, and the
-# staging read enable follows from the fill count one cycle later.
+# staging read enable follows from the fill count one cycle later. The rest
+# are the paths that the 1.25 GHz grade re-pipelined or left closest.
 RISKS = [
-    ("wb_ready to fill count and output select", r"u_wb_out\.(fill|read_select)", r"^wb_ready$"),
-    ("staging read enable (ce_in)",             r"u_stage_buf\d\.u_macro/ce_in$", r""),
-    ("output flop to wb_data",                   r"^wb_data\[", r""),
+    ("wb_ready to fill count and output select", r"u_wb_out\.(fill|read_select|select_valid)", r"^wb_ready$"),
+    ("staging read address",                     r"u_wb_out\.read_addr\[.*/D$", r""),
+    ("staging read enable (ce_in)",              r"u_stage_buf\d\.u_macro/ce_in$", r""),
+    ("output select to wb_data",                 r"^wb_data\[", r""),
     ("coding step, next state",                  r"u_ptr_coder\.state\[.*/D$", r""),
-    ("coding step, lane 1 entry",                r"u_ptr_coder\.gather_entry1\[.*/D$", r""),
-    ("coding step, lane 0 entry",                r"u_ptr_coder\.gather_entry0\[.*/D$", r""),
+    ("coding step, lane 1 state and lengths",    r"u_ptr_coder\.gather_(state1|length1)\[.*/D$", r""),
+    ("code finish, split and head bits",         r"u_ptr_coder\.pair_bits_head\[.*/D$", r""),
+    ("residual lanes",                           r"u_residual\.lane_result\[.*/D$", r""),
+    ("scan range tree",                          r"u_scan\.s2_(min|max)\[.*/D$", r""),
 ]
 
 
