@@ -783,7 +783,7 @@ setting is the 1.0 GHz grade's.
 
 A hold margin of 22 ps was tried first for the same loss. It took 5,010
 hold cells after the tree against 2,668, could not reach its margin
-(RSZ-0064) and left 3.7 ps routed, so it was not kept.
+and left 3.7 ps routed, so it was not kept.
 
 The table below gives each grade's slack by stage in the build of run
 grade_freeze (ps, flow's own estimates and extraction).

@@ -10,10 +10,15 @@ Piautos-CCE Integration Notes
 ========
 
 ``piautos_cce`` is handed over as one flat hardened block on ASAP7, one
-copy per render backend. The block handed over is the routed base block
-after its hold ECO, which added 35 delay cells at fast-corner hold
-endpoints and left every other cell in place (Piautos-CCE Implementation
-Flow, section 10). The views below are built from it by ``make handoff``
+copy per render backend, in two grades from one RTL: 1.0 GHz for the
+standard part and 1.25 GHz for the performance part. The function, the
+macros, the outline, the pins and the APB and scan clocks are the same in
+both, and their layouts differ. Each grade's block handed over is its
+routed base block after its hold ECO, which added delay cells at
+fast-corner hold endpoints and left every other cell in place (64 at
+1.0 GHz and 10 at 1.25 GHz, Piautos-CCE Implementation Flow, section 10).
+The views below are built from it by ``make handoff`` (1.0 GHz, in
+build/handoff) and ``make GRADE=1250 handoff`` (build/grade_1250/handoff)
 from a clean checkout and are never committed.
 
 .. table:: Hand-off views
@@ -74,21 +79,23 @@ load or a longer wire eats into the budget of that interface.
 3. Clocks and resets
 ====================
 
-``clk`` runs at 1.0 GHz and ``apb_clk`` at 200 MHz, asynchronous to each
-other. The block's own trees start at the pins. The parent should balance
-its tree to the block's mean insertion delay at the port registers, given
-below per corner from the sign-off of the ECO'd block (run rc_derived),
-which equals the base block's to 0.1 ps. Skew over all ``clk`` registers
-is 31 ps and at the port registers 18 ps at SS.
+``clk`` runs at 1.0 GHz or 1.25 GHz by grade and ``apb_clk`` at 200 MHz,
+asynchronous to each other. The block's own trees start at the pins. The
+parent should balance its tree to the block's mean insertion delay at the
+port registers, given below per corner from the sign-off of the base
+blocks (run grade_freeze), which the ECOs leave as they are. Skew over all
+``clk`` registers is 32 ps (1.0 GHz) and 30 ps (1.25 GHz), and at the
+port registers 17 and 13 ps, at SS.
 
 .. table:: Mean clock insertion delay at the port registers (ps)
 
-   ===========  =====  =====  =====
-   Clock        SS     TT     FF
-   ===========  =====  =====  =====
-   ``clk``      218.2  164.2  133.9
-   ``apb_clk``  105.1   76.7   61.1
-   ===========  =====  =====  =====
+   =========================  =====  =====  =====
+   Clock                      SS     TT     FF
+   =========================  =====  =====  =====
+   ``clk``, 1.0 GHz grade     226.8  168.9  136.3
+   ``clk``, 1.25 GHz grade    229.4  170.3  137.2
+   ``apb_clk``, both grades   105.4   76.7   60.8
+   =========================  =====  =====  =====
 
 The core clock reaches 96.7% of its flops through ICG cells, whose test
 enable is ``scan_en``. The macro clocks are never gated.
@@ -108,17 +115,22 @@ alone does is given in the Piautos-CCE Interface, section 5.
 =================
 
 The interface budgets are counted from the mean clock arrival at the port
-registers.
+registers. Each keeps its share of the core period at both grades, which
+is a requirement on the parent. In the performance part the blend unit,
+the memory crossbar with its arbitration and the cache slice must close at
+1.25 GHz, and the parent's budget must give each side the same share of
+the cycle as at 1.0 GHz. Kept at 650 ps, the writeback budget would leave
+the block 120 ps of the 0.800 ns cycle.
 
-.. table:: Port budgets
+.. table:: Port budgets by grade
 
-   ===================  ===========  ====================  ====================
-   Interface            Clock        Input delay (max)     Output delay (max)
-   ===================  ===========  ====================  ====================
-   ``frag_*``           ``clk``      450 ps                450 ps
-   ``wb_*``             ``clk``      650 ps                650 ps
-   ``apb_p*``           ``apb_clk``  2.5 ns                2.5 ns
-   ===================  ===========  ====================  ====================
+   ===================  ===========  ===========  ====================  ====================
+   Interface            Clock        Share        1.0 GHz grade         1.25 GHz grade
+   ===================  ===========  ===========  ====================  ====================
+   ``frag_*``           ``clk``      45%          450 ps in and out     360 ps in and out
+   ``wb_*``             ``clk``      65%          650 ps in and out     520 ps in and out
+   ``apb_p*``           ``apb_clk``  --           2.5 ns in and out     2.5 ns in and out
+   ===================  ===========  ===========  ====================  ====================
 
 Minimum delays are 0 on every port. In ``shift`` mode both clocks run at
 100 MHz and the scan ports are timed against them.
@@ -137,7 +149,7 @@ uncertainty of the port's clock and a 4 fF load.
     output:  clock-to-output - earliest insertion + budget + uncertainty <= period
 
 A parent that clocks its registers at the block's pin, with no insertion
-delay, leaves the writeback outputs short of their 650 ps.
+delay, leaves the writeback outputs short of their budget at either grade.
 
 The scan ports carry data only in ``shift`` mode, so they are judged against
 the 10 ns shift period and a 5 ns budget. ``scan_en`` is held constant in
@@ -165,10 +177,14 @@ give the same worst setup and hold slack at every corner.
 Note that OpenSTA passes no clock edge through an ICG cell whose test
 enable is held at 1, and the shift SDC holds ``scan_en`` at 1 by case
 analysis. Read in OpenSTA, the shift SDC therefore leaves the registers
-behind the core clock gates without checks, and its worst hold at FF
-reads +13.2 ps where sign-off, which times them, reads +12.1 ps. The scan
-inputs of those registers keep their hold checks in ``func``, with the same
-slack, so a parent that times in OpenSTA covers them in that mode.
+behind the core clock gates without checks. The scan inputs of those
+registers keep their hold checks in ``func``, with the same slack, so a
+parent that times in OpenSTA covers them in that mode. The port delays of
+the files count from one reference register, while sign-off counts them
+from the mean arrival at each corner, so an input's hold at FF reads a few
+ps apart. The worst hold of the shift SDC at FF reads +15.0 ps at 1.0 GHz
+and +9.6 ps at 1.25 GHz, the latter at an input port, where sign-off reads
++12.1 ps at both grades.
 
 5. Power
 ========
@@ -179,9 +195,9 @@ net at least every 40 um along it. The block's static IR drop was
 analysed with feed points at that spacing on every strap (``power.sources``
 in signoff/piautos_cce.common.toml, written from the placed grid by
 flow/power_sources.py), with 6 mW for each 64x256 macro and 1 mW for
-each 64x21. Sign-off read 1.03% of drop on the worse rail against
-the limit of 2% per rail, which is the block's whole share, before and
-after the hold ECO. The parent's
+each 64x21 at 1.0 GHz, and 7.5 and 1.25 mW at 1.25 GHz. Sign-off read
+1.04% (1.0 GHz) and 1.28% (1.25 GHz) of drop on the worse rail against
+the limit of 2% per rail, which is the block's whole share. The parent's
 own drop down to the M9 straps adds to it, so the chip budget must leave
 the block its 2% or the block must be analysed again with the parent's
 real feed points.
@@ -191,9 +207,11 @@ primary ground, with the kit's voltage of each corner in the
 ``voltage_map`` (0.63 V at SS, 0.70 V at TT and 0.77 V at FF). Every signal
 pin names both as its related power and ground pins.
 
-Power on the sustained workload at TT is 56.9 mW, of which 44.5 mW is the
-macros' and 3.0 mW the clock trees'. The macros' figure rests on their
-typical-only views and the estimates above (section 7).
+Power on the sustained workload at TT is 58.9 mW at 1.0 GHz and 73.4 mW at
+1.25 GHz, of which 44.5 and 55.4 mW are the macros', 3.6 and 4.5 mW the
+clock trees' and 1.05 and 1.07 mW leakage (run grade_freeze). The macros'
+figures rest on their typical-only views and the estimates above
+(section 7).
 
 6. Test
 =======
@@ -213,7 +231,7 @@ chain.
    =========  ===========  ======
    Chains     Clock        Length
    =========  ===========  ======
-   0 to 14    ``clk``      376 or 377 (even chains 376, odd 377)
+   0 to 14    ``clk``      474 or 475 (eight of 474, seven of 475)
    15         ``apb_clk``  344
    =========  ===========  ======
 
@@ -230,9 +248,8 @@ timed again when views of the real memories exist.
 8. Open Items and Known Limits
 ==============================
 
-The items below are open at release 1.2. Each is listed in the README
-with the run that measured it. Hold at FF is +12.1 ps after the hold ECO
-(run rc_derived).
+The items below are open at release 2.0. Each is listed in the README
+with the run that measured it.
 
 .. table:: Open items
 
@@ -241,5 +258,6 @@ with the run that measured it. Hold at FF is +12.1 ps after the hold ECO
    ===============================================  ==================================================================
    Macro views                                      Typical only, 10% derate (section 7)
    Shift SDC in OpenSTA                             Registers behind clock gates untimed in ``shift`` (section 4)
-   Parent clocks registers at the block's pin       Writeback outputs fall short of 650 ps (section 4)
+   Parent clocks registers at the block's pin       Writeback outputs fall short of their budget (section 4)
+   Port budgets at 1.25 GHz                         45% and 65% of 0.800 ns, a requirement on the parent (section 4)
    ===============================================  ==================================================================

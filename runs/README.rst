@@ -16,31 +16,36 @@ this folder under the run's name.
 
 .. table:: Runs
 
-   ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
-   Run              Commit   Stage reached          WNS    TNS  Hold   Overflow    DRC  Area   Record
-   ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
-   synth_lanes      5fc56a8  synthesis              --     --   --     --          --   4,486  synth_lanes.rst
-   layout_first     67056e4  GDS                    +32.7  0    +9.3   3 gcells    0    5,304  layout_first.rst
-   signoff_first    67056e4  sign-off (partial)     +37.7  0    +8.6   --          0    5,304  signoff_first.rst
-   mutants_first    e72d90e  function sign-off      --     --   --     --          --   --     mutants_first.rst
-   floorplan_map    db23919  GDS                    +43.5  0    +10.3  --          0    5,296  floorplan_map.rst
-   signoff_full     f8875a1  sign-off (FAIL: ir)    +42.5  0    +8.8   --          0    5,296  signoff_full.rst
-   ir_grid          fe74d17  sign-off power, ir     +26.3  0    +9.7   few gcells  0    --     ir_grid.rst
-   signoff_full     1e40066  sign-off PASS          +39.2  0    +10.0  few gcells  0    5,304  signoff_full.rst
-   signoff_clean    fc09f8b  sign-off PASS          +39.2  0    +10.0  few gcells  0    5,304  signoff_full.rst
-   clock_gating     8357380  clock tree             +30.8  0    +10.0  --          --   4,692  clock_gating.rst
-   grt_margins      5aa3cea  sign-off (partial)     +53.8  0    +10.2  --          0    5,335  grt_estimates.rst
-   gated_trial      0d73a41  sign-off (FAIL: slew)  +55.1  0    +8.5   18 gcells   0    4,760  signoff_closure.rst
-   gated_rules      8357380  GDS                    +34.7  0    +11.2  --          0    --     grt_estimates.rst
-   size_by_unit     65469f7  synthesis              --     --   --     --          --   3,915  size_by_unit.rst
-   signoff_closure  65469f7  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  signoff_closure.rst
-   handoff_records  65469f7  records                +45.7  0    +8.0   16 gcells   0    4,809  handoff_records.rst
-   release_1.0      1011103  sign-off PASS          +45.7  0    +8.0   16 gcells   0    4,809  release_1.0.rst
-   eco_hold         3b433e2  ECO sign-off PASS      +45.9  0    +12.1  --          0    4,824  eco_hold.rst
-   release_1.1      63a9766  sign-off PASS, both    +45.9  0    +12.1  --          0    4,824  release_1.1.rst
-   rc_derived       d19a0e8  sign-off PASS, both    +43.2  0    +12.1  29 gcells   0    4,869  rc_derived.rst
-   release_1.2      30e4ff3  sign-off PASS, both    +43.2  0    +12.1  29 gcells   0    4,869  release_1.2.rst
-   ===============  =======  =====================  =====  ===  =====  ==========  ===  =====  ===================
+   ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
+   Run              Commit   Stage reached          WNS     TNS      Hold        Overflow    DRC  Area        Record
+   ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
+   synth_lanes      5fc56a8  synthesis              --      --       --          --          --   4,486       synth_lanes.rst
+   layout_first     67056e4  GDS                    +32.7   0        +9.3        3 gcells    0    5,304       layout_first.rst
+   signoff_first    67056e4  sign-off (partial)     +37.7   0        +8.6        --          0    5,304       signoff_first.rst
+   mutants_first    e72d90e  function sign-off      --      --       --          --          --   --          mutants_first.rst
+   floorplan_map    db23919  GDS                    +43.5   0        +10.3       --          0    5,296       floorplan_map.rst
+   signoff_full     f8875a1  sign-off (FAIL: ir)    +42.5   0        +8.8        --          0    5,296       signoff_full.rst
+   ir_grid          fe74d17  sign-off power, ir     +26.3   0        +9.7        few gcells  0    --          ir_grid.rst
+   signoff_full     1e40066  sign-off PASS          +39.2   0        +10.0       few gcells  0    5,304       signoff_full.rst
+   signoff_clean    fc09f8b  sign-off PASS          +39.2   0        +10.0       few gcells  0    5,304       signoff_full.rst
+   clock_gating     8357380  clock tree             +30.8   0        +10.0       --          --   4,692       clock_gating.rst
+   grt_margins      5aa3cea  sign-off (partial)     +53.8   0        +10.2       --          0    5,335       grt_estimates.rst
+   gated_trial      0d73a41  sign-off (FAIL: slew)  +55.1   0        +8.5        18 gcells   0    4,760       signoff_closure.rst
+   gated_rules      8357380  GDS                    +34.7   0        +11.2       --          0    --          grt_estimates.rst
+   size_by_unit     65469f7  synthesis              --      --       --          --          --   3,915       size_by_unit.rst
+   signoff_closure  65469f7  sign-off PASS          +45.7   0        +8.0        16 gcells   0    4,809       signoff_closure.rst
+   handoff_records  65469f7  records                +45.7   0        +8.0        16 gcells   0    4,809       handoff_records.rst
+   release_1.0      1011103  sign-off PASS          +45.7   0        +8.0        16 gcells   0    4,809       release_1.0.rst
+   eco_hold         3b433e2  ECO sign-off PASS      +45.9   0        +12.1       --          0    4,824       eco_hold.rst
+   release_1.1      63a9766  sign-off PASS, both    +45.9   0        +12.1       --          0    4,824       release_1.1.rst
+   rc_derived       d19a0e8  sign-off PASS, both    +43.2   0        +12.1       29 gcells   0    4,869       rc_derived.rst
+   release_1.2      30e4ff3  sign-off PASS, both    +43.2   0        +12.1       29 gcells   0    4,869       release_1.2.rst
+   grade_measure    0d95c4e  timing at 0.800 ns     -156.8  -57,880  +12.1       --          --   4,869       grade_measure.rst
+   grade_place      06fd6fc  placement at 0.800 ns  +10.0   0        --          --          --   --          grade_measure.rst
+   grade_first      0d95c4e  sign-off 1.25 GHz      +39.9   0        +5.5        --          0    5,009       grade_measure.rst
+   grade_freeze     decec4d  sign-off PASS, 1.0     +50.5   0        +12.1       16 gcells   0    5,515       grade_freeze.rst
+   grade_freeze     decec4d  sign-off PASS, 1.25    +41.1   0        +12.1       8 gcells    0    5,638       grade_freeze.rst
+   ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
 sign-off where the run reached it and from the flow's final report

@@ -124,3 +124,31 @@ placement. The changes below are in the Encoder Specification, section 7.
    u_stage_buf0/1 macro                  does not miss at placement (not within 40 ps) or after
                                          routing (+59.1 ps).
    ====================================  ==========================================================
+
+5. First Build of the Grade
+===========================
+
+Run grade_first built the grade at commit 0d95c4e, on the release 1.2 RTL
+with only the writeback changes (staging read address and select copies),
+to GDS in 1 min 24 s, and signed it off with ``signoff run
+signoff/piautos_cce_1250.toml``. 28 checks passed. The ``record`` check
+failed, because runs/signoff.csv had no row for the grade yet, which is
+what that check requires of a first run.
+
+.. table:: First build of the grade (sign-off, SS and FF)
+
+   ==========================  ==========================================
+   Figure                      Value
+   ==========================  ==========================================
+   Setup, func, SS             +39.9 ps, ``wb_ready`` to ``select_valid[6]``
+   Hold, func, FF              +5.5 ps
+   Power (TT)                  71.41 mW
+   Cell area                   5,008.5 um2
+   Mutants, coverage           Passed, the same two survivors
+   ==========================  ==========================================
+
+So the grade closed on the release 1.2 RTL with the writeback changes
+alone. The coder changes of the plan were still made, because the coding
+step and the lanes were the plan's known risks and the release list's
+worst register paths, and the run of record for the frozen RTL is
+grade_freeze.

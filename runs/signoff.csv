@@ -2,34 +2,68 @@ name,figure,value
 piautos_cce,bench_rate_excess_cycles,0
 piautos_cce,bench_tile_allowed_cycles,12890
 piautos_cce,bench_tile_cycles,12890
-piautos_cce,cell_area_um2,4866.19
+piautos_cce,cell_area_um2,5510.6
 piautos_cce,core_area_um2,29262.6
 piautos_cce,die_area_um2,30848.9
 piautos_cce,excepted_endpoints,2224
 piautos_cce,exceptions,8
-piautos_cce,hold_slack_ns,0.00338
+piautos_cce,hold_slack_ns,0.002345
 piautos_cce,max_delays_ns,1
 piautos_cce,period_ns,1
-piautos_cce,power_mw,56.8647
+piautos_cce,power_mw,58.8563
 piautos_cce,rate_margin_cycles,0
-piautos_cce,setup_slack_ns,0.043236
-piautos_cce,synth_cells,26231
-piautos_cce,timed_endpoints,28104
-piautos_cce,wire_length_um,293858
+piautos_cce,setup_slack_ns,0.050518
+piautos_cce,synth_cells,29088
+piautos_cce,timed_endpoints,33998
+piautos_cce,wire_length_um,307872
+piautos_cce_1250,bench_rate_excess_cycles,0
+piautos_cce_1250,bench_tile_allowed_cycles,12890
+piautos_cce_1250,bench_tile_cycles,12890
+piautos_cce_1250,cell_area_um2,5637.37
+piautos_cce_1250,core_area_um2,29262.6
+piautos_cce_1250,die_area_um2,30848.9
+piautos_cce_1250,excepted_endpoints,2224
+piautos_cce_1250,exceptions,8
+piautos_cce_1250,hold_slack_ns,0.01154
+piautos_cce_1250,max_delays_ns,0.8
+piautos_cce_1250,period_ns,0.8
+piautos_cce_1250,power_mw,73.4179
+piautos_cce_1250,rate_margin_cycles,0
+piautos_cce_1250,setup_slack_ns,0.041131
+piautos_cce_1250,synth_cells,30013
+piautos_cce_1250,timed_endpoints,33998
+piautos_cce_1250,wire_length_um,311877
+piautos_cce_1250_eco,bench_rate_excess_cycles,0
+piautos_cce_1250_eco,bench_tile_allowed_cycles,12890
+piautos_cce_1250_eco,bench_tile_cycles,12890
+piautos_cce_1250_eco,cell_area_um2,5638.1
+piautos_cce_1250_eco,core_area_um2,29262.6
+piautos_cce_1250_eco,die_area_um2,30848.9
+piautos_cce_1250_eco,excepted_endpoints,2224
+piautos_cce_1250_eco,exceptions,8
+piautos_cce_1250_eco,hold_slack_ns,0.012131
+piautos_cce_1250_eco,max_delays_ns,0.8
+piautos_cce_1250_eco,period_ns,0.8
+piautos_cce_1250_eco,power_mw,73.4181
+piautos_cce_1250_eco,rate_margin_cycles,0
+piautos_cce_1250_eco,setup_slack_ns,0.041131
+piautos_cce_1250_eco,synth_cells,30013
+piautos_cce_1250_eco,timed_endpoints,33998
+piautos_cce_1250_eco,wire_length_um,311882
 piautos_cce_eco,bench_rate_excess_cycles,0
 piautos_cce_eco,bench_tile_allowed_cycles,12890
 piautos_cce_eco,bench_tile_cycles,12890
-piautos_cce_eco,cell_area_um2,4868.74
+piautos_cce_eco,cell_area_um2,5515.22
 piautos_cce_eco,core_area_um2,29262.6
 piautos_cce_eco,die_area_um2,30848.9
 piautos_cce_eco,excepted_endpoints,2224
 piautos_cce_eco,exceptions,8
-piautos_cce_eco,hold_slack_ns,0.012112
+piautos_cce_eco,hold_slack_ns,0.012105
 piautos_cce_eco,max_delays_ns,1
 piautos_cce_eco,period_ns,1
-piautos_cce_eco,power_mw,56.8665
+piautos_cce_eco,power_mw,58.8601
 piautos_cce_eco,rate_margin_cycles,0
-piautos_cce_eco,setup_slack_ns,0.043236
-piautos_cce_eco,synth_cells,26231
-piautos_cce_eco,timed_endpoints,28104
-piautos_cce_eco,wire_length_um,294034
+piautos_cce_eco,setup_slack_ns,0.0505
+piautos_cce_eco,synth_cells,29088
+piautos_cce_eco,timed_endpoints,33998
+piautos_cce_eco,wire_length_um,308122
