@@ -200,3 +200,32 @@ The worst setup path of both grades is ``wb_ready`` to the fill count and
 the select copies (``u_wb_out.fill[1]`` at 1.0 GHz). The hand-off views of
 both grades passed their check, 27 of 27 each, and the project's scan shift
 (32 of 32), reset (4 of 4) and floorplan checks (27 of 27) passed at both.
+
+10. Worst Paths of the 1.25 GHz Grade
+=====================================
+
+The excerpt below comes from ``make GRADE=1250 records``
+(scripts/path_excerpts.py on the ECO'd block's sign-off run). The five
+worst setup paths::
+
+     41.1 ps  wb_ready  ->  u_wb_out.read_select[2][2]/D
+     41.2 ps  wb_ready  ->  u_wb_out.read_select[2][1]/D
+     41.6 ps  wb_ready  ->  u_wb_out.read_select[4][1]/D
+     42.3 ps  wb_ready  ->  u_wb_out.read_select[4][2]/D
+     43.6 ps  u_residual.lane_frag_bits[0]  ->  u_residual.tree_quads[61]/D
+
+The known-risk paths, each at its worst endpoint::
+
+  wb_ready to fill count and output select        41.1  u_wb_out.read_select[2][2]/D
+  staging read address                           129.1  u_wb_out.read_addr[23]/D
+  staging read enable (ce_in)                    100.7  u_stage_buf0.u_macro/ce_in
+  output select to wb_data                        72.6  wb_data[65]
+  coding step, next state                        111.9  u_ptr_coder.state[3]/D
+  coding step, lane 1 state and lengths          135.1  u_ptr_coder.gather_length1[0]/D
+  code finish, split and head bits                74.9  u_ptr_coder.pair_bits_head[8]/D
+  residual lanes                                 155.3  u_residual.lane_result[204]/D
+  scan range tree                                 47.5  u_scan.s2_min[12]/D
+
+The staging read address went from -156.8 ps (release 1.2 timed at
+0.800 ns) to +129.1 ps, and the coding step's next state from -139.1 ps
+(+60.9 ps at 1.0 GHz less the 200 ps) to +111.9 ps.
