@@ -227,5 +227,6 @@ The known-risk paths, each at its worst endpoint::
   scan range tree                                 47.5  u_scan.s2_min[12]/D
 
 The staging read address went from -156.8 ps (release 1.2 timed at
-0.800 ns) to +129.1 ps, and the coding step's next state from -139.1 ps
-(+60.9 ps at 1.0 GHz less the 200 ps) to +111.9 ps.
+0.800 ns, run grade_measure) to +129.1 ps, and the coding step's next
+state from -136.3 ps (``step_first`` to ``state[1]``, the same run) to
++111.9 ps.
