@@ -17,7 +17,7 @@ on its rising edge, inputs on ``apb_clk`` on that clock's rising edge.
    ======================  ====  =====  ===========  =================================================
    Port                    Dir   Width  Clock        Description
    ======================  ====  =====  ===========  =================================================
-   ``clk``                 in    1                   Core clock, 1.0 GHz
+   ``clk``                 in    1                   Core clock, 1.0 or 1.25 GHz by grade
    ``rst_n``               in    1      async        Core reset, active low
    ``apb_clk``             in    1                   APB clock, 200 MHz, asynchronous to ``clk``
    ``apb_rst_n``           in    1      async        APB reset, active low
