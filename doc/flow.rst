@@ -574,7 +574,7 @@ extraction. The flow times the functional mode only, and the hold ECO and
 sign-off time both modes.
 
 9. Technology Set-up for Later Blocks
-====================================
+=====================================
 
 Every later render-backend block on ASAP7 builds its technology set-up with
 the same generator and kit settings as ``piautos_cce``. tech/ holds only

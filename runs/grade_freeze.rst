@@ -107,12 +107,12 @@ rcx/wb_paths.tsv of ``make rc-correlation``.
 
 .. table:: Ready and output paths by select copy at SS (ps)
 
-   ==========  ===========  ===========  ==========  ==========  ==========
-   Grade       Worst copy   Ready used   Output used  Sum         Available
-   ==========  ===========  ===========  ==========  ==========  ==========
-   1.0 GHz     4            267.2        270.1       537.3       640.0
-   1.25 GHz    2            210.2        196.1       406.3       500.0
-   ==========  ===========  ===========  ==========  ==========  ==========
+   ==========  ===========  ===========  ============  ==========  ==========
+   Grade       Worst copy   Ready used   Output used   Sum         Available
+   ==========  ===========  ===========  ============  ==========  ==========
+   1.0 GHz     4            267.2        270.1         537.3       640.0
+   1.25 GHz    2            210.2        196.1         406.3       500.0
+   ==========  ===========  ===========  ============  ==========  ==========
 
 At 1.25 GHz the ten copies sum to 378.3 to 406.3 ps, 94 ps under the 500 ps
 of the review (G3). Release 1.2 used about 520 ps at 1.0 GHz (275 + 245).
