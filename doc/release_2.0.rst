@@ -30,7 +30,9 @@ rate at 0 excess.
 hold ECO, signs off the four layouts at the release bars and runs the
 project's own checks and the hand-off view check on both blocks handed
 over. Run grade_freeze gave SIGNOFF PASS on all four, with nothing open
-(runs/grade_freeze.rst).
+(runs/grade_freeze.rst). The release run, of commit dafe7a1, gave SIGNOFF
+PASS on all four with the same DEFs and figures, and the project's checks
+and the view check passed at both grades (runs/release_2.0.rst).
 
 2. Changes
 ==========

@@ -45,6 +45,8 @@ this folder under the run's name.
    grade_first      0d95c4e  sign-off 1.25 GHz      +39.9   0        +5.5        --          0    5,009       grade_measure.rst
    grade_freeze     decec4d  sign-off PASS, 1.0     +50.5   0        +12.1       16 gcells   0    5,515       grade_freeze.rst
    grade_freeze     decec4d  sign-off PASS, 1.25    +41.1   0        +12.1       8 gcells    0    5,638       grade_freeze.rst
+   release_2.0      dafe7a1  sign-off PASS, 1.0     +50.5   0        +12.1       16 gcells   0    5,515       release_2.0.rst
+   release_2.0      dafe7a1  sign-off PASS, 1.25    +41.1   0        +12.1       8 gcells    0    5,638       release_2.0.rst
    ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
