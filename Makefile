@@ -588,6 +588,31 @@ bench-mutant-miter:
 	    BENCH_RUNS=tb/runs_mutant_miter.txt tb/run.sh
 # ---------------------------------------------------------------- end of bench, project runs
 
+# ---------------------------------------------------------------- status change
+# The change of release 2.1 (STATUS.OVERFLOW) is a patch to the RTL, the
+# model and the bench, applied to a copy of the frozen sources in
+# build/status/src, with design descriptions of the copy beside it. Both
+# grades read the one copy.
+STATUS_DIR     := $(CURDIR)/build/status
+STATUS_SRC     := $(STATUS_DIR)/src
+STATUS_PATCH   := eco/status.patch
+STATUS_DESIGNS := $(STATUS_DIR)/design.json $(STATUS_DIR)/design_1250.json
+STATUS_INPUTS   = $(STATUS_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) \
+                  design.json design_1250.json scripts/status_design.py
+
+.PHONY: status-src
+$(STATUS_DIR)/src.sha: FORCE
+	$(call content_stamp,status,$(STATUS_INPUTS))
+
+$(STATUS_DESIGNS) &: $(STATUS_DIR)/src.sha
+	rm -rf $(STATUS_SRC)
+	mkdir -p $(STATUS_SRC)
+	cp -r rtl tb model $(STATUS_SRC)/
+	patch -d $(STATUS_SRC) -p1 --no-backup-if-mismatch -s < $(STATUS_PATCH)
+	$(PYTHON) scripts/status_design.py --copy build/status/src --out $(STATUS_DIR) design.json design_1250.json
+
+status-src: $(STATUS_DESIGNS)
+
 # ---------------------------------------------------------------- sign-off
 signoff-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function

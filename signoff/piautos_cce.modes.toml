@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
-# piautos_cce.modes.toml: design, modes and scan budgets of the 1.0 GHz grade
+# piautos_cce.modes.toml: modes and scan budgets of the 1.0 GHz grade
 # ----------------------------------------------------------------------------
-
-design = "design.json"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

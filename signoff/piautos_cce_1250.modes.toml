@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
-# piautos_cce_1250.modes.toml: design, modes and scan budgets of the 1.25 GHz grade
+# piautos_cce_1250.modes.toml: modes and scan budgets of the 1.25 GHz grade
 # ----------------------------------------------------------------------------
-
-design = "design_1250.json"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -4,6 +4,7 @@
 
 include = ["signoff/piautos_cce_1250.limits.toml", "signoff/piautos_cce_1250.modes.toml",
            "signoff/piautos_cce.common.toml"]
+design  = "design_1250.json"
 
 # ---------------------------------------------------------------- layout
 # The grade builds in a folder of its own (make GRADE=1250). The layout

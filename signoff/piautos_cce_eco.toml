@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/piautos_cce.limits.toml", "signoff/piautos_cce.modes.toml", "signoff/piautos_cce.common.toml"]
+design  = "design.json"
 
 # ---------------------------------------------------------------- layout
 [files]
