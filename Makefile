@@ -613,6 +613,38 @@ $(STATUS_DESIGNS) &: $(STATUS_DIR)/src.sha
 
 status-src: $(STATUS_DESIGNS)
 
+# The copy synthesized as the block is, for the status ECO's reference
+# netlist, and once more with only the spare cells' gate masters, which
+# gives the new registers' fan-in cones in cells that the spares hold.
+STATUS_ECO_DIR  := $(BUILD_DIR)/status_eco
+STATUS_RTL       = $(sort $(wildcard $(STATUS_SRC)/rtl/*.sv))
+
+$(STATUS_ECO_DIR)/synth/$(TOP).v: RTL_FILES = $(STATUS_RTL)
+$(STATUS_ECO_DIR)/synth/$(TOP).v: $(STATUS_DESIGNS) $(BUILD_DIR)/tech/tech.mk tools/synth.tcl tools/tools.mk $(GRADE_SDC)
+	$(call synthesize,$(STATUS_ECO_DIR)/synth,$(RESIDUAL_LANES))
+
+$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: RTL_FILES = $(STATUS_RTL)
+$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: TECH_SYNTH_DONT_USE = $(shell cat $(STATUS_ECO_DIR)/spare_dont_use.txt)
+$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: FLOW_SDC = constraints/shift$(GRADE_SUFFIX).sdc
+$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: $(STATUS_ECO_DIR)/spare_dont_use.txt $(STATUS_DESIGNS) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(STATUS_ECO_DIR)/spare_synth,$(RESIDUAL_LANES))
+
+# The new registers and every sink that reads them, with their fan-in
+# cones, taken onto the nearest free spares of the hold ECO'd block: the
+# DEF with the new connections, and the nets whose wiring must be redone.
+$(STATUS_ECO_DIR)/patched.def: $(STATUS_ECO_DIR)/spare_synth/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(ECO_RESULTS)/6_final.gds \
+                               scripts/status_cones.py
+	$(PYTHON) scripts/status_cones.py map --netlist $(STATUS_ECO_DIR)/spare_synth/$(TOP).v --base $(SYNTH_DIR)/$(TOP).v \
+	    --def $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF_MERGED) --out $(STATUS_ECO_DIR) \
+	    || { rm -f $@; exit 1; }
+
+.PHONY: status-map
+status-map: $(STATUS_ECO_DIR)/patched.def $(STATUS_ECO_DIR)/synth/$(TOP).v
+
+$(STATUS_ECO_DIR)/spare_dont_use.txt: $(ECO_RESULTS)/6_final.gds scripts/status_cones.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/status_cones.py dont-use --def $(ECO_RESULTS)/6_final.def --libs $(TECH_LIB_SS) > $@
+
 # ---------------------------------------------------------------- sign-off
 signoff-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
