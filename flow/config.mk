@@ -53,6 +53,13 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export SETUP_SLACK_MARGIN  = 30
 export HOLD_SLACK_MARGIN   = 12
 
+# ---------------------------------------------------------------- hold on the guides
+# The repair at global route mends hold on its live routes, which read the
+# hold cells' nets to the fakeram data inputs short. Hold is repaired once
+# more on the estimate from the guides that detailed routing follows
+# (flow/grt_post.tcl), at both grades.
+export CCE_HOLD_ON_GUIDES  = 1
+
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7

@@ -16,7 +16,9 @@ LAYER_TOLERANCE    = 0.05     # per-layer R and C, table against fit
 ENDPOINT_TOLERANCE = 0.05     # global-route arrival against extracted
 WORST_ENDPOINTS    = 200
 MARGIN_MISS        = 15.0     # ps by which an endpoint that met its margin may miss
-NEAR_SLACK         = 200.0    # ps of global-route slack under which losses set the margin
+NEAR_SLACK         = 100.0    # ps of global-route slack under which losses set the margin
+MARGIN_HEADROOM    = 5.0      # ps by which those losses stay under the margin
+FAR_SHARE          = 0.5      # largest loss above that band, as a share of global-route slack
 DEFAULT_CROWDING   = (0.68, 1.64)  # the router's own lone and crowded factors
 PROBE_KOHM         = 1.0      # via resistance of the estimate probes
 ROUTING_LAYERS     = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -250,12 +252,14 @@ def margin_losses(estimate_path, extracted_path, margin):
     extracted = read_endpoints(extracted_path)
     met = [name for name in extracted if name in estimates and estimates[name][1] >= margin]
     if not met:
-        return 0, 0.0, 0.0, "", 0.0
+        return 0, 0.0, 0.0, "", 0.0, 0.0
     worst = min(met, key=lambda name: extracted[name][1])
     loss = max(met, key=lambda name: estimates[name][1] - extracted[name][1])
     near = [estimates[name][1] - extracted[name][1] for name in met if estimates[name][1] < NEAR_SLACK]
+    far = [(estimates[name][1] - extracted[name][1]) / estimates[name][1] for name in met
+           if estimates[name][1] >= NEAR_SLACK]
     return (len(met), extracted[worst][1], estimates[loss][1] - extracted[loss][1], loss,
-            max(near, default=0.0))
+            max(near, default=0.0), max(far, default=0.0))
 
 
 # ---------------------------------------------------------------- output
@@ -500,15 +504,16 @@ def main():
     lines += ["   ========  =========  =========  =========  ==========================================", ""]
     # Endpoints that met the global-route margin, against extraction
     lines += [f"Endpoints that met the global-route setup margin of {options.grt_margin:g} ps are held to",
-              f"miss the extracted timing by no more than {MARGIN_MISS:g} ps. The margin itself is set",
-              f"by the largest loss of those under {NEAR_SLACK:g} ps of global-route slack.", "",
+              f"miss the extracted timing by no more than {MARGIN_MISS:g} ps. Those under {NEAR_SLACK:g} ps of",
+              f"global-route slack must lose {MARGIN_HEADROOM:g} ps less than the margin, and those above it",
+              f"no more than {100 * FAR_SHARE:g}% of their slack.", "",
               ".. table:: Endpoints that met the global-route margin", "",
-              "   ======  =========  ===============  ============  ==========  ==========================================",
-              f"   Corner  Endpoints  Worst slack      Largest loss  Under {NEAR_SLACK:g}   Endpoint of the largest loss",
-              "   ======  =========  ===============  ============  ==========  =========================================="]
+              "   ======  =========  ===============  ============  ==========  =========  ==========================================",
+              f"   Corner  Endpoints  Worst slack      Largest loss  Under {NEAR_SLACK:g}  Share     Endpoint of the largest loss",
+              "   ======  =========  ===============  ============  ==========  =========  =========================================="]
     margin_fail = []
     for corner in options.corners.split():
-        count, worst_slack, loss, name, near = margin_losses(
+        count, worst_slack, loss, name, near, share = margin_losses(
             Path(options.estimates) / f"5_1_grt_endpoints_{corner}.tsv",
             Path(options.extracted) / f"extracted_endpoints_{corner}.tsv", options.grt_margin)
         if count == 0:
@@ -516,8 +521,13 @@ def main():
             continue
         if worst_slack < -MARGIN_MISS:
             margin_fail.append(f"{corner}: {worst_slack:.1f} ps")
-        lines.append(f"   {corner:<6}  {count:>9}  {worst_slack:>12.1f} ps  {loss:>9.1f} ps  {near:>7.1f} ps  {name}")
-    lines += ["   ======  =========  ===============  ============  ==========  ==========================================", ""]
+        if near > options.grt_margin - MARGIN_HEADROOM:
+            margin_fail.append(f"{corner}: {near:.1f} ps lost under {NEAR_SLACK:g} ps")
+        if share > FAR_SHARE:
+            margin_fail.append(f"{corner}: {100 * share:.0f}% of the slack lost above {NEAR_SLACK:g} ps")
+        lines.append(f"   {corner:<6}  {count:>9}  {worst_slack:>12.1f} ps  {loss:>9.1f} ps  {near:>7.1f} ps  "
+                     f"{100 * share:>7.1f}%  {name}")
+    lines += ["   ======  =========  ===============  ============  ==========  =========  ==========================================", ""]
     endpoint_fail += margin_fail
 
     verdict = "within" if not layer_fail and not endpoint_fail else "outside"
