@@ -268,9 +268,9 @@ reports/.../STAGE_stage.rpt with the verdict against this table.
    Clock tree        30 ps or more    On the netlist of the tree, global routing took up to 28.3 ps
                                       from an endpoint under 100 ps (section 4.1). An endpoint that
                                       meets the margin reaches global route with slack in hand.
-   Global route      30 ps or more    Endpoints under 200 ps lost up to 22.7 ps on extraction, so one
-                                      that meets the margin passes sign-off. No endpoint lost more than
-                                      34.5 ps, so none misses sign-off by more than 4.5 ps.
+   Global route      30 ps or more    Endpoints under 100 ps lost up to 9.3 ps on extraction in every
+                                      build of both grades, and those above it at most 27% of their
+                                      slack (section 4.1), so one that meets the margin passes sign-off.
    Detailed route    0 ps or more     The sign-off limit, on extracted parasitics.
    ================  ===============  ==================================================================
 
@@ -306,19 +306,29 @@ to a slower threshold voltage (5,454 cells in run grt_margins) and adds
 hold cells (661), so that comparison measures the repair and sets no
 margin.
 
-Every loss over 22.7 ps is on a path that carries hold cells: the
-fragment input registers, the data inputs of the staging and color
-buffers, and the scan copy of the color data. Such a path is short, and it
-kept 213 ps or more of extracted slack in every run. The RC correlation
-lists the largest loss under 200 ps for each build, and the margins are
-derived again when it exceeds 25 ps.
+Every large loss is on a path that carries delay cells: the fragment
+input registers, the data and address inputs of the staging and color
+buffers, and the scan copy of the color data. Detailed routing lifts a
+tail of single nets off their guides onto M6 and M7 near the macros' pin
+columns and the input ports, and the HB1xp67 delay cells, whose delay
+follows their input slew, turn the extra capacitance into delay. In run
+grade_freeze that cost 47.5 ps at ``u_stage_buf1`` ``addr_in[4]`` at
+1.0 GHz, where two nets guided on M3 and M5 were routed on M7, and 34.5 ps
+at ``u_frag_in`` ``beat_tile_addr[23]`` at 1.25 GHz. Both endpoints had over
+170 ps of slack at global route.
 
-In run grade_freeze it exceeded that at both grades: 47.5 ps at
-``u_stage_buf1`` ``addr_in[4]`` at 1.0 GHz and 34.5 ps at ``u_frag_in``
-``beat_tile_addr[23]`` at 1.25 GHz, against the 30 ps margin. The endpoints
-that met the margin at global route kept at least 40.8 and 37.9 ps of
-extracted slack, so none missed sign-off. The margins were not derived again for release
-2.0, and this stays open in the README.
+The loss is therefore a share of an endpoint's slack rather than a fixed
+amount. In eight builds of both grades (run margins_2_1), endpoints under
+100 ps of global-route slack lost 9.3 ps or less, and those above it at
+most 27% of their slack. The RC correlation judges each build by both
+bands: endpoints under 100 ps must lose at least 5 ps less than the margin,
+and endpoints above it at most half their slack. A build that breaks either
+fails the correlation, and the margins are then derived again. Taking the
+largest loss under 200 ps as the margin, as release 2.0 did, would have set
+50 ps at global route, which the 1.25 GHz grade's repair missed by 31.6 ps.
+Raising the global router's M3 to M5 adjustments cut the 1.0 GHz tail but
+put the writeback outputs over the 5% correlation limit at FF and left the
+1.25 GHz tail at 43.9 ps, so the routing settings stay as released.
 
 4.2 Macro Data Inputs
 ---------------------
@@ -777,7 +787,8 @@ setting is the 1.0 GHz grade's.
                                                                  the nets to the fakeram data inputs short. Without the
                                                                  second pass the guides read 2.3 ps at FF and the routed
                                                                  block -0.02 ps at ``u_map_buf0`` ``wd_in[17]``. With it,
-                                                                 12.1 ps and 11.2 ps, for 225 more hold cells.
+                                                                 12.1 ps and 11.2 ps, for 225 more hold cells. From
+                                                                 release 2.1 the 1.0 GHz grade takes the same step.
    Hold ECO                   The 1.0 GHz grade's settings       Section 10, with the grade's own configuration and goals.
    =========================  =================================  =========================================================
 
@@ -800,6 +811,8 @@ grade_freeze (ps, flow's own estimates and extraction).
    Routed        +41.5         +3.8          +33.7         +11.5
    ============  ============  ============  ============  ============
 
-Placement hold is with ideal clocks. The 1.0 GHz grade keeps its released
-settings, so its hold at global route reads low on the guides as the
-grade's did, and the ECO takes its 64 endpoints under the margin.
+Placement hold is with ideal clocks. In release 2.0 the 1.0 GHz grade kept
+its released settings, so its hold at global route read low on the guides,
+and the ECO took its 64 endpoints under the margin. From release 2.1 both
+grades repair hold again on the guides, which took the 1.0 GHz grade's hold
+at global route to 12.1 ps (run margins_2_1).
