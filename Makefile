@@ -547,6 +547,20 @@ scan-shift-final: $(FINAL_RESULTS)/6_final.gds
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
 
+# ---------------------------------------------------------------- spare cells
+# Spare cell clusters are placed with the scan stitch after the first global
+# placement. The floorplan check holds them to their table, and the picture
+# of their places is written into doc/images.
+PLACE_INPUTS    += flow/place_skip_io_post.tcl flow/spare_cells.tcl flow/spare_cells.txt
+FLOORPLAN_CHECK += --spares flow/spare_cells.txt
+
+.PHONY: spare-picture
+spare-picture: $(FINAL_RESULTS)/6_final.gds
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/spare_picture.py --def $(FINAL_RESULTS)/6_final.def --spares flow/spare_cells.txt \
+	    --png $(PICTURE_DIR)/spares.png --source "$(FINAL_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
+# ---------------------------------------------------------------- end of spare cells
+
 # ---------------------------------------------------------------- bench, project runs
 # Runs outside the sign-off bench, each built in a folder of its own: the
 # descriptor timing checks bound into tile control with their proof, random

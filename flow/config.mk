@@ -59,7 +59,7 @@ export MAX_ROUTING_LAYER   = M7
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY       = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place_skip_io_post.tcl
 export POST_RESIZE_TCL               = $(PROJECT_DIR)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/place_report.tcl
 

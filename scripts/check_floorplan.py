@@ -268,8 +268,7 @@ def check_pins(report, design):
                "; ".join(high_layer[:5]))
 
 
-def check_scan(report, design, lef, chain_report):
-    netlist = layout_db.netlist_from_def(design, lef)
+def check_scan(report, design, lef, chain_report, netlist):
     scan_flops = [name for name in netlist.instances if netlist.is_scan_flop(name)]
     plain_flops = [name for name in netlist.instances
                    if netlist.is_flop(name) and not netlist.is_scan_flop(name)]
@@ -345,6 +344,224 @@ def check_scan(report, design, lef, chain_report):
             disagree.append(f"chain {chain['index']} listed {entry['length']}, traced {len(chain['flops'])}")
     report.add("scan.report", not disagree and len(listed) == chain_count, f"{len(listed)} listed",
                "; ".join(disagree[:3]))
+    return chains
+
+
+
+# ---------------------------------------------------------------- spare cells
+SPARE_NAME = re.compile(r"^spare_([a-z]+)(\d+)_(\w+)$")
+
+
+def read_spare_table(path):
+    table = {"regions": {}, "cells": {}, "tie": None, "distance": None}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "region" and len(words) >= 5:
+            table["regions"][words[1]] = {"clusters": int(words[2]), "clock": words[3], "units": words[4:]}
+        elif words[0] == "cell" and len(words) == 4:
+            table["cells"][words[1]] = (words[2], int(words[3]))
+        elif words[0] == "tie" and len(words) == 4:
+            table["tie"] = words[2]
+        elif words[0] == "distance" and len(words) == 2:
+            table["distance"] = float(words[1])
+        else:
+            raise layout_db.ParseError(f"{path}:{number}: unreadable line")
+    if not table["regions"] or not table["cells"] or table["tie"] is None or table["distance"] is None:
+        raise layout_db.ParseError(f"{path}: regions, cells, tie or distance missing")
+    return table
+
+
+def spare_clusters(design, table):
+    """Spare instances by (region, cluster), each as {role: name}, role being
+    'tie' or a kind with its index; names that fit no kind are returned apart."""
+    clusters, strays = {}, []
+    kinds = sorted(table["cells"], key=len, reverse=True)
+    for name in design["components"]:
+        match = SPARE_NAME.match(name)
+        if not name.startswith("spare_"):
+            continue
+        if not match:
+            strays.append(name)
+            continue
+        region, cluster, rest = match.group(1), int(match.group(2)), match.group(3)
+        role = "tie" if rest == "tie" else next(
+            (rest for kind in kinds if rest.startswith(kind) and rest[len(kind):].isdigit()), None)
+        if role is None:
+            strays.append(name)
+            continue
+        clusters.setdefault((region, cluster), {})[role] = name
+    return clusters, strays
+
+
+def kind_of(role, table):
+    if role == "tie":
+        return "tie"
+    return next(kind for kind in sorted(table["cells"], key=len, reverse=True)
+                if role.startswith(kind) and role[len(kind):].isdigit())
+
+
+def cell_centre(design, lef, name):
+    component = design["components"][name]
+    width, height = lef[component["master"]]["size"]
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def terminal_loads(netlist, net):
+    """Loads of a net, followed through buffers and inverters."""
+    found, nets = [], [net]
+    while nets:
+        for load in netlist.loads.get(netlist.resolve(nets.pop()), []):
+            kind, name, _ = load
+            master = netlist.master(name) if kind == "cell" else ""
+            if kind == "cell" and (layout_db.BUFFER.match(master) or layout_db.INVERTER.match(master)):
+                nets.append(netlist.net_of(name, "Y"))
+            else:
+                found.append(load)
+    return found
+
+
+def trace_clock(netlist, net):
+    """Port behind a clock pin with the cells on the way: (port, buffers, gates)."""
+    buffers = gates = 0
+    for _ in range(1000):
+        if net is None:
+            return None, buffers, gates
+        net = netlist.resolve(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None, buffers, gates
+        kind, name, _ = driver
+        if kind == "port":
+            return name, buffers, gates
+        master = netlist.master(name)
+        if layout_db.BUFFER.match(master) or layout_db.INVERTER.match(master):
+            buffers += 1
+            net = netlist.net_of(name, "A")
+        elif layout_db.CLOCK_GATE.match(master):
+            gates += 1
+            net = netlist.net_of(name, "CLK")
+        else:
+            return None, buffers, gates
+    return None, buffers, gates
+
+
+def check_spares(report, design, lef, netlist, chains, table):
+    clusters, strays = spare_clusters(design, table)
+    routed = any(design["net_layers"].values())
+
+    # Count and mix by region
+    expected_mix = {kind: count for kind, (_, count) in table["cells"].items()}
+    expected_mix["tie"] = 1
+    for region, entry in table["regions"].items():
+        found = sorted(cluster for (name, cluster) in clusters if name == region)
+        faults = []
+        if found != list(range(entry["clusters"])):
+            faults.append(f"clusters {found}, expected 0 to {entry['clusters'] - 1}")
+        for cluster in found:
+            members = clusters[(region, cluster)]
+            mix = {}
+            for role, name in members.items():
+                kind = kind_of(role, table)
+                master = table["tie"] if kind == "tie" else table["cells"][kind][0]
+                if netlist.master(name) != master:
+                    faults.append(f"{name} is {netlist.master(name)}, not {master}")
+                mix[kind] = mix.get(kind, 0) + 1
+            if mix != expected_mix:
+                faults.append(f"{region}{cluster} holds {sorted(mix.items())}")
+        report.add(f"spares.count.{region}", not faults, f"{len(found)} clusters",
+                   "; ".join(faults[:3]) or f"{entry['clusters']} clusters of {sum(expected_mix.values())} cells")
+    unknown = sorted({name for name, _ in clusters} - set(table["regions"]))
+    report.add("spares.names", not strays and not unknown, f"{len(strays) + len(unknown)} unknown",
+               "; ".join((strays + unknown)[:3]) or "every spare_* instance named by region, cluster and kind")
+
+    # Distance from every register of a unit to the nearest cluster centre
+    centres = []
+    for members in clusters.values():
+        points = [cell_centre(design, lef, name) for name in members.values()]
+        centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    for region, entry in table["regions"].items():
+        for unit in entry["units"]:
+            registers = [name for name in design["components"]
+                         if re.match(rf"^{unit}[./]", name) and
+                         (netlist.is_flop(name) or layout_db.CLOCK_GATE.match(netlist.master(name)))]
+            if not registers or not centres:
+                report.add(f"spares.distance.{unit}", False, "not measured",
+                           f"{len(registers)} registers, {len(centres)} clusters")
+                continue
+            worst, worst_name = 0.0, None
+            for name in registers:
+                x, y = cell_centre(design, lef, name)
+                nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+                if nearest > worst:
+                    worst, worst_name = nearest, name
+            report.add(f"spares.distance.{unit}", worst <= table["distance"], f"{worst:.1f} um",
+                       f"farthest of {len(registers)} registers: {worst_name}, limit {table['distance']:.0f} um")
+
+    # Inputs on the cluster's tie net, outputs open
+    untied, loaded = [], []
+    for (region, cluster), members in sorted(clusters.items()):
+        tie_net = f"spare_{region}{cluster}_tie_lo"
+        tie = members.get("tie")
+        driver = netlist.drivers.get(netlist.resolve(tie_net))
+        if tie is None or driver is None or driver[1] != tie:
+            untied.append(f"{tie_net} not driven by its tie cell")
+        for role, name in members.items():
+            if role == "tie":
+                continue
+            flop = netlist.is_flop(name)
+            for pin, info in lef[netlist.master(name)]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = netlist.net_of(name, pin)
+                if info["direction"] == "INPUT":
+                    if flop and pin in ("CLK", "SE", "SI"):
+                        continue
+                    if net is None or netlist.resolve(net) != tie_net:
+                        untied.append(f"{name} {pin} on {net}")
+                elif info["direction"] == "OUTPUT":
+                    loads = terminal_loads(netlist, net) if net else []
+                    if flop:
+                        loads = [load for load in loads if not (load[0] == "cell" and load[2] == "SI") and
+                                 not (load[0] == "port" and load[1].startswith("scan_out"))]
+                    if loads:
+                        loaded.append(f"{name} {pin} drives {len(loads)}")
+    report.add("spares.ties", not untied, f"{len(untied)} untied",
+               "; ".join(untied[:3]) or "every gate input and flop D on its cluster's tie net")
+    report.add("spares.outputs", not loaded, f"{len(loaded)} loaded",
+               "; ".join(loaded[:3]) or "gate outputs open, flop outputs only on the chains")
+
+    # Clock of every spare flop
+    flops = [(region, name) for (region, _), members in clusters.items()
+             for name in members.values() if netlist.is_flop(name)]
+    wrong = []
+    for region, name in flops:
+        clock = table["regions"].get(region, {}).get("clock")
+        port, buffers, gates = trace_clock(netlist, netlist.net_of(name, "CLK"))
+        if port != clock:
+            wrong.append(f"{name} on {port}, not {clock}")
+        elif gates:
+            wrong.append(f"{name} behind {gates} clock gate")
+        elif routed and buffers == 0:
+            wrong.append(f"{name} on the {clock} port net, not on the tree")
+    report.add("spares.clocks", not wrong and flops, f"{len(flops) - len(wrong)} of {len(flops)}",
+               "; ".join(wrong[:3]) or "ungated root clock of the region" + (", through the tree" if routed else ""))
+
+    # Every spare flop on a chain of its own domain
+    chain_of = {name: chain for chain in chains for name in chain["flops"]}
+    off_chain = []
+    for region, name in flops:
+        chain = chain_of.get(name)
+        clock = table["regions"].get(region, {}).get("clock")
+        if chain is None:
+            off_chain.append(f"{name} on no chain")
+        elif chain.get("clock") != clock:
+            off_chain.append(f"{name} on chain {chain['index']} of {chain.get('clock')}")
+        elif netlist.source(netlist.net_of(name, "SE"))[:2] != ("port", "scan_en"):
+            off_chain.append(f"{name} SE off scan_en")
+    report.add("spares.scan", not off_chain and flops, f"{len(flops) - len(off_chain)} of {len(flops)}",
+               "; ".join(off_chain[:3]) or "every spare flop on a chain of its clock, SE from scan_en")
 
 
 def check_layers(report, design, settings):
@@ -377,6 +594,8 @@ def main():
     parser.add_argument("--floorplan", type=Path, default=Path("build/flow/floorplan.mk"))
     parser.add_argument("--chains", type=Path,
                         default=Path("build/flow/reports/asap7/piautos_cce/base/scan_chains.txt"))
+    parser.add_argument("--spares", type=Path, default=Path("flow/spare_cells.txt"),
+                        help="spare cell regions and cluster contents")
     options = parser.parse_args()
 
     def body(report):
@@ -398,7 +617,9 @@ def main():
         boxes, faces = check_macros(report, design, lef, core, macros)
         check_keepouts(report, design, lef, core, boxes, faces)
         check_pins(report, design)
-        check_scan(report, design, lef, options.chains)
+        netlist = layout_db.netlist_from_def(design, lef)
+        chains = check_scan(report, design, lef, options.chains, netlist)
+        check_spares(report, design, lef, netlist, chains, read_spare_table(options.spares))
         check_layers(report, design, settings)
 
     check_report.run(check_report.Report("floorplan"), body)
