@@ -18,6 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set settings [file join [file dirname [info script]] spare_cells.txt]
 set regions {}
 set kinds   {}
+set clears  {}
 set file [open $settings]
 foreach line [split [read $file] "\n"] {
     set words [regexp -inline -all {\S+} $line]
@@ -25,6 +26,7 @@ foreach line [split [read $file] "\n"] {
         region  { lappend regions [lrange $words 1 end] }
         cell    { lappend kinds [lrange $words 1 end] }
         tie     { set tie_master [lindex $words 2] }
+        clear   { lappend clears [lrange $words 1 end] }
     }
 }
 close $file
@@ -54,6 +56,41 @@ proc spare::hold {box} {
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
     spare::hold [$inst getBBox]
+}
+
+# ---------------------------------------------------------------- clearance
+# Registers that an input reaches through at most four gates
+proc spare::reached {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+            lappend found $inst
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [concat $found [spare::reached [$output getNet] [expr {$depth - 1}]]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set ::spare::keep_clear {}
+foreach clear $clears {
+    lassign $clear port distance
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "spare_cells: no net on input $port" }
+    set margin [expr {int($distance * $dbu)}]
+    set registers [spare::reached [$bterm getNet] 4]
+    foreach inst $registers {
+        set box [$inst getBBox]
+        lappend ::spare::keep_clear [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    puts "spare_cells: clusters keep $distance um from [llength $registers] registers behind $port"
 }
 
 # ---------------------------------------------------------------- cluster layout
@@ -180,6 +217,15 @@ proc spare::seat {centre_x centre_y reach} {
                 set distance [expr {$distance_y + abs($x + $half_width - $centre_x)}]
                 if {[llength $best] && $distance >= [lindex $best 0]} continue
                 set fits 1
+                set top [expr {$y + $::spare::cluster_rows * $::spare::row_height}]
+                foreach box $::spare::keep_clear {
+                    lassign $box low_x low_y high_x high_y
+                    if {$x < $high_x && $x + $::spare::cluster_width > $low_x && $y < $high_y && $top > $low_y} {
+                        set fits 0
+                        break
+                    }
+                }
+                if {!$fits} continue
                 foreach offset $::spare::offsets {
                     lassign $offset name master dx dy width
                     set low [expr {$x + $dx}]
