@@ -38,6 +38,7 @@ decide a rebuild.
    ``eco``             the routed block, flow/eco.mk           eco/: hold ECO rounds, eco/flow/results/
    ``eco-picture``     the ECO'd block                         doc/images/eco_cells.png
    ``eco-record``      the ECO'd block                         eco/record.txt: tables of the run record
+   ``spare-picture``   the block handed over                   doc/images/spares.png: spare clusters
    ``power-sources``   the placed DEF                          feed points in signoff/piautos_cce.common.toml
    ``early``           the placed DEF                          signoff/early: early sign-off run
    ==================  ======================================  ==========================================
@@ -151,8 +152,9 @@ outline or the grid changes.
 3.4 Placement
 -------------
 
-A first global placement without pins gives every flop a location. Then
-flow/scan_stitch.tcl stitches 16 chains. The clk flops are split into 15
+A first global placement without pins gives every flop a location. The
+spare cells are placed then (section 12), and flow/scan_stitch.tcl
+stitches 16 chains. The clk flops are split into 15
 vertical strips of equal count, and each chain runs down the west half of
 its strip and back up the east half, so both ends lie near the north pins.
 The apb_clk flops form chain 15. A chain that would end on a
@@ -803,3 +805,169 @@ grade_freeze (ps, flow's own estimates and extraction).
 Placement hold is with ideal clocks. The 1.0 GHz grade keeps its released
 settings, so its hold at global route reads low on the guides as the
 grade's did, and the ECO takes its 64 endpoints under the margin.
+
+12. Spare Cells
+===============
+
+From release 2.1 both grades carry spare cells, so that a late functional
+change can be made in metal only. The spares are kit cells that carry no
+function until an ECO wires them. They stand in clusters near every unit,
+with their inputs tied low, their outputs open, and their flops on the
+clock tree and in the scan chains. flow/spare_cells.txt holds the regions,
+the cluster contents and the distance rule, and flow/spare_cells.tcl places
+the clusters after the first global placement (section 12.4).
+
+12.1 Count
+----------
+
+About 1% of the block's cells are spares. Release 2.0 placed 35,444 cells
+at 1.0 GHz and 36,705 at 1.25 GHz, which asks for about 360 spare cells.
+A cluster holds 13 cells, so the block has 28 clusters, 364 cells.
+
+The distance rule asks for fewer. A cluster serves a circle of 25 um, and
+clusters on a square grid cover the core when their pitch is at most
+25 x 1.414 = 35.4 um, which gives each cluster 1,250 um2. The core less the
+macros is 29,263 - 9,460 = 19,803 um2, so 16 clusters cover it. The 12
+clusters beyond that go where the logic is densest and where the change
+of release 2.1 lands (section 12.3).
+
+12.2 Cluster
+------------
+
+Every cluster holds the cells below, all RVT, with drive strengths of x1
+and x2. The kit has no two-input multiplexer, so AO22x1 stands in for it:
+the select drives A2, its inverse (from the cluster's INVx2 or a NAND2)
+drives B2, and the two data inputs drive A1 and B1.
+
+.. table:: Cells of a cluster
+
+   =========  ===================  =====  ============================================
+   Kind       Cell                 Count  Use
+   =========  ===================  =====  ============================================
+   ff         SDFHx1_ASAP7_75t_R   2      Register, scan flop like every other
+   nand2      NAND2x1_ASAP7_75t_R  2
+   nor2       NOR2x1_ASAP7_75t_R   2
+   inv        INVx2_ASAP7_75t_R    1      Also the inverse select of the multiplexer
+   buf        BUFx2_ASAP7_75t_R    1
+   aoi22      AOI22x1_ASAP7_75t_R  1
+   oai22      OAI22x1_ASAP7_75t_R  1
+   xor2       XOR2x1_ASAP7_75t_R   1
+   ao22       AO22x1_ASAP7_75t_R   1      Two-input multiplexer in place of MUX2
+   tie        TIELOx1_ASAP7_75t_R  1      Drives every input of the cluster
+   =========  ===================  =====  ============================================
+
+A cluster takes three rows, 3.24 um wide: the two flops in the first row
+and the gates in the other two, with the tie cell in the middle. Two free
+sites between cells leave the router room to reach every pin in an ECO.
+
+Instances are named ``spare_<region><k>_<kind><i>``, with ``k`` the
+cluster's number in its region and ``i`` the cell's number of its kind in
+the cluster, both counted from 0 (``spare_tile1_nand20``,
+``spare_apb3_ff1``). The tie cell is ``spare_<region><k>_tie`` and its net
+``spare_<region><k>_tie_lo``. The placement writes every spare with its
+cell, region, cluster and place into reports/.../spare_cells.txt.
+
+12.3 Places
+-----------
+
+The clusters follow the data flow from the fragment input on the west edge
+to the writeback on the east, as the table below gives. Registers are the
+flops and clock gates that carry the unit's name in the flat netlist.
+
+.. table:: Clusters by region
+
+   ======  =============================================  =========  ========  =======  ==================================================
+   Region  Units                                          Registers  Clusters  Clock    Reason
+   ======  =============================================  =========  ========  =======  ==================================================
+   frag    u_frag_in                                      905        2         clk      Input channel between the color buffers
+   scan    u_scan                                         537        4         clk      Map buffers, and the range tree reaching the coder
+   tile    u_tile_ctrl                                    337        2         clk      The change's decision and pending flops
+   coder   u_ptr_coder                                    1,266      2         clk      Below the channel between the code tables
+   pack    u_residual, u_packer                           2,978      9         clk      The south half of the core, about 150 x 45 um
+   wb      u_wb_out                                       1,102      3         clk      Output queue between the staging buffers
+   cdc     u_cfg_cdc and the four reset synchronizers     77         2         clk      The change's held bit in the status word
+   apb     u_apb_regs                                     345        4         apb_clk  The change's set pulse, sticky bit and read data
+   ======  =============================================  =========  ========  =======  ==================================================
+
+The change of release 2.1 needs three ``clk`` flops and about ten gates in
+tile control and the crossing, and three ``apb_clk`` flops and 15 to 20
+gates in the APB registers. Tile control and the crossing area hold 8
+``clk`` flops and 40 gates, and the APB area 8 ``apb_clk`` flops and 40
+gates, so the change takes at most half of the spares near it.
+
+u_raw_expand is combinational and leaves no cell named after it in the flat
+netlist. Its gates lie between the residual path's registers and the
+packer's, which the pack clusters serve.
+
+12.4 Placement Script
+---------------------
+
+flow/place_skip_io_post.tcl is the hook after the first global placement.
+It sources flow/spare_cells.tcl and then the scan stitch (section 3.4), so
+the spare flops are stitched as every other scan flop is. For each region
+the script finds the placed registers of its units by name and groups them
+into as many groups as the region has clusters, starting from equal shares
+along x so that the clusters follow the data flow. Each cluster then takes
+the free seat on the site grid nearest its group's centre, clear of tap
+cells and of the clusters already placed.
+
+A seat is never within 8 um of a register that ``wb_ready`` reaches through
+logic alone. On the 1.25 GHz grade a cluster among the writeback select
+copies cost 24 ps at global route on the ``wb_ready`` paths and left a
+select copy under the hold margin with 33 ps of setup, which the hold ECO
+may not take (run spare_base).
+
+The script places the clusters legally itself and marks them FIXED. The
+global placement with the pins that follows starts again from an initial
+placement of every movable cell, and a spare has only its tie net, the
+clock and its chain neighbours to hold it, so it would drift from its
+region. Every later placement then legalizes the
+other cells around the clusters, and no stage moves a spare. The table in
+reports/ therefore holds for the routed block.
+
+12.5 Ties and Clocks
+--------------------
+
+Every gate input and both flops' D inputs are on the cluster's tie net, and
+every gate output is left open. Gates, tie cells and tie nets are
+dont_touch, so no repair removes, resizes or buffers them. The mark lives
+in the database only, and a session that reads the block from DEF must set
+it again on the spares that it does not wire.
+
+The spare flops stay free of dont_touch, because the tree builder refuses a
+dont_touch sink. Their clock pins are put on the root net of their domain
+(``clk``, or ``apb_clk`` in the APB clusters) before the tree is built, so
+the tree builder takes them as sinks like every other register. Their SE
+pins are on ``scan_en`` and take its buffer tree (section 3.5). The stitch
+adds the 48 ``clk`` flops to chains 0 to 14 and the 8 ``apb_clk`` flops to
+chain 15, so the chains hold 7,517 flops in all.
+
+12.6 Check
+----------
+
+scripts/check_floorplan.py (``make check-floorplan`` and
+``check-floorplan-final``) holds the spares to flow/spare_cells.txt with the
+items below. The distance of a unit is taken from its farthest register,
+not from its centroid, because the scan unit, tile control and the coder
+spread over 80 to 130 um, and a centroid would pass a unit whose far end
+has no spares.
+
+.. table:: Spare cell items of the floorplan check
+
+   ==============================  ====================================================================
+   Item                            Holds
+   ==============================  ====================================================================
+   spares.count.REGION             Clusters 0 to n-1 of the region, each with the table's cells
+   spares.names                    Every ``spare_*`` instance named by region, cluster and kind
+   spares.distance.UNIT            Every register of the unit within 25 um of a cluster's centre
+   spares.ties                     Every gate input and flop D on its cluster's tie net and tie cell
+   spares.outputs                  Gate outputs open, flop outputs only on scan inputs and scan_out
+   spares.clocks                   Flops on the root clock of the region through no clock gate, and
+                                   through the tree's buffers once the block is routed
+   spares.scan                     Flops on a chain of their own clock, SE from ``scan_en``
+   ==============================  ====================================================================
+
+Each item was seen to fail on a planted fault (tests/faults/spare_*.py).
+``make spare-picture`` draws the clusters over the macros and the unit
+registers into doc/images/spares.png, and into
+doc/images/grade_1250/spares.png at the 1.25 GHz grade.

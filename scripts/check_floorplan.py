@@ -364,6 +364,8 @@ def read_spare_table(path):
             table["cells"][words[1]] = (words[2], int(words[3]))
         elif words[0] == "tie" and len(words) == 4:
             table["tie"] = words[2]
+        elif words[0] == "clear" and len(words) == 3:
+            table.setdefault("clear", []).append((words[1], float(words[2])))
         elif words[0] == "distance" and len(words) == 2:
             table["distance"] = float(words[1])
         else:

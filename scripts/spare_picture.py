@@ -133,17 +133,36 @@ def main():
     congestion_map.frame(image, MARGIN, MARGIN, die_width, die_height, OUTLINE, 1)
 
     # Clusters: a square over the cells, the name beside it
+    marks, centres_px = [], []
     for (region, cluster), members in sorted(clusters.items()):
         points = [check_floorplan.cell_centre(design, lef, name) for name in members.values()]
         centre_x = sum(x for x, _ in points) / len(points)
         centre_y = sum(y for _, y in points) / len(points)
         column, row = pixel(centre_x, centre_y)
-        half = int(2.0 * SCALE)
+        half = int(1.6 * SCALE)
         image[row - half:row + half, column - half:column + half] = REGION_COLORS[region]
         congestion_map.frame(image, column - half - 2, row - half - 2, 2 * half + 4, 2 * half + 4, CLUSTER, 2)
+
+        marks.append((column - half - 2, row - half - 2, column + half + 2, row + half + 2))
+        centres_px.append((region, cluster, column, row, half))
+
+    # Each name takes the first side of its mark (right, left, above, below)
+    # where it covers no other name or mark.
+    taken = list(marks)
+    for region, cluster, column, row, half in centres_px:
         label = f"{region}{cluster}"
-        label_x = min(column + half + 4, width - 12 * len(label) - 2)
-        text(image, label_x, row - 7, label, CLUSTER)
+        label_width, label_height = 12 * len(label), 14
+        sides = [(column + half + 6, row - 7), (column - half - 6 - label_width, row - 7),
+                 (column - label_width // 2, row - half - 6 - label_height),
+                 (column - label_width // 2, row + half + 6)]
+        for left, top in sides + sides[:1]:
+            box = (left, top, left + label_width, top + label_height)
+            if all(box[2] <= other[0] or box[0] >= other[2] or box[3] <= other[1] or box[1] >= other[3]
+                   for other in taken):
+                break
+        left = min(max(left, 2), width - label_width - 2)
+        taken.append((left, top, left + label_width, top + label_height))
+        text(image, left, top, label, CLUSTER)
 
     # Legend and source
     top = MARGIN + die_height + 8
