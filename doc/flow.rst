@@ -968,6 +968,9 @@ has no spares.
    ==============================  ====================================================================
 
 Each item was seen to fail on a planted fault (tests/faults/spare_*.py).
+The utilization item counts the cells at the floorplan, so it leaves the
+spares out, as it leaves out the cells of the placement's repair. With them
+the 1.25 GHz grade would read 50.1% against 49.9%.
 ``make spare-picture`` draws the clusters over the macros and the unit
 registers into doc/images/spares.png, and into
 doc/images/grade_1250/spares.png at the 1.25 GHz grade.

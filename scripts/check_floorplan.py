@@ -111,8 +111,9 @@ def check_utilization(report, design, lef, core):
             continue
         area = cell["size"][0] * cell["size"][1]
         placed_area += area
-        # Cells that the placement's repair inserted were not there at the floorplan.
-        if component["source"] != "TIMING":
+        # Cells that the placement's repair inserted were not there at the
+        # floorplan, nor were the spares, which come after the first placement.
+        if component["source"] != "TIMING" and not name.startswith("spare_"):
             floorplan_area += area
     utilization = 100 * floorplan_area / core_area
     report.add("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOL, f"{utilization:.1f} %",
