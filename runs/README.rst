@@ -47,6 +47,8 @@ this folder under the run's name.
    grade_freeze     decec4d  sign-off PASS, 1.25    +41.1   0        +12.1       8 gcells    0    5,638       grade_freeze.rst
    release_2.0      dafe7a1  sign-off PASS, 1.0     +50.5   0        +12.1       16 gcells   0    5,515       release_2.0.rst
    release_2.0      dafe7a1  sign-off PASS, 1.25    +41.1   0        +12.1       8 gcells    0    5,638       release_2.0.rst
+   spare_base       cba5645  sign-off partial 1.0   +65.3   0        +12.1       --          0    5,607       spare_base.rst
+   spare_base       cba5645  sign-off partial 1.25  +36.5   0        +12.1       --          0    5,692       spare_base.rst
    ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
