@@ -613,6 +613,88 @@ $(STATUS_DESIGNS) &: $(STATUS_DIR)/src.sha
 
 status-src: $(STATUS_DESIGNS)
 
+# ---------------------------------------------------------------- status route
+# The metal-only change routes only its changed nets, on M2 to M5, in a
+# scratch session of the patched DEF in which every other net is held as
+# special wiring. Their wiring is then joined into the patched DEF as text,
+# and the result is compared net by net with the hold ECO'd block, which
+# fails the step when any other net or a layer above M5 has moved.
+STATUS_ECO_DIR      ?= $(BUILD_DIR)/status_eco
+STATUS_START        ?= $(ECO_RESULTS)/6_final.def
+STATUS_PATCHED      := $(STATUS_ECO_DIR)/patched.def
+STATUS_CHANGED      := $(STATUS_ECO_DIR)/changed_nets.txt
+STATUS_ROUTE_DIR    := $(STATUS_ECO_DIR)/route
+STATUS_RESULTS      := $(STATUS_ECO_DIR)/results
+STATUS_ROUTE_BOTTOM := M2
+STATUS_ROUTE_TOP    := M5
+STATUS_CHECK         = $(PYTHON) scripts/status_route_check.py --start $(STATUS_START) --patched $(STATUS_PATCHED) \
+                       --final $(STATUS_RESULTS)/6_final.def --changed $(STATUS_CHANGED) --tech-lef $(TECH_LEF_TECH)
+LAYOUT_STATUS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+                       WORK_HOME=$(STATUS_ECO_DIR)/flow FLOW_VARIANT=status GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
+                       RESULTS_DIR=$(STATUS_RESULTS) TECH_LEF=$(TECH_LEF_TECH) $(LAYOUT_TOOL_VARS)
+
+.PHONY: status-route status-route-record status-route-test
+
+$(STATUS_ROUTE_DIR)/routed.def: $(STATUS_PATCHED) $(STATUS_CHANGED) flow/status_route.tcl
+	rm -rf $(STATUS_ROUTE_DIR)
+	mkdir -p $(STATUS_ROUTE_DIR)
+	STATUS_LEF=$(TECH_LEF_MERGED) STATUS_DEF=$(STATUS_PATCHED) STATUS_CHANGED=$(STATUS_CHANGED) \
+	STATUS_ROUTE_BOTTOM=$(STATUS_ROUTE_BOTTOM) STATUS_ROUTE_TOP=$(STATUS_ROUTE_TOP) STATUS_OUT=$(STATUS_ROUTE_DIR) \
+	$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/status_route.tcl > $(STATUS_ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(STATUS_ROUTE_DIR)/route.log; rm -f $@; exit 1; }
+	@grep "status_route:" $(STATUS_ROUTE_DIR)/route.log
+
+# The check reads the final DEF that sign-off reads, and a DEF that fails
+# it is removed.
+$(STATUS_RESULTS)/6_final.def: $(STATUS_ROUTE_DIR)/routed.def $(STATUS_START) scripts/status_splice.py \
+                               scripts/status_route_check.py scripts/def_routing.py
+	rm -rf $(STATUS_RESULTS)
+	mkdir -p $(STATUS_RESULTS)
+	$(PYTHON) scripts/status_splice.py --patched $(STATUS_PATCHED) --routed $< --changed $(STATUS_CHANGED) \
+	    --tech-lef $(TECH_LEF_TECH) --out $@
+	$(STATUS_CHECK) > $(STATUS_ECO_DIR)/record.txt || { tail -4 $(STATUS_ECO_DIR)/record.txt; rm -f $@; exit 1; }
+	@tail -1 $(STATUS_ECO_DIR)/record.txt
+
+$(STATUS_RESULTS)/6_final.v: $(STATUS_RESULTS)/6_final.def flow/status_netlist.tcl
+	STATUS_LEF=$(TECH_LEF_MERGED) STATUS_DEF=$< STATUS_NETLIST=$@ \
+	$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/status_netlist.tcl > $(STATUS_ROUTE_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(STATUS_ROUTE_DIR)/netlist.log; rm -f $@; exit 1; }
+
+# The flow's stream-out reads its LEFs relative to the DEF's folder, so it
+# runs with the results folder as its own.
+$(STATUS_RESULTS)/6_final.gds: $(STATUS_RESULTS)/6_final.def
+	rm -f $@ $(STATUS_RESULTS)/6_1_merged.gds
+	mkdir -p $(STATUS_ECO_DIR)/flow/logs/asap7/$(TOP)/status
+	$(LAYOUT_STATUS) do-gds
+	! grep -i "warning" $(STATUS_ECO_DIR)/flow/logs/asap7/$(TOP)/status/6_1_merge.log \
+	    | grep -v "DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY"
+
+status-route: $(STATUS_RESULTS)/6_final.gds $(STATUS_RESULTS)/6_final.v
+
+# The record compares the DEF once more after the netlist and the GDS are
+# written, and draws the changed nets.
+status-route-record: status-route
+	$(STATUS_CHECK) > $(STATUS_ECO_DIR)/record.txt || { tail -4 $(STATUS_ECO_DIR)/record.txt; exit 1; }
+	$(PYTHON) scripts/status_route_picture.py --def $(STATUS_RESULTS)/6_final.def --changed $(STATUS_CHANGED) \
+	    --tech-lef $(TECH_LEF_TECH) --png $(STATUS_ECO_DIR)/route.png \
+	    --source "$(STATUS_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
+	@cat $(STATUS_ECO_DIR)/record.txt
+
+# A test change on the hold ECO'd block: the wiring of twelve nets is
+# stripped (short, medium and long ones), and one load pin moves to another
+# net whose driver has the same cell. STATUS_TEST_UPPER=1 also strips a net
+# routed on M6, which the check must refuse.
+STATUS_TEST_DIR   := $(BUILD_DIR)/status_route_test
+STATUS_TEST_UPPER ?=
+
+status-route-test:
+	rm -rf $(STATUS_TEST_DIR)/$(if $(STATUS_TEST_UPPER),upper,main)
+	$(PYTHON) scripts/status_route_test.py --start $(STATUS_START) --tech-lef $(TECH_LEF_TECH) \
+	    --out $(STATUS_TEST_DIR)/$(if $(STATUS_TEST_UPPER),upper,main) $(if $(STATUS_TEST_UPPER),--upper)
+	$(MAKE) --no-print-directory status-route-record STATUS_ECO_DIR=$(STATUS_TEST_DIR)/$(if $(STATUS_TEST_UPPER),upper,main)
+# ---------------------------------------------------------------- end of status route
+
 # ---------------------------------------------------------------- sign-off
 signoff-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
