@@ -35,8 +35,8 @@ puts "status_route: [dict size $changed] changed nets"
 # Every other signal and clock net becomes special, its wire shapes copied
 # one for one into special wires, so that both routers treat it as fixed
 # metal. Marking the nets FIXED or dont_touch does not stop the detailed
-# router from moving them. A clock net keeps its non-default rule, so its
-# wider spacing still applies to the new wires next to it.
+# router from moving them. Clock nets keep their non-default rule, and the
+# record measures the new wires' distance to them.
 set held 0
 set shapes 0
 set iterator [odb::dbWireShapeItr]

@@ -276,3 +276,81 @@ def units(text):
     if not match:
         raise ParseError("DEF has no UNITS")
     return int(match.group(1))
+
+
+# ---------------------------------------------------------------- shapes
+def read_geometry(path, dbu):
+    """Default width of each routing layer and the metal rectangles of each LEF via."""
+    widths, via_rects = {}, {}
+    layer = via = None
+    routing = False
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and via is None and len(words) == 2:
+            layer, routing = words[1], False
+        elif words[0] == "TYPE" and layer is not None and via is None:
+            routing = words[1] == "ROUTING"
+        elif words[0] == "WIDTH" and routing and layer not in widths and len(words) == 2:
+            widths[layer] = round(float(words[1]) * dbu)
+        elif words[0] == "VIA" and len(words) >= 2:
+            via, layer = words[1], None
+            via_rects[via] = []
+        elif words[0] == "LAYER" and via is not None:
+            layer = words[1]
+        elif words[0] == "RECT" and via is not None:
+            via_rects[via].append((layer, *(round(float(value) * dbu) for value in words[1:5])))
+        elif words[0] == "END" and len(words) == 2 and words[1] == via:
+            via = layer = None
+    return widths, via_rects
+
+
+def def_via_rects(text):
+    """Rectangles of the DEF's own vias that are given shape by shape."""
+    rects = {}
+    match = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.S | re.M)
+    for statement in re.split(r";\s*\n", match.group(1) if match else ""):
+        words = statement.split()
+        if words and "RECT" in words:
+            rects[words[1]] = [(layer, int(a), int(b), int(c), int(d)) for layer, a, b, c, d in
+                               re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                          statement)]
+    return rects
+
+
+def element_shapes(element, widths, via_rects, rule_widths):
+    """Metal rectangles of one wiring element. A wire has its rule's width
+    unless tapered, and extends half its width past both ends."""
+    if element[0] == "rect":
+        return [(element[1], *element[3])]
+    if element[0] == "via":
+        if element[1] not in via_rects:
+            raise ParseError(f"no geometry for via {element[1]}")
+        x, y = element[4]
+        return [(layer, x + a, y + b, x + c, y + d) for layer, a, b, c, d in via_rects[element[1]]]
+    if element[0] == "wire":
+        layer = element[1]
+        width = element[2] or (widths[layer] if ("TAPER",) in element[3] else rule_widths.get(layer, widths[layer]))
+        (x1, y1), extension1 = element[5]
+        (x2, y2), extension2 = element[6]
+        half = width // 2
+        low = half if extension1 is None else extension1
+        high = half if extension2 is None else extension2
+        if y1 == y2:
+            return [(layer, min(x1, x2) - low, y1 - half, max(x1, x2) + high, y1 + half)]
+        return [(layer, x1 - half, min(y1, y2) - low, x2 + half, max(y1, y2) + high)]
+    return []
+
+
+def nondefault_rules(text):
+    """Width and spacing by layer of each non-default rule."""
+    rules = {}
+    match = re.search(r"^NONDEFAULTRULES\s+\d+\s*;(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    for statement in re.split(r";\s*\n", match.group(1) if match else ""):
+        words = statement.split()
+        if not words:
+            continue
+        rules[words[1]] = {layer: (int(width), int(spacing)) for layer, width, spacing in
+                           re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)\s+SPACING\s+(\d+)", statement)}
+    return rules

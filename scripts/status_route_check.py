@@ -108,6 +108,40 @@ def main():
     out.append(table("Changed nets, wire length by layer (um)",
                      ["Net", "Pins", *ROUTE_LAYERS, "Total", "Vias", "Before"], rows))
 
+    # ------------------------------------------------------------ clock spacing
+    # Sign-off's routing check holds nets with a non-default rule to the
+    # LEF's spacing only, so the changed nets' distance to the wider spacing
+    # of those nets (the clock roots) is measured here.
+    rules = def_routing.nondefault_rules(final.text)
+    widths, via_rects = def_routing.read_geometry(options.tech_lef, final.dbu)
+    via_rects.update(def_routing.def_via_rects(final.text))
+    ruled = {}
+    for name, net in final.nets.items():
+        if net.rule and name not in changed:
+            if net.rule not in rules:
+                failures.append(f"net {name} names an unknown rule {net.rule}")
+                continue
+            rule_widths = {layer: width for layer, (width, _) in rules[net.rule].items()}
+            for element in final.wiring(net):
+                for shape in def_routing.element_shapes(element, widths, via_rects, rule_widths):
+                    if shape[0] in rules[net.rule]:
+                        ruled.setdefault(shape[0], []).append((shape, rules[net.rule][shape[0]][1], name))
+    closest = None
+    for name in changed:
+        if name not in final.nets:
+            continue
+        for element in final.wiring(final.nets[name]):
+            for shape in def_routing.element_shapes(element, widths, via_rects, {}):
+                for other, spacing, other_name in ruled.get(shape[0], []):
+                    gap_x = max(0, other[1] - shape[3], shape[1] - other[3])
+                    gap_y = max(0, other[2] - shape[4], shape[2] - other[4])
+                    margin = (gap_x ** 2 + gap_y ** 2) ** 0.5 - spacing
+                    if closest is None or margin < closest[0]:
+                        closest = (margin, name, other_name, shape[0], spacing)
+    if closest and closest[0] < 0:
+        failures.append(f"changed net {closest[1]} lies {closest[0] + closest[4]:.0f} nm from {closest[2]} on "
+                        f"{closest[3]}, under its rule's spacing of {closest[4]} nm")
+
     # ------------------------------------------------------------ other nets
     # Every other net, special nets included, keeps exactly its start wiring,
     # compared as segments, patches and vias.
@@ -151,7 +185,9 @@ def main():
             ["Special nets in the final DEF", len(final.special)],
             ["Changed nets", len(changed)],
             ["Nets whose wiring changed beyond the changed nets", len(moved)],
-            ["Nets with other pins than in the patched DEF", len(lost)]]
+            ["Nets with other pins than in the patched DEF", len(lost)],
+            ["Least margin to a non-default rule's spacing (nm)",
+             f"{closest[0]:.0f} ({closest[1]} to {closest[2]}, {closest[3]})" if closest else "no ruled net"]]
     out.append(table("Nets compared with the start DEF", ["Nets", "Count"], rows))
     out.append("Nets moved beyond the changed nets: " + (", ".join(moved[:SHOWN]) or "none") + ".\n")
     out.append("Layers with changed shapes: " + (" ".join(
