@@ -35,16 +35,24 @@ puts "status_route: [dict size $changed] changed nets"
 # Every other signal and clock net becomes special, its wire shapes copied
 # one for one into special wires, so that both routers treat it as fixed
 # metal. Marking the nets FIXED or dont_touch does not stop the detailed
-# router from moving them. Clock nets keep their non-default rule, and the
-# record measures the new wires' distance to them.
+# router from moving them.
+#
+# The router keeps only the LEF's spacing to special wiring, also for a
+# clock net with a non-default rule (24 nm from a clock leaf on M5 where
+# the rule asks for 48). Each such net therefore gets a second copy of its
+# metal, widened by the rule's spacing less the LEF's, which exists only in
+# this session.
 set held 0
 set shapes 0
+set widened 0
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        set rule [$net getNonDefaultRule]
+        set metal {}
         set special_wire [odb::dbSWire_create $net ROUTED]
         $iterator begin $wire
         while {[$iterator next $shape]} {
@@ -54,20 +62,42 @@ foreach net [$block getNets] {
                     set via [$shape getVia]
                 }
                 set box [$via getBBox]
-                odb::dbSBox_create $special_wire $via [expr {[$shape xMin] - [$box xMin]}] \
-                    [expr {[$shape yMin] - [$box yMin]}] NONE
+                set x [expr {[$shape xMin] - [$box xMin]}]
+                set y [expr {[$shape yMin] - [$box yMin]}]
+                odb::dbSBox_create $special_wire $via $x $y NONE
+                foreach via_box [$via getBoxes] {
+                    set layer [$via_box getTechLayer]
+                    if {[$layer getType] eq "ROUTING"} {
+                        lappend metal [list $layer [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                                           [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+                    }
+                }
             } else {
                 odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
                     [$shape xMax] [$shape yMax] NONE
+                lappend metal [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
             incr shapes
         }
         odb::dbWire_destroy $wire
+
+        if {$rule ne "NULL"} {
+            foreach item $metal {
+                lassign $item layer x_min y_min x_max y_max
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule eq "NULL"} continue
+                set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+                if {$extra <= 0} continue
+                odb::dbSBox_create $special_wire $layer [expr {$x_min - $extra}] [expr {$y_min - $extra}] \
+                    [expr {$x_max + $extra}] [expr {$y_max + $extra}] NONE
+                incr widened
+            }
+        }
     }
     $net setSpecial
     incr held
 }
-puts "status_route: $held nets held with $shapes shapes"
+puts "status_route: $held nets held with $shapes shapes, $widened shapes widened for their rule's spacing"
 
 # ---------------------------------------------------------------- route
 set bottom $::env(STATUS_ROUTE_BOTTOM)
@@ -78,17 +108,34 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ---------------------------------------------------------------- result
+# The router's last check also marks the widened copies against their
+# neighbours, all of them held metal. Only a marker that names a changed
+# net is one of this route's.
 set report [open $out/route_drc.rpt]
-set violations [regexp -all -line {violation type} [read $report]]
+set markers 0
+set own 0
+foreach line [split [read $report] "\n"] {
+    if {[string match "*violation type*" $line]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[string match "net:*" $source] && [dict exists $changed [string range $source 4 end]]} {
+                incr own
+                break
+            }
+        }
+    }
+}
 close $report
-if {$violations} {
-    error "status_route: $violations routing violations left, see $out/route_drc.rpt"
+puts "status_route: $markers markers in the router's last check, $own of them on changed nets"
+if {$own} {
+    error "status_route: $own routing violations on changed nets, see $out/route_drc.rpt"
 }
 dict for {name net} $changed {
     if {[$net getWire] eq "NULL"} {
         error "status_route: changed net $name has no wire after routing"
     }
 }
-puts "status_route: [dict size $changed] changed nets routed on $bottom to $top, no violations"
+puts "status_route: [dict size $changed] changed nets routed on $bottom to $top"
 
 write_def $out/routed.def
