@@ -748,7 +748,116 @@ goals are hold at FF of at least 12 ps in both modes, setup at SS of at
 least 38.2 ps (5 ps under the base block's 43.2 ps, run rc_derived) and at
 most 262 cells added (1% of the 26,231 synthesized cells).
 
-11. The 1.25 GHz Grade
+11. Metal-Only Route
+====================
+
+The change of release 2.1 (``STATUS.OVERFLOW``) is made on each grade's
+routed, hold ECO'd block with spare cells that the floorplan placed. Its
+netlist edits reach the route as ``status_eco/patched.def``, in which the
+changed nets have no wiring, with their names in
+``status_eco/changed_nets.txt``. Only metal and via shapes on M1 to M5 may
+change, because the block's sign-off configuration for the change holds
+M6 to M9, their vias and the clock tree of the hold ECO'd block.
+``make status-route`` writes ``status_eco/results/6_final.def``,
+``6_final.gds`` and ``6_final.v``, and ``make status-route-record`` writes
+the record and a map of the changed nets. Both grades use the same scripts,
+with ``GRADE=1250`` for the second.
+
+11.1 Held Wiring
+----------------
+
+An incremental route of the whole database moves neighbouring wires and
+the clock trunks on M6 and M7, whatever their wire type. The changed nets
+are therefore routed in a scratch session of their own, read from the
+patched DEF, in which every other signal and clock net is made a special
+net with its wire shapes copied one for one into special wires. The global
+and detailed routers then see that metal as fixed and route only the
+changed nets, on M2 to M5, with V1 for pin access.
+
+The detailed router keeps only the LEF's spacing to special wiring, also
+for a net with a non-default rule. On the 1.25 GHz test change it laid a
+wire 24 nm from a clock leaf net on M5, whose rule asks for 48 nm. Each
+held net with a rule therefore gets a second copy of its metal, widened by
+the rule's spacing less the LEF's, which exists only in the scratch
+session. The router's last check marks these copies against their
+neighbours (about 700 markers on either grade), so the route fails only on
+a marker that names a changed net.
+
+The changed nets' wiring is then copied as text from the scratch DEF into
+the patched DEF, together with any via that the router defined for them,
+and the patched DEF is not rewritten otherwise. The GDS is streamed with
+the flow's own stream-out from the results folder, because its technology
+file finds the LEFs relative to the DEF's folder. The netlist is written
+from the final DEF without fill, decap and tap cells, as the flow's final
+netlist is.
+
+11.2 Check
+----------
+
+The final DEF, which sign-off reads, is compared with the hold ECO'd DEF
+net by net. Each net's wiring is read as a set of segments, patches and
+vias, so that a writer's order or formatting does not count as a change.
+The step fails and removes the DEF when any of the rules below is broken.
+
+.. table:: Rules of the metal-only route
+
+   ===================================================  ==========================================
+   Rule                                                 Checked against
+   ===================================================  ==========================================
+   Every changed net is unrouted in the patched DEF     Patched DEF
+   Every changed net is routed, wires on M2 to M5 and   Final DEF
+   vias on V1 to V4 only
+   No other net, special nets included, has other       Hold ECO'd DEF
+   wiring than at the start
+   Shapes change on M1 to M5 and V1 to V4 only          Hold ECO'd DEF
+   Every net keeps the patched DEF's pins, and the DEF  Patched DEF
+   outside its nets and vias is the patched DEF's
+   No changed net lies closer to a net with a           Final DEF
+   non-default rule than that rule's spacing
+   ===================================================  ==========================================
+
+Note that a changed net which used M6 or M7 at the start loses those
+shapes, so such a net fails the layer rule. The new logic must then take
+its signal from a net routed on M5 or below, or from a spare buffer.
+
+11.3 Test Change
+----------------
+
+The scripts were brought up on a test change of the 2.0 hold ECO'd block
+of each grade (``make status-route-test``). The wiring of twelve nets is
+stripped: seven short nets on M2 and M3, two of 15 to 40 um that reach M5,
+the longest net routed on M5 or below, and two nets of one connectivity
+edit, in which a load pin moves to another net whose driver has the same
+cell. The table below gives the result (run status_route_test).
+
+.. table:: Test change by grade
+
+   =========================================  ==========  ==========
+   Figure                                     1.0 GHz     1.25 GHz
+   =========================================  ==========  ==========
+   Nets held in the scratch session           37,746      38,964
+   Held shapes (widened for a rule)           775,000     789,461
+                                              (1,032)     (1,160)
+   Changed nets, wire length (um)             162.8       171.4
+   Global and detailed route, wall (s)        4.1         3.9
+   Markers on changed nets                    0           0
+   Nets moved beyond the changed nets         0           0
+   Layers with changed shapes                 M1 to M5,   M1 to M5,
+                                              V1 to V4    V1 to V4
+   =========================================  ==========  ==========
+
+The figure below shows the 1.0 GHz test change. Each changed net is drawn
+in its layers' colors inside a white frame, on the block's cells (grey)
+and macros (blue). The long net on the right runs on M5 beside the east
+macros.
+
+.. figure:: images/status_route.png
+   :width: 100%
+
+   Changed nets of the test change on the 1.0 GHz block (M2 blue, M3
+   green, M4 yellow, M5 red).
+
+12. The 1.25 GHz Grade
 ======================
 
 ``make GRADE=1250`` builds the grade in build/grade_1250 from the same RTL,

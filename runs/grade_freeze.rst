@@ -80,7 +80,7 @@ of 22 ps took 5,010 hold cells after the tree instead of 2,668, could not
 reach its margin and left 3.7 ps routed. Repairing hold once more on the
 guides' estimate took 225 cells and left 12.1 ps at global route and
 11.2 ps routed, and the grade keeps it (Piautos-CCE Implementation Flow,
-section 11).
+section 12).
 
 5. Sign-off of the Base Blocks
 ==============================
