@@ -47,6 +47,7 @@ this folder under the run's name.
    grade_freeze     decec4d  sign-off PASS, 1.25    +41.1   0        +12.1       8 gcells    0    5,638       grade_freeze.rst
    release_2.0      dafe7a1  sign-off PASS, 1.0     +50.5   0        +12.1       16 gcells   0    5,515       release_2.0.rst
    release_2.0      dafe7a1  sign-off PASS, 1.25    +41.1   0        +12.1       8 gcells    0    5,638       release_2.0.rst
+   status_route     2f8fef6  sign-off (partial)     --      --       --          --          0    5,515       status_route_test.rst
    ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
@@ -56,6 +57,9 @@ Overflow is the global route's, counted in gcells over their adjusted
 capacity, all of which the detailed router cleared. The ECO routes
 incrementally on the base layout and has no overflow figure of its own, so
 the rows of ECO'd blocks give the base layout's.
+The status_route row is the metal-only route of a test change on the
+1.0 GHz block, judged by sign-off's placement, routing and frozen checks
+only, so it has no timing figures.
 Area is the
 standard-cell area after routing (at synthesis for synth_lanes, after the
 clock tree for clock_gating).
