@@ -124,8 +124,9 @@ its ends. Sign-off counts the changes by net.
 
 The scratch session's gate on router markers was not seen to fail on a
 real marker. Two planted inputs, held M2 metal over the output pin of a
-changed net's driver, stopped the router with DRT-0073 (no access point)
-before any marker, and a route limited to M2 stopped global route
-(GRT-0229). Both fail the step. Timing of the changed nets, the GDS against
-the DEF and the whole sign-off were not run on the test change, since its
-netlist edit is not a function.
+changed net's driver, stopped the detailed router with an error (no access
+point to the pin) before any marker, and a route limited to M2 stopped
+global route with an error (no layer for vertical edges). Both fail the
+step. Timing of the changed nets, the GDS against the DEF and the whole
+sign-off were not run on the test change, since its netlist edit is not a
+function.
