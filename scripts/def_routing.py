@@ -230,23 +230,22 @@ def _path_elements(words, layers, via_layers, special):
 
 def net_elements(net, layers, via_layers):
     """Counter of a net's wiring elements, independent of how it was written."""
-    special = False
     elements = []
     for kind, words in net.wiring:
         if kind in ("RECT", "POLYGON", "VIA"):
             elements.append(("special_" + kind.lower(), tuple(words)))
             continue
-        special = bool(words) and len(words) > 1 and re.fullmatch(r"-?\d+", words[1]) is not None
+        if kind == "SHIELD":
+            words = words[1:]
         if not words:
             continue
-        if words[0] in ("+",):
+        if words[0] == "+":
             raise ParseError(f"net {net.name}: wiring starts with '+'")
+        special = len(words) > 1 and re.fullmatch(r"-?\d+", words[1]) is not None
         start = 0
         for index in range(len(words) + 1):
             if index == len(words) or words[index] == "NEW":
                 path = words[start:index]
-                if kind in ("SHIELD",):
-                    path = path[1:] if start == 0 else path
                 if path:
                     elements += _path_elements(path, layers, via_layers, special)
                 start = index + 1
