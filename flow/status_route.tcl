@@ -29,6 +29,7 @@ foreach name [split [read $list_file] "\n"] {
     }
     dict set changed [$net getName] $net
 }
+close $list_file
 puts "status_route: [dict size $changed] changed nets"
 
 # ---------------------------------------------------------------- held nets
@@ -111,6 +112,10 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # The router's last check also marks the widened copies against their
 # neighbours, all of them held metal. Only a marker that names a changed
 # net is one of this route's.
+set plain_names [dict create]
+foreach name [dict keys $changed] {
+    dict set plain_names [string map {"\\" ""} $name] 1
+}
 set report [open $out/route_drc.rpt]
 set markers 0
 set own 0
@@ -118,8 +123,9 @@ foreach line [split [read $report] "\n"] {
     if {[string match "*violation type*" $line]} {
         incr markers
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
-            if {[string match "net:*" $source] && [dict exists $changed [string range $source 4 end]]} {
+        foreach source [split [string trim $sources] " "] {
+            set source_name [string map {"\\" ""} [string range $source 4 end]]
+            if {[string match "net:*" $source] && [dict exists $plain_names $source_name]} {
                 incr own
                 break
             }
