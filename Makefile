@@ -328,18 +328,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco: $(ECO_RESULTS)/6_final.gds
 
 # The block handed over, and the one that the pictures, records and final
-# checks read: the ECO'd block where the grade has a hold ECO.
-GRADE_ECO_1000 := yes
-GRADE_ECO_1250 := yes
-GRADE_ECO      := $(GRADE_ECO_$(GRADE))
-ifeq ($(GRADE_ECO),yes)
-FINAL_RESULTS := $(ECO_RESULTS)
-FINAL_CONFIG  := $(CONFIG)_eco
-else
-FINAL_RESULTS := $(RESULTS)
-FINAL_CONFIG  := $(CONFIG)
-endif
-FINAL_SIGNOFF := $(BUILD_DIR)/signoff/$(FINAL_CONFIG)
+# checks read: from release 2.1 the block after the metal-only status
+# change, which starts from the hold ECO'd block.
+STATUS_ECO_DIR := $(BUILD_DIR)/status_eco
+STATUS_RESULTS := $(STATUS_ECO_DIR)/results
+FINAL_RESULTS  := $(STATUS_RESULTS)
+FINAL_CONFIG   := $(CONFIG)_status_eco
+FINAL_SIGNOFF  := $(BUILD_DIR)/signoff/$(FINAL_CONFIG)
 
 # The run record's tables: every endpoint that the ECO took, timed before
 # and after in each mode, the cells by type and unit, and the nets rerouted.
@@ -440,6 +435,16 @@ rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(ECO_RCX_DIR) \
 	    --table rcx/layer_rc.tcl --record $(ECO_RCX_DIR)/correlation.rst
 
+# The block after the metal-only change, the same way.
+STATUS_RCX_DIR := $(STATUS_ECO_DIR)/rcx
+
+.PHONY: rc-correlation-status
+rc-correlation-status: $(STATUS_RESULTS)/6_final.gds
+	$(call extract_routed,$(STATUS_RESULTS),$(STATUS_RCX_DIR))
+	$(PYTHON) rcx/correlate.py --def $(STATUS_RESULTS)/6_final.def --spef $(STATUS_RCX_DIR)/$(TOP).spef \
+	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(STATUS_RCX_DIR) \
+	    --table rcx/layer_rc.tcl --record $(STATUS_RCX_DIR)/correlation.rst
+
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of the routed
 # block, gathered in build/handoff and checked against the routed layout.
@@ -449,7 +454,7 @@ rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
 HANDOFF_DIR        := $(BUILD_DIR)/handoff
 HANDOFF_WORK       := $(BUILD_DIR)/handoff_work
 HANDOFF_RESULTS    ?= $(FINAL_RESULTS)
-HANDOFF_EXTRACTION ?= $(if $(filter yes,$(GRADE_ECO)),$(ECO_RCX_DIR),$(RCX_DIR))/$(TOP).spef
+HANDOFF_EXTRACTION ?= $(STATUS_RCX_DIR)/$(TOP).spef
 
 .PHONY: handoff check-views
 
@@ -484,7 +489,7 @@ define handoff_constraints
 	    || { tail -20 readback_$(1).log; exit 1; }
 endef
 
-handoff: $(if $(filter yes,$(GRADE_ECO)),rc-correlation-eco,rc-correlation)
+handoff: rc-correlation-status
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
@@ -534,18 +539,23 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_place.def
 
 check-floorplan-final: $(FINAL_RESULTS)/6_final.gds
-	$(FLOORPLAN_CHECK) --def $(FINAL_RESULTS)/6_final.def
+	$(FLOORPLAN_CHECK) --def $(FINAL_RESULTS)/6_final.def --taken $(STATUS_ECO_DIR)/mapping.tsv
 
 scan-shift: $(PLACED_NETLIST)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains $(REPORTS)/scan_chains.txt \
 	    --work $(BUILD_DIR)/scan_shift --simulate '$(CHECK_SIM)'
 
-scan-shift-final: $(FINAL_RESULTS)/6_final.gds
+scan-shift-final: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt \
 	    --work $(BUILD_DIR)/scan_shift_final --simulate '$(CHECK_SIM)'
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(RTL_FILES) --work $(BUILD_DIR)/reset_xcheck --simulate '$(CHECK_SIM)'
+
+# The same on the patched copy, the RTL of the block handed over
+.PHONY: reset-xcheck-status
+reset-xcheck-status: $(STATUS_DESIGNS)
+	$(PYTHON) scripts/reset_xcheck.py --rtl $(STATUS_RTL) --work $(BUILD_DIR)/reset_xcheck_status --simulate '$(CHECK_SIM)'
 
 # ---------------------------------------------------------------- spare cells
 # Spare cell clusters are placed with the scan stitch after the first global
@@ -630,16 +640,15 @@ status-src: $(STATUS_DESIGNS)
 # The copy synthesized as the block is, for the status ECO's reference
 # netlist, and once more with only the spare cells' gate masters, which
 # gives the new registers' fan-in cones in cells that the spares hold.
-STATUS_ECO_DIR  := $(BUILD_DIR)/status_eco
 STATUS_RTL       = $(sort $(wildcard $(STATUS_SRC)/rtl/*.sv))
 
-$(STATUS_ECO_DIR)/synth/$(TOP).v: RTL_FILES = $(STATUS_RTL)
+$(STATUS_ECO_DIR)/synth/$(TOP).v: private RTL_FILES = $(STATUS_RTL)
 $(STATUS_ECO_DIR)/synth/$(TOP).v: $(STATUS_DESIGNS) $(BUILD_DIR)/tech/tech.mk tools/synth.tcl tools/tools.mk $(GRADE_SDC)
 	$(call synthesize,$(STATUS_ECO_DIR)/synth,$(RESIDUAL_LANES))
 
-$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: RTL_FILES = $(STATUS_RTL)
-$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: TECH_SYNTH_DONT_USE = $(shell cat $(STATUS_ECO_DIR)/spare_dont_use.txt)
-$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: FLOW_SDC = constraints/shift$(GRADE_SUFFIX).sdc
+$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: private RTL_FILES = $(STATUS_RTL)
+$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: private TECH_SYNTH_DONT_USE = $(shell cat $(STATUS_ECO_DIR)/spare_dont_use.txt)
+$(STATUS_ECO_DIR)/spare_synth/$(TOP).v: private FLOW_SDC = constraints/shift$(GRADE_SUFFIX).sdc
 $(STATUS_ECO_DIR)/spare_synth/$(TOP).v: $(STATUS_ECO_DIR)/spare_dont_use.txt $(STATUS_DESIGNS) tools/synth.tcl tools/tools.mk
 	$(call synthesize,$(STATUS_ECO_DIR)/spare_synth,$(RESIDUAL_LANES))
 
@@ -670,7 +679,6 @@ STATUS_START        ?= $(ECO_RESULTS)/6_final.def
 STATUS_PATCHED      := $(STATUS_ECO_DIR)/patched.def
 STATUS_CHANGED      := $(STATUS_ECO_DIR)/changed_nets.txt
 STATUS_ROUTE_DIR    := $(STATUS_ECO_DIR)/route
-STATUS_RESULTS      := $(STATUS_ECO_DIR)/results
 STATUS_ROUTE_BOTTOM := M2
 STATUS_ROUTE_TOP    := M5
 STATUS_CHECK         = $(PYTHON) scripts/status_route_check.py --start $(STATUS_START) --patched $(STATUS_PATCHED) \
@@ -753,19 +761,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-grade GRADE=1000
 	$(MAKE) --no-print-directory signoff-grade GRADE=1250
 
-# The whole sign-off of the grade's routed block and, where the grade has
-# one, of the block after its hold ECO, one after the other at the release
-# bars, which allow nothing open. Then the project's own checks on the
-# block handed over, its hand-off views and the records.
-signoff-grade: $(FINAL_RESULTS)/6_final.gds
+# The whole sign-off of the grade's routed block, of the block after its
+# hold ECO and of the block after the metal-only status change, one after
+# the other at the release bars, which allow nothing open. Then the
+# project's own checks on the block handed over, its hand-off views and
+# the records.
+signoff-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
 	signoff run signoff/$(CONFIG).toml --release --out $(BUILD_DIR)/signoff/$(CONFIG)
-ifeq ($(GRADE_ECO),yes)
+	signoff run signoff/$(CONFIG)_eco.toml --release --out $(BUILD_DIR)/signoff/$(CONFIG)_eco
 	signoff run signoff/$(FINAL_CONFIG).toml --release --out $(FINAL_SIGNOFF)
-	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation rc-correlation-eco \
-	    handoff records
-else
-	$(MAKE) --no-print-directory scan-shift-final reset-xcheck check-floorplan-final rc-correlation handoff records
-endif
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck-status check-floorplan-final rc-correlation \
+	    rc-correlation-eco status-route-record handoff records
 
 # A sign-off run of every configuration that renews runs/signoff.csv, after
 # a change that moves the main figures. A release run compares with the
@@ -774,18 +780,17 @@ signoff-record:
 	$(MAKE) --no-print-directory signoff-record-grade GRADE=1000
 	$(MAKE) --no-print-directory signoff-record-grade GRADE=1250
 
-signoff-record-grade: $(FINAL_RESULTS)/6_final.gds
+signoff-record-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
 	signoff run signoff/$(CONFIG).toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)
-ifeq ($(GRADE_ECO),yes)
+	signoff run signoff/$(CONFIG)_eco.toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)_eco
 	signoff run signoff/$(FINAL_CONFIG).toml --record --out $(FINAL_SIGNOFF)
-endif
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, and the first failure fails the whole.
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset ci-grade
+ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset ci-grade ci-status
 
 ci-model:
 	$(MAKE) --no-print-directory test-model
@@ -817,6 +822,11 @@ ci-grade:
 	signoff run signoff/piautos_cce_1250.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_1250
 	$(MAKE) --no-print-directory GRADE=1250 place
 	$(MAKE) --no-print-directory GRADE=1250 early check-floorplan
+
+# The patched copy of the sources: its bench through its design description
+# at the 1.0 GHz grade.
+ci-status: $(STATUS_DESIGNS)
+	signoff run signoff/piautos_cce_status_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_status
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha \

@@ -109,20 +109,22 @@ diff -ru a/rtl/cce_cfg_cdc.sv b/rtl/cce_cfg_cdc.sv
      assign status_busy = status_core_busy | cfg_dirty | cfg_pending | cfg_finished | (status_wait != 2'd0);
  
      // ========================================================================
-@@ -314,6 +326,28 @@
+@@ -314,6 +326,30 @@
          end
      end
  
 +    // Overflow (from release 2.1): the event waits in a pending flop until the
 +    // next status word is sent, which copies it into the word's held bit; an
-+    // event in the cycle of a send goes into that word. Like the drop
-+    // flag, the pending event is cleared while the link is down, so a core
-+    // reset clears an event not yet sent, and an event while the link is down
-+    // after either reset is lost.
++    // event in the cycle of a send goes into that word. A core reset clears
++    // an event not yet sent. While the link is down the request and its
++    // acknowledge are both held clear, so a send falls in every cycle and an
++    // event then is lost, as for the drop flag. The flop takes the core reset
++    // alone, which keeps its cone off the APB reset's synchronizer: that net
++    // is routed above M5 and cannot gain a load in a metal-only change.
 +    logic overflow_pending;
 +
 +    always_ff @(posedge clk) begin
-+        if (!core_link_up)
++        if (!rst_n)
 +            overflow_pending <= 1'b0;
 +        else if (status_send)
 +            overflow_pending <= 1'b0;

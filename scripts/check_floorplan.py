@@ -450,7 +450,7 @@ def trace_clock(netlist, net):
     return None, buffers, gates
 
 
-def check_spares(report, design, lef, netlist, chains, table):
+def check_spares(report, design, lef, netlist, chains, table, taken):
     clusters, strays = spare_clusters(design, table)
     routed = any(design["net_layers"].values())
 
@@ -511,7 +511,7 @@ def check_spares(report, design, lef, netlist, chains, table):
         if tie is None or driver is None or driver[1] != tie:
             untied.append(f"{tie_net} not driven by its tie cell")
         for role, name in members.items():
-            if role == "tie":
+            if role == "tie" or name in taken:
                 continue
             flop = netlist.is_flop(name)
             for pin, info in lef[netlist.master(name)]["pins"].items():
@@ -530,6 +530,12 @@ def check_spares(report, design, lef, netlist, chains, table):
                                  not (load[0] == "port" and load[1].startswith("scan_out"))]
                     if loads:
                         loaded.append(f"{name} {pin} drives {len(loads)}")
+    # Spares that a metal-only change wired, which must exist as spares
+    if taken:
+        spares = {name for members in clusters.values() for name in members.values()}
+        missing = sorted(set(taken) - spares)
+        report.add("spares.taken", not missing, f"{len(taken) - len(missing)} of {len(taken)}",
+                   "; ".join(missing[:3]) or "taken by the metal-only change and left out of the tie and output rules")
     report.add("spares.ties", not untied, f"{len(untied)} untied",
                "; ".join(untied[:3]) or "every gate input and flop D on its cluster's tie net")
     report.add("spares.outputs", not loaded, f"{len(loaded)} loaded",
@@ -599,6 +605,7 @@ def main():
                         default=Path("build/flow/reports/asap7/piautos_cce/base/scan_chains.txt"))
     parser.add_argument("--spares", type=Path, default=Path("flow/spare_cells.txt"),
                         help="spare cell regions and cluster contents")
+    parser.add_argument("--taken", type=Path, help="mapping of a metal-only change: the spares it wired")
     options = parser.parse_args()
 
     def body(report):
@@ -622,7 +629,13 @@ def main():
         check_pins(report, design)
         netlist = layout_db.netlist_from_def(design, lef)
         chains = check_scan(report, design, lef, options.chains, netlist)
-        check_spares(report, design, lef, netlist, chains, read_spare_table(options.spares))
+        taken = []
+        if options.taken:
+            rows = options.taken.read_text().splitlines()
+            if not rows or rows[0].split("\t")[:3] != ["copy_cell", "master", "spare"]:
+                raise layout_db.ParseError(f"{options.taken} is not a spare mapping")
+            taken = [row.split("\t")[2] for row in rows[1:] if row.strip()]
+        check_spares(report, design, lef, netlist, chains, read_spare_table(options.spares), taken)
         check_layers(report, design, settings)
 
     check_report.run(check_report.Report("floorplan"), body)

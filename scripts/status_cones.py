@@ -13,7 +13,7 @@ import sys
 
 SPARE = re.compile(r"^spare_([a-z]+)(\d+)_(ff|nand2|nor2|inv|buf|aoi22|oai22|xor2|ao22)(\d+)$")
 SPARE_TIE_NET = re.compile(r"^spare_([a-z]+)(\d+)_tie_lo$")
-FLOP_PREFIXES = ("DFF", "SDF", "ASYNC_DFF", "DHL", "DLL")
+FLOP_PREFIXES = ("DFF", "SDF", "ASYNC_DFF")
 APB_REGIONS = ("apb",)
 INVERTER_PENALTY = 3000
 CONTEXT = [""]
@@ -482,9 +482,17 @@ def write_patched(layout, moves, path):
             changed.add(old)
         pins.setdefault(net, []).append((instance, pin))
         changed.add(net)
+    held = []
     for net in changed:
         if not any(instance != "PIN" for instance, _ in pins[net]):
             raise Failure(f"net {net} would be left with no cell pin")
+        if net in layout.net_span:
+            start, end = layout.net_span[net]
+            upper = sorted(set(re.findall(r"\b(M[6-9])\b", "".join(layout.lines[start:end + 1]))))
+            if upper:
+                held.append(f"{net} ({' '.join(upper)})")
+    if held:
+        raise Failure(f"{len(held)} nets would be routed again, but hold wiring above M5: {', '.join(sorted(held))}")
     out = []
     skip = {}
     for net in changed:
