@@ -613,6 +613,16 @@ $(STATUS_DESIGNS) &: $(STATUS_DIR)/src.sha
 
 status-src: $(STATUS_DESIGNS)
 
+# ---------------------------------------------------------------- status change, bench and model
+# The release 2.1 model is tested on the patched copy, so the model tests
+# need the copy first. The bench of the copy runs at both grades.
+.PHONY: status-bench
+test-model: status-src
+
+status-bench: status-src
+	signoff run signoff/piautos_cce_status_eco.toml --only lock,design,bench --out build/signoff/status_bench_1000
+	signoff run signoff/piautos_cce_1250_status_eco.toml --only lock,design,bench --out build/signoff/status_bench_1250
+
 # ---------------------------------------------------------------- sign-off
 signoff-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
