@@ -56,6 +56,13 @@ them (scripts/check_views.py).
 The outline is 246.240 x 125.280 um, fixed at RTL freeze. The figures in
 this document come from the run recorded in runs/ and named in the README.
 
+From release 2.1, ``STATUS`` bit 3 (``OVERFLOW``) tells software that a
+tile went out uncompressed because of the size bound while its own
+``FORCE_RAW`` was clear (Piautos-CCE Interface, section 4). It is cleared by
+writing 1 to bit 3, so software that clears ``MALFORMED`` by writing all
+ones to ``STATUS`` clears ``OVERFLOW`` with it, and must write 0x4 to clear
+``MALFORMED`` alone. Release 2.0 reads the bit as 0.
+
 2. Pins
 =======
 

@@ -108,7 +108,8 @@ written, except on ``TABLE_ROW``.
    Offset  Name             Access  Reset         Fields
    ======  ===============  ======  ============  ==============================================
    0x000   ``CTRL``         RW      0x0000_0000   [0] ENABLE, [1] FORCE_RAW
-   0x004   ``STATUS``       RO/W1C  0x0000_0000   [0] CORE_ENABLED, [1] BUSY, [2] MALFORMED (W1C)
+   0x004   ``STATUS``       RO/W1C  0x0000_0000   [0] CORE_ENABLED, [1] BUSY, [2] MALFORMED (W1C),
+                                                  [3] OVERFLOW (W1C, from release 2.1)
    0x008   ``ESCAPE``       RW      0x0000_08FF   [7:0] PREFIX, [11:8] LENGTH (1 to 8)
    0x00C   ``TABLE_ROW``    RW      0x0000_0000   [5:0] ROW; a write commits the holding register
    0x020   ``TABLE_DATA0``  RW      0x0000_0000   Holding register bits [31:0]
@@ -125,6 +126,18 @@ transfer it stays set until two status words have come back from the core,
 so ``STATUS.CORE_ENABLED`` is current once ``STATUS.BUSY`` reads 0.
 ``STATUS.MALFORMED`` is sticky and cleared by writing 1 to bit 2.
 
+``STATUS.OVERFLOW`` exists from release 2.1, and release 2.0 reads bit 3
+as 0. It is set when the size bound of the Piautos-CCE Encoder
+Specification, section 4.8, sends a well-formed tile uncompressed while the
+tile's own FORCE_RAW, sampled with its beat 0, is clear. A tile sent
+uncompressed by its own FORCE_RAW, a coded tile and a dropped tile never set
+it. The bound is not the coded size, and the specification's section 4.9
+gives a tile that sets the bit although it would have fitted. At the
+clocks of the specification's section 10 the bit is set within 100 ns of
+the tile's last beat, and once ``STATUS.BUSY`` reads 0 after a tile it
+shows that tile. It is sticky and cleared by writing 1 to
+bit 3.
+
 A write to ``ESCAPE`` whose resulting LENGTH is 0 or above 8 ends with
 ``apb_pslverr`` and changes nothing.
 
@@ -132,7 +145,9 @@ Every transfer ends in its first access cycle, except a write to
 ``TABLE_ROW`` that passes rules 1 and 2 below, which holds ``apb_pready``
 low until the core has answered (about three wait states), and the first
 transfer after an APB reset whose setup phase fell while the slave was
-still in reset (up to two wait states).
+still in reset (up to two wait states). The slave answers at the
+``apb_clk`` edge before the transfer ends. A read returns the register as
+it stood before that edge, and a write takes effect at it.
 
 4.1 Table row commit
 --------------------
@@ -172,11 +187,15 @@ resource.
    core's status returns                                beat 0 by the time the request arrives, else written.
    ``CTRL`` or ``ESCAPE`` written with tiles in flight  Tiles already started keep the settings sampled with their
                                                         beat 0. The first tile whose beat 0 the core accepts after
-                                                        it has taken the change uses the new setting.
+                                                        it has taken the change uses the new setting. A tile sets
+                                                        ``STATUS.OVERFLOW`` by the FORCE_RAW of its own beat 0,
+                                                        whatever ``CTRL.FORCE_RAW`` holds at its size decision.
    ``CTRL.ENABLE`` cleared during a tile's scan         That tile is accepted to its end and written back. No
                                                         further beat 0 is accepted.
    Two register writes in a row                         Both take effect in order. The core takes the last value
                                                         within 12 ``apb_clk`` cycles after the last write.
+   ``STATUS.OVERFLOW`` set in the ``apb_clk`` cycle in  The bit stays set. A set before the write's edge is
+   which a write clears it                              cleared, and one after it sets the bit again.
    ``rst_n`` asserted with traffic on every port        ``frag_ready`` and ``wb_valid`` fall with ``rst_n``. No
                                                         beat or word is exchanged while ``rst_n`` is low, and
                                                         ``wb_valid`` stays low after release until a new tile
@@ -187,12 +206,21 @@ resource.
                                                         PSLVERR. After release the core is disabled until the
                                                         configuration is sent again, within 12 ``apb_clk``
                                                         cycles after both resets are released.
+                                                        ``STATUS.OVERFLOW`` stays set for a lost tile whose
+                                                        event was sent before the reset, as it is 100 ns after
+                                                        the tile's last beat. An event still in the core is
+                                                        cleared and never sets the bit.
    ``apb_rst_n`` asserted with traffic on every port    ``apb_pready`` falls with ``apb_rst_n`` and no transfer
                                                         ends until after release. The registers take their reset
                                                         values. Tiles in flight are finished under their own
                                                         settings. No new tile is accepted once the core has the
-                                                        reset values.
+                                                        reset values. ``STATUS.OVERFLOW`` reads 0. An event in
+                                                        the core at the reset, or of a tile whose last beat is
+                                                        accepted during the reset or up to about 12 ``clk``
+                                                        cycles after release, while the status link is still
+                                                        down, is lost.
    Access in the first cycle after a reset ends         Served normally: a beat may be accepted, or an APB
                                                         transfer end, in the first cycle in which ``frag_ready``
-                                                        or ``apb_pready`` is high again.
+                                                        or ``apb_pready`` is high again. A ``STATUS`` read then
+                                                        shows ``OVERFLOW`` as the reset left it.
    ===================================================  ==========================================================

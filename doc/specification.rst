@@ -262,6 +262,34 @@ write of a coded tile meets the drain of the one before. The decision is
 made from the scan's figures before the first pair reaches the packer, so
 both kinds of tile take one encode pass.
 
+4.9 Size overflow flag
+----------------------
+
+From release 2.1, ``STATUS.OVERFLOW`` (bit 3) records that the bound of
+section 4.8 sent a tile uncompressed. It is set by a well-formed tile whose
+F x b exceeds 14,544 while its own ``FORCE_RAW``, sampled with its beat 0
+(section 5), is clear. A tile sent uncompressed by its own ``FORCE_RAW``, a
+coded tile and a malformed tile never set it. The flag is sticky and is
+cleared by writing 1 to bit 3 (Piautos-CCE Interface, section 4). A set in
+the same ``apb_clk`` cycle as the clearing write wins, as for
+``MALFORMED``.
+
+The flag reports the bound, not the coded size. The bound takes 12 bits for
+every code, so a tile with shorter codes can set the flag although its coded
+stream would have fitted. A tile of 512 fragments at 29 bits, for example,
+gives 14,848 and goes out uncompressed, while with one-bit codes its coded
+stream would take 15,024 bits (59 words).
+
+Tile control writes the raw decision into the tile's slot one cycle after
+the descriptor check (section 8). A decision-valid flop follows the check by
+one cycle, and the event is that flop with the slot's decision and the
+check's own ``FORCE_RAW`` clear, six cycles after the tile's last beat is
+accepted. The slot's held decision (``tile_raw``) stays set for every later
+tile of the slot until a coded tile replaces it, and the core's current mode
+(``cfg_force_raw``) changes as soon as the core takes a register write, so
+neither can give the event. The event reaches ``apb_clk`` in the status word
+(section 10).
+
 5. Per-tile settings
 ====================
 
@@ -677,14 +705,40 @@ with the rest of the domain, before it reaches a macro or the other domain.
                         release. The APB registers and the macro contents are kept. A table commit in
                         progress ends with PSLVERR. The core's configuration resets to disabled, and
                         the APB side sends the whole configuration again once the core is out of reset.
+                        An overflow event not yet sent is cleared, and ``STATUS.OVERFLOW`` keeps a set
+                        from an event sent before the reset, although the reset drops that tile.
    ``apb_rst_n`` alone  The registers return to their reset values (encoder disabled) and ``apb_pready``
                         stays low until release. The core finishes the tiles in flight under their own
-                        settings and then stops taking tiles.
+                        settings and then stops taking tiles. ``STATUS.OVERFLOW`` is cleared, and an
+                        overflow event in the core at the reset, or taken before the status link is up
+                        again, is lost.
    ===================  ===============================================================================
 
 Both ends of every handshake in ``cce_cfg_cdc`` are held clear while either
 reset is asserted, and start again only when both domains are out of reset,
 so a reset of one side can neither create nor lose a transfer.
+
+The status word carries the core's enable, its busy flag and the drop flag,
+and from release 2.1 the overflow event. The core keeps a drop or an
+overflow event in a pending flop until the next word is sent and copies it
+into the word's held bits, which stay stable until the word is
+acknowledged. The APB side turns each received bit into a one-cycle set
+pulse of its sticky bit. A word is sent every round trip of about three
+``apb_clk`` and three ``clk`` cycles, so ``STATUS.OVERFLOW`` is set about
+30 ns after the tile's last beat, and within 100 ns at the clocks of
+section 10. Once ``STATUS.BUSY`` reads 0 after a tile, ``OVERFLOW`` shows
+that tile.
+
+The status flags are events, not transfers, and a reset can lose them. The
+core clears its pending flops while the status link is down, which is while
+either reset is asserted and until 16 ``clk`` cycles after both are
+released in the core (about 18 cycles after ``apb_rst_n`` rises). An event
+that falls in that time is lost. After a core reset no tile reaches its
+size decision before the link is up, because the core's copy of the
+configuration stays disabled until the APB side sends it again. After an
+APB reset a tile that was part-way in finishes, and its event is lost if
+its last beat is accepted during the reset or up to about 12 cycles after
+release.
 
 11. Floorplan
 =============
