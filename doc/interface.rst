@@ -207,9 +207,9 @@ resource.
                                                         configuration is sent again, within 12 ``apb_clk``
                                                         cycles after both resets are released.
                                                         ``STATUS.OVERFLOW`` stays set for a lost tile whose
-                                                        event was sent before the reset, as it is 100 ns after
-                                                        the tile's last beat. An event still in the core is
-                                                        cleared and never sets the bit.
+                                                        event was sent before the reset, which it is 100 ns
+                                                        after the tile's last beat. An event still in the core
+                                                        is cleared and never sets the bit.
    ``apb_rst_n`` asserted with traffic on every port    ``apb_pready`` falls with ``apb_rst_n`` and no transfer
                                                         ends until after release. The registers take their reset
                                                         values. Tiles in flight are finished under their own
