@@ -212,7 +212,96 @@ records and the RTL, and the specification carries its fix.
      - The grade's sign-off ``sdc`` check against the locked shares, and
        the budgets by grade in the Piautos-CCE Integration Notes, section 4.
 
-3. Notes
+3. Review of the Spare Cells and the Metal-Only Change
+======================================================
+
+The plan for the spare cells and the metal-only status change was reviewed
+before its design work by a reader with only the requirements, the plan and
+the released design's records, RTL and sign-off configurations. Each
+finding below was checked against the RTL and the release records, and the
+plan and the specification carry its fix.
+
+.. list-table:: Findings on the spare cells and the metal-only change
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The clock nets are routed on M6 and M7 only. The hold ECO of release
+       1.1 rerouted on the routed database and moved eight nets that it
+       never touched, a clock leaf and a scan enable net among them. An ECO
+       routed that way moves clock wiring on M6 and M7, which the frozen
+       check of those layers fails.
+     - High
+     - Only the changed nets are routed, on M2 to M5, in a scratch session
+       read from the DEF in which every other net is held as special
+       wiring, and their wiring is joined into the patched DEF. The ECO's
+       route check counts the nets moved beyond the changed ones, which
+       must be none, and the cone mapping refuses to tap a net that holds
+       wiring above M5.
+     - The frozen check of both status ECO configurations with M6 to M9 and
+       V5 to V8 held, and the count of moved nets in run status_eco (none
+       at either grade).
+   * - S2
+     - ``check_valid`` is high for one cycle and ``tile_raw[check_slot]``
+       shows the decision only in the next. ``tile_raw`` is a level held per
+       slot, so a bit taken from it sets again after every clearing write
+       while tiles of that slot overflow. ``cfg_force_raw`` changes as soon
+       as the core takes a register write, so it is not the tile's own
+       FORCE_RAW.
+     - Medium
+     - A decision-valid flop follows ``check_valid`` by one cycle, and the
+       event is that flop with the slot's decision and the tile's own
+       ``check_force`` clear. An assertion holds that no descriptor follows
+       the checked one in the next cycle. Tile control and the crossing area
+       get two spare clusters each.
+     - The patched bench's ``directed`` run (Piautos-CCE Top-Level
+       Testbench, section 8.2): three overflowing tiles in slot 0 with a clearing write between
+       them, and FORCE_RAW written after an overflowing tile's beat 0. The
+       planted faults ``status_held_raw_level.patch`` and
+       ``status_core_force_raw.patch`` fail it.
+   * - S3
+     - The size decision is sent in a status word within about two status
+       round trips while the tile stays in flight for 128 cycles or more,
+       so a core reset after the event was sent drops the tile while
+       OVERFLOW already reads 1. After an APB reset the registers leave
+       reset before the status link is up again, and an event in that
+       window is never sent.
+     - Medium
+     - A core reset clears an event that has not been sent, a tile whose
+       event was sent leaves the bit set although the reset drops it, and
+       an event while the status link is down is lost, as for the drop flag.
+     - The patched bench's ``reset_core`` and ``reset_apb`` runs, each reset
+       alone in mid-traffic with the event before and after it is sent and
+       an access in the first cycle after the reset. The planted fault
+       ``status_reset_keeps_event.patch`` fails them.
+   * - S4
+     - The status crossing of the sign-off configurations names the held
+       status bits exactly. The new held bit, a spare flop on ``clk`` read on
+       ``apb_clk``, would be an unlisted crossing, and adding its name to
+       the shared file breaks the base and hold ECO configurations.
+     - Medium
+     - Each grade's status ECO configuration lists the spare flop that the
+       ECO script takes for ``u_cfg_cdc.hold_overflow``.
+     - The sign-off ``crossings`` check of both status ECO configurations.
+   * - S5
+     - Tile control sends a tile raw when its fragment count times its bits
+       per fragment exceeds 14,544, a bound that takes 12 bits for every
+       code. A tile of 512 fragments at 29 bits gives 14,848 and goes raw,
+       although with its short codes it would fit, so a definition by the
+       real coded size is false for it.
+     - Low
+     - The bit is defined by the size decision of the Encoder
+       Specification, section 4.8, for a tile whose own FORCE_RAW is clear,
+       and the documents say that the decision is a bound.
+     - The patched bench's ``directed`` run: tiles of one-bit codes at
+       14,848 and 14,550 set the bit, one at 14,539 does not.
+
+4. Notes
 ========
 
 The budget notes of the review are carried by the specification and the

@@ -73,6 +73,8 @@ def main():
         if name not in nets:
             raise SystemExit(f"status_route_picture: no net {name} in {options.def_path}")
         elements = def_routing.net_elements(nets[name], layers, via_layers)
+        if not elements and len(nets[name].connections) < 2:
+            continue
         if not elements:
             raise SystemExit(f"status_route_picture: net {name} has no wiring")
         columns, rows = [], []
