@@ -555,7 +555,8 @@ reset-xcheck:
 # The same on the patched copy, the RTL of the block handed over
 .PHONY: reset-xcheck-status
 reset-xcheck-status: $(STATUS_DESIGNS)
-	$(PYTHON) scripts/reset_xcheck.py --rtl $(STATUS_RTL) --work $(BUILD_DIR)/reset_xcheck_status --simulate '$(CHECK_SIM)'
+	$(PYTHON) scripts/reset_xcheck.py --rtl $(STATUS_RTL) --top-file $(STATUS_SRC)/rtl/$(TOP).sv \
+	    --work $(BUILD_DIR)/reset_xcheck_status --simulate '$(CHECK_SIM)'
 
 # ---------------------------------------------------------------- spare cells
 # Spare cell clusters are placed with the scan stitch after the first global
@@ -724,7 +725,7 @@ $(STATUS_RESULTS)/6_final.gds: $(STATUS_RESULTS)/6_final.def
 	! grep -i "warning" $(STATUS_ECO_DIR)/flow/logs/asap7/$(TOP)/status/6_1_merge.log \
 	    | grep -v "DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY"
 
-status-route: $(STATUS_RESULTS)/6_final.gds $(STATUS_RESULTS)/6_final.v
+status-route: $(STATUS_RESULTS)/6_final.gds $(STATUS_RESULTS)/6_final.v $(STATUS_ECO_DIR)/synth/$(TOP).v
 
 # The record compares the DEF once more after the netlist and the GDS are
 # written, and draws the changed nets.
@@ -775,7 +776,7 @@ signoff:
 # the other at the release bars, which allow nothing open. Then the
 # project's own checks on the block handed over, its hand-off views and
 # the records.
-signoff-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
+signoff-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(STATUS_ECO_DIR)/synth/$(TOP).v
 	signoff run signoff/$(CONFIG).toml --release --out $(BUILD_DIR)/signoff/$(CONFIG)
 	signoff run signoff/$(CONFIG)_eco.toml --release --out $(BUILD_DIR)/signoff/$(CONFIG)_eco
 	signoff run signoff/$(FINAL_CONFIG).toml --release --out $(FINAL_SIGNOFF)
@@ -789,7 +790,7 @@ signoff-record:
 	$(MAKE) --no-print-directory signoff-record-grade GRADE=1000
 	$(MAKE) --no-print-directory signoff-record-grade GRADE=1250
 
-signoff-record-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
+signoff-record-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(STATUS_ECO_DIR)/synth/$(TOP).v
 	signoff run signoff/$(CONFIG).toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)
 	signoff run signoff/$(CONFIG)_eco.toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)_eco
 	signoff run signoff/$(FINAL_CONFIG).toml --record --out $(FINAL_SIGNOFF)

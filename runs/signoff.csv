@@ -2,20 +2,20 @@ name,figure,value
 piautos_cce,bench_rate_excess_cycles,0
 piautos_cce,bench_tile_allowed_cycles,12890
 piautos_cce,bench_tile_cycles,12890
-piautos_cce,cell_area_um2,5510.6
+piautos_cce,cell_area_um2,5618.58
 piautos_cce,core_area_um2,29262.6
 piautos_cce,die_area_um2,30848.9
 piautos_cce,excepted_endpoints,2224
 piautos_cce,exceptions,8
-piautos_cce,hold_slack_ns,0.002345
+piautos_cce,hold_slack_ns,0.010704
 piautos_cce,max_delays_ns,1
 piautos_cce,period_ns,1
-piautos_cce,power_mw,58.8563
+piautos_cce,power_mw,59.0455
 piautos_cce,rate_margin_cycles,0
-piautos_cce,setup_slack_ns,0.050518
+piautos_cce,setup_slack_ns,0.064803
 piautos_cce,synth_cells,29088
-piautos_cce,timed_endpoints,33998
-piautos_cce,wire_length_um,307872
+piautos_cce,timed_endpoints,34110
+piautos_cce,wire_length_um,308783
 piautos_cce_1250,bench_rate_excess_cycles,0
 piautos_cce_1250,bench_tile_allowed_cycles,12890
 piautos_cce_1250,bench_tile_cycles,12890
@@ -53,17 +53,17 @@ piautos_cce_1250_eco,wire_length_um,311882
 piautos_cce_eco,bench_rate_excess_cycles,0
 piautos_cce_eco,bench_tile_allowed_cycles,12890
 piautos_cce_eco,bench_tile_cycles,12890
-piautos_cce_eco,cell_area_um2,5515.22
+piautos_cce_eco,cell_area_um2,5620.69
 piautos_cce_eco,core_area_um2,29262.6
 piautos_cce_eco,die_area_um2,30848.9
 piautos_cce_eco,excepted_endpoints,2224
 piautos_cce_eco,exceptions,8
-piautos_cce_eco,hold_slack_ns,0.012105
+piautos_cce_eco,hold_slack_ns,0.012097
 piautos_cce_eco,max_delays_ns,1
 piautos_cce_eco,period_ns,1
-piautos_cce_eco,power_mw,58.8601
+piautos_cce_eco,power_mw,59.0459
 piautos_cce_eco,rate_margin_cycles,0
-piautos_cce_eco,setup_slack_ns,0.0505
+piautos_cce_eco,setup_slack_ns,0.064803
 piautos_cce_eco,synth_cells,29088
-piautos_cce_eco,timed_endpoints,33998
-piautos_cce_eco,wire_length_um,308122
+piautos_cce_eco,timed_endpoints,34110
+piautos_cce_eco,wire_length_um,308803

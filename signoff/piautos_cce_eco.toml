@@ -22,9 +22,9 @@ reason = "hold ECO on the routed base block: delay cells at load pins, every oth
 
 # ---------------------------------------------------------------- goals
 # Hold at the fast corner must reach the ECO margin in both modes, setup at
-# the slow corner may lose at most 5 ps against the base block (50.5 ps, run
-# grade_freeze), and the delay cells stay within 1% of the synthesized cells
-# (29,088).
+# the slow corner may lose at most 5 ps against the base block of release
+# 2.1 with spare cells (64.8 ps, run spare_freeze), and the delay cells stay
+# within 1% of the synthesized cells (29,088).
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.012
@@ -35,7 +35,7 @@ min    = 0.012
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0455
+min    = 0.0598
 
 [[goal]]
 figure = "cells_added"
