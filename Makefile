@@ -439,7 +439,7 @@ rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
 STATUS_RCX_DIR := $(STATUS_ECO_DIR)/rcx
 
 .PHONY: rc-correlation-status
-rc-correlation-status: $(STATUS_RESULTS)/6_final.gds
+rc-correlation-status: $(STATUS_RESULTS)/6_final.gds $(STATUS_RESULTS)/6_final.v
 	$(call extract_routed,$(STATUS_RESULTS),$(STATUS_RCX_DIR))
 	$(PYTHON) rcx/correlate.py --def $(STATUS_RESULTS)/6_final.def --spef $(STATUS_RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(STATUS_RCX_DIR) \
@@ -712,9 +712,10 @@ $(STATUS_RESULTS)/6_final.def: $(STATUS_ROUTE_DIR)/routed.def $(STATUS_START) sc
 	@tail -1 $(STATUS_ECO_DIR)/record.txt
 
 $(STATUS_RESULTS)/6_final.v: $(STATUS_RESULTS)/6_final.def flow/status_netlist.tcl
-	STATUS_LEF=$(TECH_LEF_MERGED) STATUS_DEF=$< STATUS_NETLIST=$@ \
+	STATUS_LEF=$(TECH_LEF_MERGED) STATUS_DEF=$< STATUS_NETLIST=$@ STATUS_DB=$(STATUS_RESULTS)/6_final.odb \
 	$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/status_netlist.tcl > $(STATUS_ROUTE_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(STATUS_ROUTE_DIR)/netlist.log; rm -f $@; exit 1; }
+	cp $(ECO_RESULTS)/6_final.sdc $(STATUS_RESULTS)/6_final.sdc
 
 # The flow's stream-out reads its LEFs relative to the DEF's folder, so it
 # runs with the results folder as its own.

@@ -153,7 +153,7 @@ outline or the grid changes.
 -------------
 
 A first global placement without pins gives every flop a location. The
-spare cells are placed then (section 12), and flow/scan_stitch.tcl
+spare cells are placed then (section 13), and flow/scan_stitch.tcl
 stitches 16 chains. The clk flops are split into 15
 vertical strips of equal count, and each chain runs down the west half of
 its strip and back up the east half, so both ends lie near the north pins.
@@ -775,7 +775,43 @@ M6 to M9, their vias and the clock tree of the hold ECO'd block.
 the record and a map of the changed nets. Both grades use the same scripts,
 with ``GRADE=1250`` for the second.
 
-11.1 Held Wiring
+11.1 Cone Mapping
+-----------------
+
+The change is a patch to the RTL, the model and the bench (eco/status.patch),
+which ``make status-src`` applies to a copy of the frozen sources. The copy
+is synthesized twice with the grade's libraries: as the block is, which
+gives sign-off's reference netlist, and with only the spare cells' gate
+masters allowed and the shift constraints, whose relaxed clocks let the
+mapping use few gates. The second netlist gives the new registers' fan-in
+cones in cells that the spares hold. scripts/status_cones.py reads it and
+the hold ECO'd DEF, and works by query:
+
+1. The new registers are those of the copy that the block's own synthesis
+   lacks, and the changed sinks are their D inputs and every register or
+   output port whose cone reads one of them (here ``apb_prdata[3]``).
+2. Each cone is traced back through gates to registers, ports and tie
+   cells, and buffers are passed over, since they carry no function.
+3. Each new register takes the nearest free spare flop on the root clock of
+   its domain to the centre of its inputs' drivers. Each gate then takes the
+   nearest free spare of its master, from the sinks back. An inverter may
+   take a spare NAND2 or NOR2 with its inputs joined, at a cost of 3 um
+   against a spare inverter, because every register output reaches the
+   cones inverted and the clusters hold one inverter each.
+4. A register's output is tapped on its own net, and a port on the net
+   behind its input buffer. A net that gains or loses a pin is routed
+   again, so the mapping refuses to tap a net that holds wiring above M5.
+5. The spares' pins move off their tie nets onto the cones' nets in the
+   DEF's text, the changed nets lose their wiring, and the list of changed
+   nets goes to the route.
+
+The first mapping at 1.25 GHz tapped the APB reset's synchronizer in the
+core, whose net to ``scan_out[6]`` runs on M6 and M7. The pending flop of
+the change now takes the core reset alone, because a status send falls in
+every cycle while the link is down and clears it as the link's reset did
+(run status_eco).
+
+11.2 Held Wiring
 ----------------
 
 An incremental route of the whole database moves neighbouring wires and
@@ -803,7 +839,7 @@ file finds the LEFs relative to the DEF's folder. The netlist is written
 from the final DEF without fill, decap and tap cells, as the flow's final
 netlist is.
 
-11.2 Check
+11.3 Check
 ----------
 
 The final DEF, which sign-off reads, is compared with the hold ECO'd DEF
@@ -832,7 +868,7 @@ Note that a changed net which used M6 or M7 at the start loses those
 shapes, so such a net fails the layer rule. The new logic must then take
 its signal from a net routed on M5 or below, or from a spare buffer.
 
-11.3 Test Change
+11.4 Test Change
 ----------------
 
 The scripts were brought up on a test change of the 2.0 hold ECO'd block
@@ -928,7 +964,7 @@ and the ECO took its 64 endpoints under the margin. From release 2.1 both
 grades repair hold again on the guides, which took the 1.0 GHz grade's hold
 at global route to 12.1 ps (run margins_2_1).
 
-12. Spare Cells
+13. Spare Cells
 ===============
 
 From release 2.1 both grades carry spare cells, so that a late functional
@@ -937,9 +973,9 @@ function until an ECO wires them. They stand in clusters near every unit,
 with their inputs tied low, their outputs open, and their flops on the
 clock tree and in the scan chains. flow/spare_cells.txt holds the regions,
 the cluster contents and the distance rule, and flow/spare_cells.tcl places
-the clusters after the first global placement (section 12.4).
+the clusters after the first global placement (section 13.4).
 
-12.1 Count
+13.1 Count
 ----------
 
 About 1% of the block's cells are spares. Release 2.0 placed 35,444 cells
@@ -951,9 +987,9 @@ clusters on a square grid cover the core when their pitch is at most
 25 x 1.414 = 35.4 um, which gives each cluster 1,250 um2. The core less the
 macros is 29,263 - 9,460 = 19,803 um2, so 16 clusters cover it. The 12
 clusters beyond that go where the logic is densest and where the change
-of release 2.1 lands (section 12.3).
+of release 2.1 lands (section 13.3).
 
-12.2 Cluster
+13.2 Cluster
 ------------
 
 Every cluster holds the cells below, all RVT, with drive strengths of x1
@@ -989,7 +1025,7 @@ the cluster, both counted from 0 (``spare_tile1_nand20``,
 ``spare_<region><k>_tie_lo``. The placement writes every spare with its
 cell, region, cluster and place into reports/.../spare_cells.txt.
 
-12.3 Places
+13.3 Places
 -----------
 
 The clusters follow the data flow from the fragment input on the west edge
@@ -1021,7 +1057,7 @@ u_raw_expand is combinational and leaves no cell named after it in the flat
 netlist. Its gates lie between the residual path's registers and the
 packer's, which the pack clusters serve.
 
-12.4 Placement Script
+13.4 Placement Script
 ---------------------
 
 flow/place_skip_io_post.tcl is the hook after the first global placement.
@@ -1047,7 +1083,7 @@ region. Every later placement then legalizes the
 other cells around the clusters, and no stage moves a spare. The table in
 reports/ therefore holds for the routed block.
 
-12.5 Ties and Clocks
+13.5 Ties and Clocks
 --------------------
 
 Every gate input and both flops' D inputs are on the cluster's tie net, and
@@ -1064,7 +1100,7 @@ pins are on ``scan_en`` and take its buffer tree (section 3.5). The stitch
 adds the 48 ``clk`` flops to chains 0 to 14 and the 8 ``apb_clk`` flops to
 chain 15, so the chains hold 7,517 flops in all.
 
-12.6 Check
+13.6 Check
 ----------
 
 scripts/check_floorplan.py (``make check-floorplan`` and

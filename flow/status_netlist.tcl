@@ -1,9 +1,13 @@
 # ============================================================================
-# status_netlist.tcl: netlist of the metal-only change's final DEF
+# status_netlist.tcl: netlist and database of the metal-only change
 # ============================================================================
 
 read_lef $::env(STATUS_LEF)
 read_def $::env(STATUS_DEF)
+
+# ---------------------------------------------------------------- database
+# The extraction's timing session reads the block as a database.
+write_db $::env(STATUS_DB)
 
 # ---------------------------------------------------------------- physical cells
 # Fill, decap and tap cells have no function and stay out of the netlist,

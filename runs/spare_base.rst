@@ -10,7 +10,7 @@ Run spare_base: Both Grades with Spare Cells
 =======
 
 Both grades were built from the RTL frozen for release 2.0 with the spare
-cells of the Piautos-CCE Implementation Flow, section 12, by ``make eco``
+cells of the Piautos-CCE Implementation Flow, section 13, by ``make eco``
 and ``make GRADE=1250 eco`` at commit cba5645 on four threads. Each grade
 reached GDS and its hold ECO without router violations. The ECO'd blocks
 were then checked by partial sign-off runs and by the project's own checks.
