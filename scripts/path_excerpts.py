@@ -227,10 +227,15 @@ def main():
     report = json.loads(summary.read_text())
     timing = args.run / "timing"
 
-    # The excerpts must come from the layout that is drawn beside them.
-    read = next((digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")), None)
+    # The excerpts must come from the layout that is drawn beside them. A
+    # frozen check also lists its start DEF, so the layout is looked up by
+    # its own path.
+    inputs = report.get("inputs", {})
+    layout_key = os.path.relpath(os.path.abspath(args.layout))
+    defs = {name: digest for name, digest in inputs.items() if name.endswith(".def")}
+    read = defs.get(layout_key) or (next(iter(defs.values())) if len(defs) == 1 else None)
     if read is None:
-        fail(f"{summary} names no DEF among its inputs")
+        fail(f"{summary} names no DEF {layout_key} among its inputs ({', '.join(sorted(defs)) or 'none'})")
     if not args.layout.is_file():
         fail(f"no DEF {args.layout}")
     built = hashlib.sha256(args.layout.read_bytes()).hexdigest()
