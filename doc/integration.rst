@@ -14,9 +14,16 @@ copy per render backend, in two grades from one RTL: 1.0 GHz for the
 standard part and 1.25 GHz for the performance part. The function, the
 macros, the outline, the pins and the APB and scan clocks are the same in
 both, and their layouts differ. Each grade's block handed over is its
-routed base block after its hold ECO, which added delay cells at
-fast-corner hold endpoints and left every other cell in place (64 at
-1.0 GHz and 10 at 1.25 GHz, Piautos-CCE Implementation Flow, section 10).
+routed base block after two ECOs: the hold ECO, which added delay cells at
+fast-corner hold endpoints and left every other cell in place (29 at 1.0
+GHz and 15 at 1.25 GHz, Piautos-CCE Implementation Flow, section 10), and
+from release 2.1 the metal-only change that added ``STATUS.OVERFLOW`` on
+spare cells, which moved no cell and changed wiring on M1 to M5 only
+(Implementation Flow, section 11). Both grades carry 364 spare cells in 28
+clusters (Implementation Flow, section 13). The spares that the change did
+not take have their inputs tied low and their outputs open, and their flops
+sit on the root clocks and in the scan chains, so a later metal-only change
+can use them.
 The views below are built from it by ``make handoff`` (1.0 GHz, in
 build/handoff) and ``make GRADE=1250 handoff`` (build/grade_1250/handoff)
 from a clean checkout and are never committed.
@@ -255,7 +262,7 @@ timed again when views of the real memories exist.
 8. Open Items and Known Limits
 ==============================
 
-The items below are open at release 2.0. Each is listed in the README
+The items below are open at release 2.1. Each is listed in the README
 with the run that measured it.
 
 .. table:: Open items

@@ -24,9 +24,9 @@ reason = "hold ECO on the routed base block of the 1.25 GHz grade: delay cells a
 
 # ---------------------------------------------------------------- goals
 # Hold at the fast corner must reach the ECO margin in both modes, setup at
-# the slow corner may lose at most 5 ps against the grade's base block
-# (41.1 ps, run grade_freeze), and the delay cells stay within 1% of the
-# synthesized cells (30,013).
+# the slow corner may lose at most 5 ps against the grade's base block of
+# release 2.1 with spare cells (36.5 ps, run spare_freeze), and the delay
+# cells stay within 1% of the synthesized cells (30,013).
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.012
@@ -37,7 +37,7 @@ min    = 0.012
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0361
+min    = 0.0315
 
 [[goal]]
 figure = "cells_added"

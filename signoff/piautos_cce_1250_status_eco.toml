@@ -33,12 +33,12 @@ from   = ["spare_coder0_ff0"]
 reason = "held overflow bit of the status word (the spare flop that the status ECO takes for u_cfg_cdc.hold_overflow), stable from its toggle to the acknowledge; the APB side loads it only after the synchronizer"
 
 # ---------------------------------------------------------------- goals
-# Setup at the slow corner within 5 ps of the hold ECO'd block, hold at the
-# fast corner at the ECO margin in both modes, and no cell added, removed,
-# moved or resized.
+# Setup at the slow corner within 5 ps of the hold ECO'd block (36.5 ps, run
+# spare_freeze), hold at the fast corner at the ECO margin in both modes,
+# and no cell added, removed, moved or resized.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = SETUP_GOAL
+min    = 0.0315
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
