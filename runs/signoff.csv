@@ -50,6 +50,23 @@ piautos_cce_1250_eco,setup_slack_ns,0.036525
 piautos_cce_1250_eco,synth_cells,30013
 piautos_cce_1250_eco,timed_endpoints,34110
 piautos_cce_1250_eco,wire_length_um,313088
+piautos_cce_1250_status_eco,bench_rate_excess_cycles,0
+piautos_cce_1250_status_eco,bench_tile_allowed_cycles,12890
+piautos_cce_1250_status_eco,bench_tile_cycles,12890
+piautos_cce_1250_status_eco,cell_area_um2,5692.05
+piautos_cce_1250_status_eco,core_area_um2,29262.6
+piautos_cce_1250_status_eco,die_area_um2,30848.9
+piautos_cce_1250_status_eco,excepted_endpoints,2228
+piautos_cce_1250_status_eco,exceptions,8
+piautos_cce_1250_status_eco,hold_slack_ns,0.012109
+piautos_cce_1250_status_eco,max_delays_ns,0.8
+piautos_cce_1250_status_eco,period_ns,0.8
+piautos_cce_1250_status_eco,power_mw,73.5141
+piautos_cce_1250_status_eco,rate_margin_cycles,0
+piautos_cce_1250_status_eco,setup_slack_ns,0.036515
+piautos_cce_1250_status_eco,synth_cells,30081
+piautos_cce_1250_status_eco,timed_endpoints,34122
+piautos_cce_1250_status_eco,wire_length_um,314540
 piautos_cce_eco,bench_rate_excess_cycles,0
 piautos_cce_eco,bench_tile_allowed_cycles,12890
 piautos_cce_eco,bench_tile_cycles,12890
