@@ -96,23 +96,25 @@ load or a longer wire eats into the budget of that interface.
 ``clk`` runs at 1.0 GHz or 1.25 GHz by grade and ``apb_clk`` at 200 MHz,
 asynchronous to each other. The block's own trees start at the pins. The
 parent should balance its tree to the block's mean insertion delay at the
-port registers, given below per corner from the sign-off of the base
-blocks (run grade_freeze), which the ECOs leave as they are. Skew over all
-``clk`` registers is 32 ps (1.0 GHz) and 30 ps (1.25 GHz), and at the
-port registers 17 and 13 ps, at SS.
+port registers, given below per corner from the sign-off of the blocks
+handed over (run spare_freeze). Skew over all ``clk`` registers is 34 ps
+(1.0 GHz) and 29 ps (1.25 GHz), and at the port registers 8 and 16 ps, at
+SS. The spare flops are sinks of the ``clk`` and ``apb_clk`` trees.
 
 .. table:: Mean clock insertion delay at the port registers (ps)
 
    =========================  =====  =====  =====
    Clock                      SS     TT     FF
    =========================  =====  =====  =====
-   ``clk``, 1.0 GHz grade     226.8  168.9  136.3
-   ``clk``, 1.25 GHz grade    229.4  170.3  137.2
-   ``apb_clk``, both grades   105.4   76.7   60.8
+   ``clk``, 1.0 GHz grade     230.4  171.2  137.8
+   ``clk``, 1.25 GHz grade    244.2  182.1  147.4
+   ``apb_clk``, both grades   104.9   76.7   61.0
    =========================  =====  =====  =====
 
-The core clock reaches 96.7% of its flops through ICG cells, whose test
-enable is ``scan_en``. The macro clocks are never gated.
+The core clock reaches 96.5% of its flops through ICG cells (6,917 of
+7,169 in the final netlist of run spare_freeze, the ungated spare flops
+among them), whose test enable is ``scan_en``. The macro clocks are never
+gated.
 
 ``rst_n`` and ``apb_rst_n`` are asynchronous, active low, and each is
 synchronized inside the block in both clock domains. Either may be asserted
@@ -221,10 +223,11 @@ primary ground, with the kit's voltage of each corner in the
 ``voltage_map`` (0.63 V at SS, 0.70 V at TT and 0.77 V at FF). Every signal
 pin names both as its related power and ground pins.
 
-Power on the sustained workload at TT is 58.9 mW at 1.0 GHz and 73.4 mW at
-1.25 GHz, of which 44.5 and 55.4 mW are the macros', 3.6 and 4.5 mW the
-clock trees' and 1.05 and 1.07 mW leakage (run grade_freeze). The macros'
-figures rest on their typical-only views and the estimates above
+Power on the sustained workload at TT is 59.1 mW at 1.0 GHz and 73.5 mW at
+1.25 GHz, of which 44.5 and 55.5 mW are the macros', 3.7 and 4.5 mW the
+clock trees' and 1.05 and 1.07 mW leakage (run spare_freeze). The macros
+hold 98% of the leakage, and every flavour's Liberty is read at TT. The
+macros' figures rest on their typical-only views and the estimates above
 (section 7).
 
 6. Test

@@ -50,11 +50,23 @@ this folder under the run's name.
    spare_base       cba5645  sign-off partial 1.0   +65.3   0        +12.1       --          0    5,607       spare_base.rst
    spare_base       cba5645  sign-off partial 1.25  +36.5   0        +12.1       --          0    5,692       spare_base.rst
    status_route     2f8fef6  sign-off (partial)     --      --       --          --          0    5,515       status_route_test.rst
+   margin_hold      aa4ad63  GDS, correlation 1.0   +36.2   0        +12.1 grt   --          0    --          margins_2_1.rst
+   margin_capacity  aa4ad63  GDS, correlation 1.0   +44.5   0        --          --          0    --          margins_2_1.rst
+   margin_refit     aa4ad63  GDS, correlation 1.0   +40.2   0        --          --          0    --          margins_2_1.rst
+   margin_refit     aa4ad63  GDS, correlation 1.25  +37.8   0        +12.1 grt   --          0    --          margins_2_1.rst
+   margin_grt50     aa4ad63  GDS, correlation 1.0   +69.9   0        +12.1 grt   --          0    --          margins_2_1.rst
+   margin_grt50     aa4ad63  GDS, correlation 1.25  +20.2   0        +12.0 grt   --          0    --          margins_2_1.rst
+   spare_freeze     09feb8e  sign-off PASS, 1.0     +64.8   0        +12.1       17 gcells   0    5,621       spare_freeze.rst
+   spare_freeze     09feb8e  sign-off PASS, 1.25    +36.5   0        +12.1       25 gcells   0    5,692       spare_freeze.rst
+   status_eco       09feb8e  sign-off PASS, 1.0     +64.8   0        +12.1       --          0    5,621       status_eco.rst
+   status_eco       09feb8e  sign-off PASS, 1.25    +36.5   0        +12.1       --          0    5,692       status_eco.rst
    ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
 sign-off where the run reached it and from the flow's final report
-otherwise, or from the clock tree stage's report for clock_gating.
+otherwise, or from the clock tree stage's report for clock_gating. The
+margin runs give the extracted setup slack of the RC correlation and, marked
+``grt``, the hold at global route.
 Overflow is the global route's, counted in gcells over their adjusted
 capacity, all of which the detailed router cleared. The ECO routes
 incrementally on the base layout and has no overflow figure of its own, so

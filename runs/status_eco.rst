@@ -62,19 +62,19 @@ vias V1 to V4 changed.
 
 .. table:: Nets of the change
 
-   ===================================  ==============  ==============
-   Figure                               1.0 GHz         1.25 GHz
-   ===================================  ==============  ==============
-   Changed nets                         101             104
-   New nets                             54              56
-   Tie nets of the clusters used        11              12
-   Scan chain nets (spare flop outputs) 6               6
-   Other nets that gained a load        29              29
-   Wire length M2/M3/M4/M5 (um)         169/331/572/721 238/364/512/638
-   Vias                                 1,410           1,346
-   Nets moved beyond the changed nets   0               0
-   Layers with changed shapes           M1 to M5        M1 to M5
-   ===================================  ==============  ==============
+   ====================================  ===============  ===============
+   Figure                                1.0 GHz          1.25 GHz
+   ====================================  ===============  ===============
+   Changed nets                          101              104
+   New nets                              54               56
+   Tie nets of the clusters used         11               12
+   Scan chain nets (spare flop outputs)  6                6
+   Other nets that gained a load         29               29
+   Wire length M2/M3/M4/M5 (um)          169/331/572/721  238/364/512/638
+   Vias                                  1,410            1,346
+   Nets moved beyond the changed nets    0                0
+   Layers with changed shapes            M1 to M5         M1 to M5
+   ====================================  ===============  ===============
 
 One net at each grade (``net431`` and ``net539``) lost its only load, the
 output buffer of ``apb_prdata[3]``, which now reads the OR of the read word's
@@ -102,12 +102,22 @@ the change, both signed off in run spare_freeze.
    Figure                        1.0 GHz       1.0 GHz       1.25 GHz      1.25 GHz
                                  hold ECO      status ECO    hold ECO      status ECO
    ============================  ============  ============  ============  ============
-   Setup at SS (ps)              SETUP_E1      SETUP_S1      SETUP_E2      SETUP_S2
-   Hold at FF, func/shift (ps)   HOLD_E1       HOLD_S1       HOLD_E2       HOLD_S2
-   Cells added/removed/moved     --            0/0/0         --            0/0/0
-   Cells resized                 --            0             --            0
-   Power at TT (mW)              POWER_E1      POWER_S1      POWER_E2      POWER_S2
+   Verdict, checks passed        PASS, 29      PASS, 30      PASS, 29      PASS, 30
+   Setup at SS (ps)              +64.8         +64.8         +36.5         +36.5
+   Setup at FF (ps)              +179.6        +179.6        +129.1        +128.7
+   Hold at FF, func/shift (ps)   +12.1/+12.1   +12.1/+12.1   +12.1/+12.1   +12.1/+12.1
+   Shift setup at SS (ps)        +645.6        +645.4        +395.3        +395.0
+   Cells added/removed/moved     29/0/0        0/0/0         15/0/0        0/0/0
+   Cells resized                 0             0             0             0
+   Nets rerouted                 60            101           30            104
+   Power at TT (mW)              59.05         59.05         73.51         73.51
+   ``clk`` insertion at SS (ps)  230.2         230.4         244.2         244.4
    ============================  ============  ============  ============  ============
+
+The change cost 0.04 ps of setup at SS at 1.0 GHz and none at 1.25 GHz,
+and 0.4 ps at FF at 1.25 GHz. Its own paths are short and none is among
+the worst. The status ECO configurations hold setup at SS to the hold
+ECO'd block's less 5 ps (59.8 and 31.5 ps).
 
 5. Checks
 =========
