@@ -769,6 +769,16 @@ sits between them next to the writeback pins. Macros block M1 to M4, so
 buses cross them on M5 to M7. Signals use M1 to M7, and M8 and M9 carry
 power only.
 
+From release 2.1 the block carries 364 spare cells in 28 clusters, placed by
+region along the data flow so that every unit has spares within 25 um. A
+cluster holds two scan flops on the ungated root clock of its domain and in
+the scan chains, ten gates (NAND2, NOR2, inverter, buffer, AOI22, OAI22,
+XOR2 and AO22 in place of the multiplexer that the kit lacks) and a tie
+cell that holds every spare input low. A later change can wire them on M1
+to M5 without moving a cell (Piautos-CCE Implementation Flow, section 13).
+The change of release 2.1 (section 4.9) took 60 of them at 1.0 GHz and 62
+at 1.25 GHz.
+
 12. Power
 =========
 
