@@ -129,6 +129,24 @@ M6 to M9 with V5 to V8, and counted the changed nets as its rerouted nets.
 The crossings check found the held bit's entry. The patched bench passed
 on both netlists in the gate-level runs.
 
+The lines below are from the 1.25 GHz grade's route record
+(``status_eco/record.txt``) and its sign-off run.
+
+::
+
+    Changed nets                                       104
+    Nets whose wiring changed beyond the changed nets  0
+    Nets with other pins than in the patched DEF       0
+    status_route_check: PASS, 104 changed nets, no other net moved, shapes
+      changed only on M1 M2 M3 M4 M5 V1 V2 V3 V4
+    PASS  crossings    8 of 8 items passed, 120 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  frozen       13 of 13 items passed, 161 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 115 s
+    SIGNOFF PASS piautos_cce_1250_status_eco: 30 passed; not applicable:
+      antenna, rebuilt, levels, record
+
 6. Not Checked
 ==============
 
