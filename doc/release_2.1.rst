@@ -29,7 +29,9 @@ and release 2.0 stays buildable from its own commit.
 its hold ECO and its status ECO, signs off the six layouts at the release
 bars and runs the project's own checks and the hand-off view check on both
 blocks handed over. Run spare_freeze gave SIGNOFF PASS on all six, with
-nothing open (runs/spare_freeze.rst). @@RELEASE
+nothing open (runs/spare_freeze.rst). The release run, of commit 19738aa,
+gave SIGNOFF PASS on all six with the same DEFs, and the project's checks
+and the view check passed at both grades (runs/release_2.1.rst).
 
 2. Changes
 ==========

@@ -60,6 +60,8 @@ this folder under the run's name.
    spare_freeze     09feb8e  sign-off PASS, 1.25    +36.5   0        +12.1       25 gcells   0    5,692       spare_freeze.rst
    status_eco       09feb8e  sign-off PASS, 1.0     +64.8   0        +12.1       --          0    5,621       status_eco.rst
    status_eco       09feb8e  sign-off PASS, 1.25    +36.5   0        +12.1       --          0    5,692       status_eco.rst
+   release_2.1      19738aa  sign-off PASS, 1.0     +64.8   0        +12.1       17 gcells   0    5,621       release_2.1.rst
+   release_2.1      19738aa  sign-off PASS, 1.25    +36.5   0        +12.1       25 gcells   0    5,692       release_2.1.rst
    ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
