@@ -583,7 +583,11 @@ figures, the run behind each and what is still open are kept in the README
 and in runs/, and the last RC correlation in rcx/correlation.rst. The flow's
 own final report reads about 5 ps more setup pessimism than sign-off's
 extraction. The flow times the functional mode only, and the hold ECO and
-sign-off time both modes.
+sign-off time both modes. From release 2.1, at eight threads, each grade
+runs from synthesis to the status ECO's GDS in about five minutes (run
+spare_freeze), of which the metal-only change's two syntheses, mapping and
+route take about two. ``make signoff`` of both grades, with six sign-off
+runs, took 74 minutes (run release_2.1).
 
 9. Technology Set-up for Later Blocks
 =====================================
