@@ -226,7 +226,7 @@ pin names both as its related power and ground pins.
 Power on the sustained workload at TT is 59.1 mW at 1.0 GHz and 73.5 mW at
 1.25 GHz, of which 44.5 and 55.5 mW are the macros', 3.7 and 4.5 mW the
 clock trees' and 1.05 and 1.07 mW leakage (run spare_freeze). The macros
-hold 98% of the leakage, and every flavour's Liberty is read at TT. The
+hold 99% and 96% of the leakage, and every flavour's Liberty is read at TT. The
 macros' figures rest on their typical-only views and the estimates above
 (section 7).
 

@@ -143,7 +143,7 @@ the fakeram views, which are typical only.
    Total                       1.0459           1.0730
    ==========================  ==============  ==============
 
-The macros hold 98% of the leakage at either grade. The 1.25 GHz grade's
+The macros hold 98.6% of the leakage at 1.0 GHz and 96.1% at 1.25 GHz. The 1.25 GHz grade's
 logic leaks about 2.8 times as much as the 1.0 GHz grade's, mostly in
 SLVT, which leaks about a hundred times as much as RVT per cell, but that
 is 0.03 mW against the macros' 1.03 mW, so the total barely moves.
