@@ -392,7 +392,7 @@ records:
 	rm -rf $(RECORDS_DIR)
 	mkdir -p $(RECORDS_DIR)
 	$(PYTHON) scripts/path_excerpts.py --run $(FINAL_SIGNOFF) --def $(FINAL_RESULTS)/6_final.def \
-	    > $(RECORDS_DIR)/paths.txt || { rm -f $(RECORDS_DIR)/paths.txt; exit 1; }
+	    --config signoff/$(FINAL_CONFIG).toml > $(RECORDS_DIR)/paths.txt || { rm -f $(RECORDS_DIR)/paths.txt; exit 1; }
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_OUT=$(RECORDS_DIR) \
 	$(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/congestion_report.tcl > $(RECORDS_DIR)/congestion_report.log 2>&1 \
 	    || { tail -20 $(RECORDS_DIR)/congestion_report.log; exit 1; }

@@ -164,6 +164,25 @@ is 0.03 mW against the macros' 1.03 mW, so the total barely moves.
    Hand-off views                  27 of 27             27 of 27
    ==============================  ===================  ===================
 
+The worst setup paths of the blocks handed over, from ``make records``
+(build/records/paths.txt and build/grade_1250/records/paths.txt), are
+below. The spare cells changed no path class: at 1.0 GHz the residual
+tree, the scan unit's range tree and tile control's size check lead, and
+at 1.25 GHz the residual tree and ``wb_ready``.
+
+::
+
+    1.0 GHz, setup, func, SS
+         64.8 ps  u_residual.lane_frag_bits[0]  ->  u_residual.tree_quads[189]/D
+         67.8 ps  u_scan.scan_color_wd[33]      ->  u_scan.s2_min[5]/D
+         68.0 ps  u_tile_ctrl.check_bits[3]     ->  u_tile_ctrl.tile_raw[1]/D
+    1.25 GHz, setup, func, SS
+         36.5 ps  u_residual.lane_result[113]   ->  u_residual.tree_quads[51]/D
+         38.0 ps  wb_ready                      ->  u_wb_out.read_select[9][2]/D
+         38.9 ps  wb_ready                      ->  u_wb_out.fill_valid/D
+    1.25 GHz, hold, func, FF, worst endpoint that is not a scan input
+         12.6 ps  u_frag_in.beat_tile_addr[23]/QN  ->  u_scan.tile_addr[23]/D
+
 8. Not Checked
 ==============
 

@@ -9,6 +9,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # ---------------------------------------------------------------- units
@@ -218,6 +219,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, type=Path, help="sign-off output folder")
     parser.add_argument("--def", dest="layout", required=True, type=Path, help="routed DEF of the build")
+    parser.add_argument("--config", type=Path, help="sign-off configuration, whose files.def the layout must be")
     parser.add_argument("--count", type=int, default=5)
     args = parser.parse_args()
 
@@ -232,6 +234,13 @@ def main():
     # its own path.
     inputs = report.get("inputs", {})
     layout_key = os.path.relpath(os.path.abspath(args.layout))
+    if args.config:
+        try:
+            files_def = tomllib.loads(args.config.read_text())["files"]["def"]
+        except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+            fail(f"no files.def in {args.config}: {error}")
+        if os.path.normpath(files_def) != os.path.normpath(layout_key):
+            fail(f"{args.config} signs off {files_def}, not {layout_key}")
     defs = {name: digest for name, digest in inputs.items() if name.endswith(".def")}
     read = defs.get(layout_key) or (next(iter(defs.values())) if len(defs) == 1 else None)
     if read is None:
