@@ -50,8 +50,9 @@ pending flop landed in cluster coder0, the nearest to their inputs, which lie
 between tile control and the crossing. Each grade's status ECO configuration
 names that spare flop in its crossing entry. The plan's estimate of about 13
 gates counted the logic as written, while the cones in spare masters take
-54 and 56: the APB address decode of ``STATUS`` alone takes about 10, and
-every register output reaches the cones inverted.
+54 and 56: the APB side, with the decode of the ``STATUS`` address and the
+transfer terms, takes 38 and 39 of them against 16 and 17 for tile control
+and the crossing, and every register output reaches the cones inverted.
 
 3. Nets Changed
 ===============
