@@ -56,7 +56,7 @@ endef
 # of rcx/estimate_nets.tcl
 define probe_estimates
 	@mkdir -p $(2)
-	SLOW_LIB_FILES="$(TECH_LIB_SS)" NETRC_RESULTS=$(1) NETRC_TABLE=$(PROJECT_DIR)/rcx/layer_rc.tcl \
+	SLOW_LIB_FILES="$(TECH_LIB_SS)" NETRC_RESULTS=$(1) NETRC_TABLE=$(PROJECT_DIR)/$(LAYER_TABLE) \
 	NETRC_KIT_RC=$(KIT_DIR)/setRC.tcl NETRC_OUT=$(2) \
 	$(PNR_EXE) -threads $(FLOW_THREADS) -exit rcx/estimate_nets.tcl > $(2)/estimate.log 2>&1 \
 	    || { tail -20 $(2)/estimate.log; exit 1; }
