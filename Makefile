@@ -18,11 +18,38 @@ BUILD_DIR    := $(CURDIR)/build/grade_1250
 else
 $(error GRADE is 1000 or 1250, not $(GRADE))
 endif
-CONFIG         := piautos_cce$(GRADE_SUFFIX)
+
+# ---------------------------------------------------------------- level
+# LEVEL selects the released block or the compact derivative, which has the
+# 1.0 GHz grade's constraints on a narrower outline. Whatever follows the
+# outline or the layout is a file of each level: flow settings, floorplan
+# settings, layer table, correlation record, spare table and sign-off
+# configuration.
+LEVEL ?= piautos_cce
+ifeq ($(LEVEL),piautos_cce)
+LEVEL_SUFFIX :=
+LAYOUT_CONFIG := flow/config.mk
+else ifeq ($(LEVEL),piautos_cce_compact)
+ifneq ($(GRADE),1000)
+$(error the compact derivative has the 1.0 GHz grade only)
+endif
+LEVEL_SUFFIX  := _compact
+BUILD_DIR     := $(CURDIR)/build/compact
+LAYOUT_CONFIG := flow/compact.mk
+else
+$(error LEVEL is piautos_cce or piautos_cce_compact, not $(LEVEL))
+endif
+CONFIG         := piautos_cce$(GRADE_SUFFIX)$(LEVEL_SUFFIX)
+LAYER_TABLE    := rcx/layer_rc$(LEVEL_SUFFIX).tcl
+SPARE_TABLE    := flow/spare_cells$(LEVEL_SUFFIX).txt
 STAMPS         := $(BUILD_DIR)/stamps
 TOP            := piautos_cce
 RESIDUAL_LANES ?= 8
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+# The derivative is built from the patched copy of the sources (below).
+ifeq ($(LEVEL),piautos_cce_compact)
+RTL_FILES       = $(sort $(wildcard $(CURDIR)/build/status/src/rtl/*.sv))
+endif
 FLOW_SDC       := constraints/func$(GRADE_SUFFIX).sdc
 GRADE_SDC      := $(FLOW_SDC) constraints/shift$(GRADE_SUFFIX).sdc constraints/func_common.sdc \
                   constraints/shift_common.sdc constraints/common.sdc constraints/scan_ports.sdc
@@ -141,9 +168,13 @@ size-by-unit: $(SYNTH_DIR)/$(TOP).v
 # ---------------------------------------------------------------- floorplan inputs
 LAYOUT_DIR := $(BUILD_DIR)/flow
 
-$(LAYOUT_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py
+# The derivative's outline and macro settings replace the released ones.
+FLOORPLAN_SETTINGS := $(if $(LEVEL_SUFFIX),flow/floorplan$(LEVEL_SUFFIX).toml)
+
+$(LAYOUT_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py $(FLOORPLAN_SETTINGS)
 	$(PYTHON) flow/floorplan.py --counts $(SYNTH_DIR)/$(TOP).counts.json --lef $(TECH_LEF_CELLS) \
-	    --out $(LAYOUT_DIR) $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA))
+	    --out $(LAYOUT_DIR) $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA)) \
+	    $(if $(FLOORPLAN_SETTINGS),--settings $(FLOORPLAN_SETTINGS))
 	@touch $@
 
 # ---------------------------------------------------------------- layout
@@ -153,15 +184,15 @@ $(LAYOUT_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 REPORTS := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base
 LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-           WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
+           DESIGN_CONFIG=$(PROJECT_DIR)/$(LAYOUT_CONFIG) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+           WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=base GRADE=$(GRADE) LEVEL=$(LEVEL) FLOW_SDC=$(FLOW_SDC) \
            TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" \
            $(LAYOUT_TOOL_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(GRADE_SDC) flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) flow/pdn.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(GRADE_SDC) flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) $(LAYOUT_CONFIG) flow/pdn.tcl flow/scan_swap.tcl \
                    flow/scan_common.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/macro_place.tcl \
                    $(LAYOUT_DIR)/pin_place.tcl tools/tools.mk $(STAMPS)/tech.sha
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl rcx/layer_rc.tcl \
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_report.tcl flow/port_buffers.tcl flow/stage_report.tcl $(LAYER_TABLE) \
                    tools/estimate.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable_tree.tcl \
                    flow/clock_report.tcl flow/stage_report.tcl
@@ -257,7 +288,7 @@ ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/$(TOP)/eco
 ECO_SCRIPTS := flow/eco.mk flow/eco_load.tcl flow/eco_endpoints.tcl flow/eco_hold.tcl flow/grt_pre.tcl \
                rcx/extract.tcl $(GRADE_SDC)
 LAYOUT_ECO   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+               DESIGN_CONFIG=$(PROJECT_DIR)/$(LAYOUT_CONFIG) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
                WORK_HOME=$(ECO_DIR)/flow FLOW_VARIANT=eco GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
                TECH_LEF=$(TECH_LEF_TECH) DONT_USE_CELLS="$(TECH_DONT_USE)" $(LAYOUT_TOOL_VARS)
 
@@ -334,6 +365,12 @@ STATUS_ECO_DIR := $(BUILD_DIR)/status_eco
 STATUS_RESULTS := $(STATUS_ECO_DIR)/results
 FINAL_RESULTS  := $(STATUS_RESULTS)
 FINAL_CONFIG   := $(CONFIG)_status_eco
+ifeq ($(LEVEL),piautos_cce_compact)
+# The derivative takes the status change as ordinary logic, so its block
+# handed over is the one after the hold ECO.
+FINAL_RESULTS  := $(ECO_RESULTS)
+FINAL_CONFIG   := $(CONFIG)_eco
+endif
 FINAL_SIGNOFF  := $(BUILD_DIR)/signoff/$(FINAL_CONFIG)
 
 # The run record's tables: every endpoint that the ECO took, timed before
@@ -373,7 +410,7 @@ define draw_layout
 	openroad -no_init -exit flow/picture.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
-PICTURE_DIR := $(PROJECT_DIR)/doc/images$(if $(GRADE_SUFFIX),/grade$(GRADE_SUFFIX))
+PICTURE_DIR := $(PROJECT_DIR)/doc/images$(if $(GRADE_SUFFIX),/grade$(GRADE_SUFFIX))$(if $(LEVEL_SUFFIX),/compact)
 
 picture: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(PICTURE_DIR)
@@ -416,13 +453,13 @@ rc-correlation: $(RESULTS)/6_final.gds
 	ln -sf ../$(TOP).spef $(RCX_PROBES)/extract_kit.spef
 	$(PYTHON) rcx/net_compare.py --def $(RESULTS)/6_final.def --tech-lef $(TECH_LEF_TECH) \
 	    --guides $(RESULTS)/route.guide --probes $(RCX_PROBES) --kit-rc $(KIT_DIR)/setRC.tcl \
-	    --table rcx/layer_rc.tcl --paths $(RCX_DIR)/worst_paths_slow.tsv $(RCX_DIR)/worst_paths_fast.tsv \
+	    --table $(LAYER_TABLE) --paths $(RCX_DIR)/worst_paths_slow.tsv $(RCX_DIR)/worst_paths_fast.tsv \
 	    --stage-spef cts=$(RESULTS)/4_cts_slow.spef table=$(RCX_PROBES)/estimate_table.spef \
 	    --out $(RCX_DIR)/nets --jobs $(FLOW_THREADS) > $(RCX_DIR)/net_compare.log \
 	    || { tail -5 $(RCX_DIR)/net_compare.log; exit 1; }
 	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
-	    --probes $(RCX_PROBES) --table rcx/layer_rc.tcl --record rcx/correlation$(GRADE_SUFFIX).rst $(RC_FIT)
+	    --probes $(RCX_PROBES) --table $(LAYER_TABLE) --record rcx/correlation$(GRADE_SUFFIX)$(LEVEL_SUFFIX).rst $(RC_FIT)
 
 # The ECO'd block extracted and timed the same way, against the 1.0 block's
 # global-route estimates, which the ECO leaves as they are.
@@ -433,7 +470,7 @@ rc-correlation-eco: $(ECO_RESULTS)/6_final.gds
 	$(call extract_routed,$(ECO_RESULTS),$(ECO_RCX_DIR))
 	$(PYTHON) rcx/correlate.py --def $(ECO_RESULTS)/6_final.def --spef $(ECO_RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(ECO_RCX_DIR) \
-	    --table rcx/layer_rc.tcl --record $(ECO_RCX_DIR)/correlation.rst
+	    --table $(LAYER_TABLE) --record $(ECO_RCX_DIR)/correlation.rst
 
 # The block after the metal-only change, the same way.
 STATUS_RCX_DIR := $(STATUS_ECO_DIR)/rcx
@@ -443,7 +480,7 @@ rc-correlation-status: $(STATUS_RESULTS)/6_final.gds $(STATUS_RESULTS)/6_final.v
 	$(call extract_routed,$(STATUS_RESULTS),$(STATUS_RCX_DIR))
 	$(PYTHON) rcx/correlate.py --def $(STATUS_RESULTS)/6_final.def --spef $(STATUS_RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(STATUS_RCX_DIR) \
-	    --table rcx/layer_rc.tcl --record $(STATUS_RCX_DIR)/correlation.rst
+	    --table $(LAYER_TABLE) --record $(STATUS_RCX_DIR)/correlation.rst
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of the routed
@@ -455,6 +492,11 @@ HANDOFF_DIR        := $(BUILD_DIR)/handoff
 HANDOFF_WORK       := $(BUILD_DIR)/handoff_work
 HANDOFF_RESULTS    ?= $(FINAL_RESULTS)
 HANDOFF_EXTRACTION ?= $(STATUS_RCX_DIR)/$(TOP).spef
+HANDOFF_EXTRACTED  := rc-correlation-status
+ifeq ($(LEVEL),piautos_cce_compact)
+HANDOFF_EXTRACTION := $(ECO_RCX_DIR)/$(TOP).spef
+HANDOFF_EXTRACTED  := rc-correlation-eco
+endif
 
 .PHONY: handoff check-views
 
@@ -489,7 +531,7 @@ define handoff_constraints
 	    || { tail -20 readback_$(1).log; exit 1; }
 endef
 
-handoff: rc-correlation-status
+handoff: $(HANDOFF_EXTRACTED)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
@@ -517,7 +559,7 @@ check-views:
 # The parent grid's feed points on the M9 straps, written into the sign-off
 # configuration from the placed grid.
 power-sources: $(RESULTS)/3_place.odb
-	$(PYTHON) flow/power_sources.py --def $(RESULTS)/3_place.def --toml signoff/$(TOP).common.toml
+	$(PYTHON) flow/power_sources.py --def $(RESULTS)/3_place.def --toml signoff/$(TOP)$(LEVEL_SUFFIX).common.toml
 
 # ---------------------------------------------------------------- early sign-off
 early: $(RESULTS)/3_place.odb
@@ -532,14 +574,14 @@ include tools/equiv.mk
 test-model:
 	$(PYTHON) -m pytest -q tests/
 
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) \
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) $(if $(LEVEL_SUFFIX),$(LAYOUT_CONFIG)) \
                   --floorplan $(LAYOUT_DIR)/floorplan.mk --chains $(REPORTS)/scan_chains.txt
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_place.def
 
 check-floorplan-final: $(FINAL_RESULTS)/6_final.gds
-	$(FLOORPLAN_CHECK) --def $(FINAL_RESULTS)/6_final.def --taken $(STATUS_ECO_DIR)/mapping.tsv
+	$(FLOORPLAN_CHECK) --def $(FINAL_RESULTS)/6_final.def $(if $(LEVEL_SUFFIX),,--taken $(STATUS_ECO_DIR)/mapping.tsv)
 
 scan-shift: $(PLACED_NETLIST)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(PLACED_NETLIST) --chains $(REPORTS)/scan_chains.txt \
@@ -562,13 +604,13 @@ reset-xcheck-status: $(STATUS_DESIGNS)
 # Spare cell clusters are placed with the scan stitch after the first global
 # placement. The floorplan check holds them to their table, and the picture
 # of their places is written into doc/images.
-PLACE_INPUTS    += flow/place_skip_io_post.tcl flow/spare_cells.tcl flow/spare_cells.txt
-FLOORPLAN_CHECK += --spares flow/spare_cells.txt
+PLACE_INPUTS    += flow/place_skip_io_post.tcl flow/spare_cells.tcl $(SPARE_TABLE)
+FLOORPLAN_CHECK += --spares $(SPARE_TABLE)
 
 .PHONY: spare-picture
 spare-picture: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(PICTURE_DIR)
-	$(PYTHON) scripts/spare_picture.py --def $(FINAL_RESULTS)/6_final.def --spares flow/spare_cells.txt \
+	$(PYTHON) scripts/spare_picture.py --def $(FINAL_RESULTS)/6_final.def --spares $(SPARE_TABLE) \
 	    --png $(PICTURE_DIR)/spares.png --source "$(FINAL_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
 # ---------------------------------------------------------------- end of spare cells
 
@@ -638,6 +680,10 @@ $(STATUS_DESIGNS) &: $(STATUS_DIR)/src.sha
 
 status-src: $(STATUS_DESIGNS)
 
+ifeq ($(LEVEL),piautos_cce_compact)
+$(STAMPS)/synth.sha: $(STATUS_DESIGNS)
+endif
+
 # The copy synthesized as the block is, for the status ECO's reference
 # netlist, and once more with only the spare cells' gate masters, which
 # gives the new registers' fan-in cones in cells that the spares hold.
@@ -685,7 +731,7 @@ STATUS_ROUTE_TOP    := M5
 STATUS_CHECK         = $(PYTHON) scripts/status_route_check.py --start $(STATUS_START) --patched $(STATUS_PATCHED) \
                        --final $(STATUS_RESULTS)/6_final.def --changed $(STATUS_CHANGED) --tech-lef $(TECH_LEF_TECH)
 LAYOUT_STATUS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+                       DESIGN_CONFIG=$(PROJECT_DIR)/$(LAYOUT_CONFIG) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
                        WORK_HOME=$(STATUS_ECO_DIR)/flow FLOW_VARIANT=status GRADE=$(GRADE) FLOW_SDC=$(FLOW_SDC) \
                        RESULTS_DIR=$(STATUS_RESULTS) TECH_LEF=$(TECH_LEF_TECH) $(LAYOUT_TOOL_VARS)
 

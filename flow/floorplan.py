@@ -6,6 +6,7 @@
 import argparse
 import json
 import math
+import tomllib
 from pathlib import Path
 
 # ---------------------------------------------------------------- targets
@@ -77,8 +78,13 @@ def snap_near(value, grid):
     return round(value / grid) * grid
 
 
-def outline(cell_area, macro_area):
-    core_area = (cell_area + macro_area) / UTILIZATION
+def outline(cell_area, macro_area, settings):
+    utilization = settings.get("utilization", UTILIZATION)
+    core_area = (cell_area + macro_area) / utilization
+    if "core_height_um" in settings:
+        height = settings["core_height_um"]
+        width = snap_up(core_area / height, X_GRID)
+        return width, height
     height = snap_near(math.sqrt(core_area / ASPECT), Y_GRID)
     width = snap_near(height * ASPECT, X_GRID)
     return width, height
@@ -100,8 +106,9 @@ def check_overlaps(places, core):
         boxes[wrapper] = box
 
 
-def place_macros(sizes, core):
+def place_macros(sizes, core, settings):
     x0, y0, x1, y1 = core
+    coder_channel = settings.get("coder_channel_um", CODER_CHANNEL)
     center_x = (x0 + x1) / 2
     color_w, color_h = sizes["fakeram7_64x256"]
     channel_y = (y0 + color_h + snap_down(y1 - color_h, Y_GRID)) / 2
@@ -117,9 +124,9 @@ def place_macros(sizes, core):
         elif corner == "north-east":
             x, y = snap_down(x1 - width, X_GRID), snap_down(y1 - height, Y_GRID)
         elif corner == "north-left":
-            x, y = snap_down(center_x - CODER_CHANNEL / 2 - width, X_GRID), snap_down(y1 - height, Y_GRID)
+            x, y = snap_down(center_x - coder_channel / 2 - width, X_GRID), snap_down(y1 - height, Y_GRID)
         elif corner == "north-right":
-            x, y = snap_up(center_x + CODER_CHANNEL / 2, X_GRID), snap_down(y1 - height, Y_GRID)
+            x, y = snap_up(center_x + coder_channel / 2, X_GRID), snap_down(y1 - height, Y_GRID)
         elif corner == "map-west":
             x, y = snap_up(x0 + color_w + MAP_OFFSET, X_GRID), snap_down(channel_y - height / 2, Y_GRID)
         elif corner == "map-east":
@@ -226,17 +233,22 @@ def main():
     parser.add_argument("--lef", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--cell-area", type=float, help="frozen cell area (um2) in place of the netlist's")
+    parser.add_argument("--settings", type=Path, help="a level's outline and macro settings (TOML)")
     options = parser.parse_args()
+
+    settings = {}
+    if options.settings:
+        settings = tomllib.loads(options.settings.read_text())["floorplan"]
 
     counts = json.loads(options.counts.read_text())
     sizes = lef_sizes(options.lef, {macro for _, macro, *_ in MACROS})
     macro_area = sum(sizes[macro][0] * sizes[macro][1] for _, macro, *_ in MACROS)
     cell_area = options.cell_area or counts["cell_area_um2"]
 
-    width, height = outline(cell_area, macro_area)
+    width, height = outline(cell_area, macro_area, settings)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height)
     die = (0.0, 0.0, width + 2 * CORE_MARGIN, height + 2 * CORE_MARGIN)
-    places = place_macros(sizes, core)
+    places = place_macros(sizes, core, settings)
     check_overlaps(places, core)
     regions = pin_regions(places, core, die)
 

@@ -15,7 +15,11 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- settings
+# A level other than the released block names its own table.
 set settings [file join [file dirname [info script]] spare_cells.txt]
+if {[info exists ::env(CCE_SPARE_TABLE)]} {
+    set settings $::env(CCE_SPARE_TABLE)
+}
 set regions {}
 set kinds   {}
 set clears  {}

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# piautos_cce_compact_eco.toml: sign-off of the derivative's hold ECO
+# ----------------------------------------------------------------------------
+
+include = ["signoff/piautos_cce_compact.limits.toml", "signoff/piautos_cce.modes.toml",
+           "signoff/piautos_cce_compact.common.toml", "signoff/piautos_cce.status_faults.toml"]
+design  = "build/status/design.json"
+
+# ---------------------------------------------------------------- layout
+[files]
+synth = "build/compact/synth/piautos_cce.v"
+def   = "build/compact/eco/flow/results/asap7/piautos_cce/eco/6_final.def"
+gds   = "build/compact/eco/flow/results/asap7/piautos_cce/eco/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# Delay cells at hold endpoints of the routed base block, with fill placed
+# again around them. Every other cell stays in place and of its size.
+[frozen]
+start  = "build/compact/flow/results/asap7/piautos_cce/base/6_final.def"
+keep   = ["ports", "pins", "outline", "logic", "placement", "clock_tree"]
+reason = "hold ECO on the routed base block: delay cells at load pins, every other cell in place and of the same size"
