@@ -45,8 +45,175 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 # The parent grid is taken to join each M9 strap at least every 40 um.
 [power]
 # ---- feed points: written by flow/power_sources.py
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [
+    ["M9", 7.360, 2.151],
+    ["M9", 7.360, 32.395],
+    ["M9", 7.360, 62.640],
+    ["M9", 7.360, 92.885],
+    ["M9", 7.360, 123.129],
+    ["M9", 18.160, 2.151],
+    ["M9", 18.160, 32.395],
+    ["M9", 18.160, 62.640],
+    ["M9", 18.160, 92.885],
+    ["M9", 18.160, 123.129],
+    ["M9", 28.960, 2.151],
+    ["M9", 28.960, 32.395],
+    ["M9", 28.960, 62.640],
+    ["M9", 28.960, 92.885],
+    ["M9", 28.960, 123.129],
+    ["M9", 39.760, 2.151],
+    ["M9", 39.760, 32.395],
+    ["M9", 39.760, 62.640],
+    ["M9", 39.760, 92.885],
+    ["M9", 39.760, 123.129],
+    ["M9", 50.560, 2.151],
+    ["M9", 50.560, 32.395],
+    ["M9", 50.560, 62.640],
+    ["M9", 50.560, 92.885],
+    ["M9", 50.560, 123.129],
+    ["M9", 61.360, 2.151],
+    ["M9", 61.360, 32.395],
+    ["M9", 61.360, 62.640],
+    ["M9", 61.360, 92.885],
+    ["M9", 61.360, 123.129],
+    ["M9", 72.160, 2.151],
+    ["M9", 72.160, 32.395],
+    ["M9", 72.160, 62.640],
+    ["M9", 72.160, 92.885],
+    ["M9", 72.160, 123.129],
+    ["M9", 82.960, 2.151],
+    ["M9", 82.960, 32.395],
+    ["M9", 82.960, 62.640],
+    ["M9", 82.960, 92.885],
+    ["M9", 82.960, 123.129],
+    ["M9", 93.760, 2.151],
+    ["M9", 93.760, 32.395],
+    ["M9", 93.760, 62.640],
+    ["M9", 93.760, 92.885],
+    ["M9", 93.760, 123.129],
+    ["M9", 104.560, 2.151],
+    ["M9", 104.560, 32.395],
+    ["M9", 104.560, 62.640],
+    ["M9", 104.560, 92.885],
+    ["M9", 104.560, 123.129],
+    ["M9", 115.360, 2.151],
+    ["M9", 115.360, 32.395],
+    ["M9", 115.360, 62.640],
+    ["M9", 115.360, 92.885],
+    ["M9", 115.360, 123.129],
+    ["M9", 126.160, 2.151],
+    ["M9", 126.160, 32.395],
+    ["M9", 126.160, 62.640],
+    ["M9", 126.160, 92.885],
+    ["M9", 126.160, 123.129],
+    ["M9", 136.960, 2.151],
+    ["M9", 136.960, 32.395],
+    ["M9", 136.960, 62.640],
+    ["M9", 136.960, 92.885],
+    ["M9", 136.960, 123.129],
+    ["M9", 147.760, 2.151],
+    ["M9", 147.760, 32.395],
+    ["M9", 147.760, 62.640],
+    ["M9", 147.760, 92.885],
+    ["M9", 147.760, 123.129],
+    ["M9", 158.560, 2.151],
+    ["M9", 158.560, 32.395],
+    ["M9", 158.560, 62.640],
+    ["M9", 158.560, 92.885],
+    ["M9", 158.560, 123.129],
+    ["M9", 169.360, 2.151],
+    ["M9", 169.360, 32.395],
+    ["M9", 169.360, 62.640],
+    ["M9", 169.360, 92.885],
+    ["M9", 169.360, 123.129],
+]
+sources.VSS = [
+    ["M9", 4.160, 2.151],
+    ["M9", 4.160, 32.553],
+    ["M9", 4.160, 62.956],
+    ["M9", 4.160, 93.358],
+    ["M9", 4.160, 123.760],
+    ["M9", 14.960, 2.151],
+    ["M9", 14.960, 32.553],
+    ["M9", 14.960, 62.956],
+    ["M9", 14.960, 93.358],
+    ["M9", 14.960, 123.760],
+    ["M9", 25.760, 2.151],
+    ["M9", 25.760, 32.553],
+    ["M9", 25.760, 62.956],
+    ["M9", 25.760, 93.358],
+    ["M9", 25.760, 123.760],
+    ["M9", 36.560, 2.151],
+    ["M9", 36.560, 32.553],
+    ["M9", 36.560, 62.956],
+    ["M9", 36.560, 93.358],
+    ["M9", 36.560, 123.760],
+    ["M9", 47.360, 2.151],
+    ["M9", 47.360, 32.553],
+    ["M9", 47.360, 62.956],
+    ["M9", 47.360, 93.358],
+    ["M9", 47.360, 123.760],
+    ["M9", 58.160, 2.151],
+    ["M9", 58.160, 32.553],
+    ["M9", 58.160, 62.956],
+    ["M9", 58.160, 93.358],
+    ["M9", 58.160, 123.760],
+    ["M9", 68.960, 2.151],
+    ["M9", 68.960, 32.553],
+    ["M9", 68.960, 62.956],
+    ["M9", 68.960, 93.358],
+    ["M9", 68.960, 123.760],
+    ["M9", 79.760, 2.151],
+    ["M9", 79.760, 32.553],
+    ["M9", 79.760, 62.956],
+    ["M9", 79.760, 93.358],
+    ["M9", 79.760, 123.760],
+    ["M9", 90.560, 2.151],
+    ["M9", 90.560, 32.553],
+    ["M9", 90.560, 62.956],
+    ["M9", 90.560, 93.358],
+    ["M9", 90.560, 123.760],
+    ["M9", 101.360, 2.151],
+    ["M9", 101.360, 32.553],
+    ["M9", 101.360, 62.956],
+    ["M9", 101.360, 93.358],
+    ["M9", 101.360, 123.760],
+    ["M9", 112.160, 2.151],
+    ["M9", 112.160, 32.553],
+    ["M9", 112.160, 62.956],
+    ["M9", 112.160, 93.358],
+    ["M9", 112.160, 123.760],
+    ["M9", 122.960, 2.151],
+    ["M9", 122.960, 32.553],
+    ["M9", 122.960, 62.956],
+    ["M9", 122.960, 93.358],
+    ["M9", 122.960, 123.760],
+    ["M9", 133.760, 2.151],
+    ["M9", 133.760, 32.553],
+    ["M9", 133.760, 62.956],
+    ["M9", 133.760, 93.358],
+    ["M9", 133.760, 123.760],
+    ["M9", 144.560, 2.151],
+    ["M9", 144.560, 32.553],
+    ["M9", 144.560, 62.956],
+    ["M9", 144.560, 93.358],
+    ["M9", 144.560, 123.760],
+    ["M9", 155.360, 2.151],
+    ["M9", 155.360, 32.553],
+    ["M9", 155.360, 62.956],
+    ["M9", 155.360, 93.358],
+    ["M9", 155.360, 123.760],
+    ["M9", 166.160, 2.151],
+    ["M9", 166.160, 32.553],
+    ["M9", 166.160, 62.956],
+    ["M9", 166.160, 93.358],
+    ["M9", 166.160, 123.760],
+    ["M9", 176.960, 2.151],
+    ["M9", 176.960, 32.553],
+    ["M9", 176.960, 62.956],
+    ["M9", 176.960, 93.358],
+    ["M9", 176.960, 123.760],
+]
 # ---- end of feed points
 
 # ---------------------------------------------------------------- structure
