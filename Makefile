@@ -459,7 +459,8 @@ rc-correlation: $(RESULTS)/6_final.gds
 	    || { tail -5 $(RCX_DIR)/net_compare.log; exit 1; }
 	$(PYTHON) rcx/correlate.py --def $(RESULTS)/6_final.def --spef $(RCX_DIR)/$(TOP).spef \
 	    --tech-lef $(TECH_LEF_TECH) --estimates $(REPORTS) --extracted $(RCX_DIR) \
-	    --probes $(RCX_PROBES) --table $(LAYER_TABLE) --record rcx/correlation$(GRADE_SUFFIX)$(LEVEL_SUFFIX).rst $(RC_FIT)
+	    --probes $(RCX_PROBES) --table $(LAYER_TABLE) --record rcx/correlation$(GRADE_SUFFIX)$(LEVEL_SUFFIX).rst \
+	    --level $(TOP)$(LEVEL_SUFFIX) $(RC_FIT)
 
 # The ECO'd block extracted and timed the same way, against the 1.0 block's
 # global-route estimates, which the ECO leaves as they are.

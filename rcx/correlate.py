@@ -263,10 +263,10 @@ def margin_losses(estimate_path, extracted_path, margin):
 
 
 # ---------------------------------------------------------------- output
-def table_text(layers, vias, signal, clock, crowding, source):
+def table_text(layers, vias, signal, clock, crowding, source, name, level):
     lines = [
         "# " + "=" * 76,
-        "# layer_rc.tcl: per-layer R and C fitted to extraction of piautos_cce",
+        f"# {name}: per-layer R and C fitted to extraction of {level}",
         "# " + "=" * 76,
         f"# Written by the RC correlation from {source}.",
         "# Resistance in kohm and capacitance in fF, per um for layers.",
@@ -318,6 +318,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--write", action="store_true", help="write the fitted values into the table")
+    parser.add_argument("--level", default="piautos_cce", help="level named in the written files")
     parser.add_argument("--grt-margin", type=float, default=30.0, help="setup margin of global route (ps)")
     parser.add_argument("--probes", help="folder of the estimate probes, for the crowding and via fits")
     options = parser.parse_args()
@@ -399,12 +400,12 @@ def main():
                 layers[layer] = values
         source = f"{len(used)} nets of {Path(options.def_path).name}"
         Path(options.table).write_text(table_text(dict(sorted(layers.items())), derived, signal,
-                                                  clock_fit, crowding, source))
+                                                  clock_fit, crowding, source, Path(options.table).name, options.level))
 
     # Record
     lines = [
         ".. " + "=" * 74,
-        ".. correlation.rst: RC correlation of piautos_cce to extraction",
+        f".. {Path(options.record).name}: RC correlation of {options.level} to extraction",
         ".. " + "=" * 74,
         "",
         "=" * 32,
