@@ -43,7 +43,10 @@ lappend chains [scan::snake [dict get $flops $scan::apb_clock]]
 
 # A chain never ends on a synchronizer's first stage, whose data comes from
 # the other clock domain: such a flop trades places with its predecessor.
+# The synchronizers whose clear is gated reach their first stage through
+# logic, so the register name of the synchronizer cell counts as well.
 proc scan::first_stage {inst} {
+    if {[regexp {(^|[./])first_stage} [$inst getName]]} { return 1 }
     set source [scan::source_flop [$inst findITerm D]]
     if {$source eq "NULL"} { return 0 }
     set own   [scan::clock_root [[$inst findITerm CLK] getNet]]
