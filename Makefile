@@ -367,9 +367,12 @@ FINAL_RESULTS  := $(STATUS_RESULTS)
 FINAL_CONFIG   := $(CONFIG)_status_eco
 ifeq ($(LEVEL),piautos_cce_compact)
 # The derivative takes the status change as ordinary logic, so its block
-# handed over is the one after the hold ECO.
+# handed over is the one after the hold ECO, whose final report writes the
+# netlist.
 FINAL_RESULTS  := $(ECO_RESULTS)
 FINAL_CONFIG   := $(CONFIG)_eco
+
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.gds
 endif
 FINAL_SIGNOFF  := $(BUILD_DIR)/signoff/$(FINAL_CONFIG)
 
@@ -818,6 +821,7 @@ signoff-function:
 signoff:
 	$(MAKE) --no-print-directory signoff-grade GRADE=1000
 	$(MAKE) --no-print-directory signoff-grade GRADE=1250
+	$(MAKE) --no-print-directory signoff-compact LEVEL=piautos_cce_compact
 
 # The whole sign-off of the grade's routed block, of the block after its
 # hold ECO and of the block after the metal-only status change, one after
@@ -837,10 +841,25 @@ signoff-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(STATUS_
 signoff-record:
 	$(MAKE) --no-print-directory signoff-record-grade GRADE=1000
 	$(MAKE) --no-print-directory signoff-record-grade GRADE=1250
+	$(MAKE) --no-print-directory signoff-record-compact LEVEL=piautos_cce_compact
 
 signoff-record-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(STATUS_ECO_DIR)/synth/$(TOP).v
 	signoff run signoff/$(CONFIG).toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)
 	signoff run signoff/$(CONFIG)_eco.toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)_eco
+	signoff run signoff/$(FINAL_CONFIG).toml --record --out $(FINAL_SIGNOFF)
+
+# The derivative: its routed block and the block after its hold ECO, which
+# is handed over, then the project's checks on that block. Its RTL is the
+# patched copy, so the four-state reset runs on the copy.
+.PHONY: signoff-compact signoff-record-compact
+signoff-compact: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
+	signoff run signoff/$(CONFIG).toml --release --out $(BUILD_DIR)/signoff/$(CONFIG)
+	signoff run signoff/$(FINAL_CONFIG).toml --release --out $(FINAL_SIGNOFF)
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck-status check-floorplan-final rc-correlation \
+	    rc-correlation-eco handoff records
+
+signoff-record-compact: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
+	signoff run signoff/$(CONFIG).toml --record --out $(BUILD_DIR)/signoff/$(CONFIG)
 	signoff run signoff/$(FINAL_CONFIG).toml --record --out $(FINAL_SIGNOFF)
 
 # ---------------------------------------------------------------- continuous integration
@@ -848,7 +867,7 @@ signoff-record-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset ci-grade ci-status
+ci-steps: ci-model ci-function ci-bench ci-place ci-equiv ci-early ci-floorplan ci-reset ci-grade ci-status ci-compact
 
 ci-model:
 	$(MAKE) --no-print-directory test-model
@@ -885,6 +904,14 @@ ci-grade:
 # at the 1.0 GHz grade.
 ci-status: $(STATUS_DESIGNS)
 	signoff run signoff/piautos_cce_status_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_status
+
+# The compact derivative: its flow through placement with the early
+# sign-off and the floorplan check. Its bench is the patched copy's, which
+# ci-status runs.
+.PHONY: ci-compact
+ci-compact: $(STATUS_DESIGNS)
+	$(MAKE) --no-print-directory LEVEL=piautos_cce_compact place
+	$(MAKE) --no-print-directory LEVEL=piautos_cce_compact early check-floorplan
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha \
