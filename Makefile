@@ -574,8 +574,12 @@ include tools/equiv.mk
 test-model:
 	$(PYTHON) -m pytest -q tests/
 
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) $(if $(LEVEL_SUFFIX),$(LAYOUT_CONFIG)) \
-                  --floorplan $(LAYOUT_DIR)/floorplan.mk --chains $(REPORTS)/scan_chains.txt
+# A level with an outline of its own takes the check's targets from the
+# [check] table of its floorplan settings.
+FLOORPLAN_TARGETS ?= $(FLOORPLAN_SETTINGS)
+FLOORPLAN_CHECK    = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) $(if $(LEVEL_SUFFIX),$(LAYOUT_CONFIG)) \
+                     --floorplan $(LAYOUT_DIR)/floorplan.mk --chains $(REPORTS)/scan_chains.txt \
+                     $(if $(FLOORPLAN_TARGETS),--targets $(FLOORPLAN_TARGETS))
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_place.def

@@ -457,6 +457,44 @@ vertical pins M5 and M7.
    resets (125)
    ================================  ======  ===================================
 
+5.1 Floorplan Check Targets
+---------------------------
+
+scripts/check_floorplan.py holds every placed block to the outline that it
+was sized for. The released block's targets stand in the script. A level
+with an outline of its own gives all of them in the ``[check]`` table of
+its floorplan settings (flow/floorplan_compact.toml), which the Makefile
+passes with ``--targets`` for that level alone. The targets of both levels
+are given below.
+
+.. table:: Floorplan check targets
+
+   ================================  ======================  ======================
+   Target                            Released block          Compact derivative
+   ================================  ======================  ======================
+   Core                              241.920 x 120.960 um    177.552 x 120.960 um
+   Core aspect ratio                 2.00 +/- 0.02           1.468 +/- 0.02
+   Utilization at the check's count  48 +/- 2%               67.6 +/- 2%
+   ================================  ======================  ======================
+
+The check counts the cells as they stand at the floorplan, after the scan
+swap and the tap cells, and leaves out the spare cells and the cells that
+the placement's repair adds. The released block reads 49.7% at that count
+against 47.7% at sizing, because every scan flop is 0.07 um2 larger than
+its plain twin and the taps are added. Its target keeps the specification's
+48%, and the tolerance takes up the difference.
+
+The compact derivative keeps the released core height and takes its width
+from 65% utilization at sizing, which gives 64.9% of a 21,477 um2 core and
+an aspect ratio of 1.468. It departs from the 48% and the 2:1 outline on
+purpose, because a 2:1 core at 65% would be 103.68 um high and leave 10 um
+between two stacked 64x256 macros for the 307 fragment or 298 writeback
+pins. The same cells at the check's count, 49.65% of 29,263 um2 or about
+14,530 um2, are 67.6% of the derivative's core, and that is its target. A
+target of 65 +/- 2% would fail it by construction, and the die area goal
+of 22,790 um2 leaves no wider core, since the next 0.432 um step gives a
+die of 22,839 um2.
+
 6. Constraints
 ==============
 

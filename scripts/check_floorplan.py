@@ -9,20 +9,27 @@ sys.dont_write_bytecode = True
 
 import argparse
 import re
+import tomllib
 from pathlib import Path
 
 import check_report
 import layout_db
 
 # ---------------------------------------------------------------- targets
-UTILIZATION_PCT   = 48.0
+# Outline targets of the released block. A level with an outline of its own
+# gives all of them in the [check] table of its floorplan settings.
 # The outline snaps to a 2.16 x 0.432 um grid (about 0.5 point), tap and end
 # cells add about 0.3 point, and scan flops are 0.07 um2 larger than plain
 # ones, about 1 point at the planned flop count. Beyond 2 points the outline
 # no longer follows the netlist and must be derived again.
-UTILIZATION_TOL   = 2.0
-ASPECT            = 2.0
-ASPECT_TOL        = 0.02          # one 2.16 um row step on a 127 um core
+RELEASED_TARGETS = {
+    "core_um":                   [241.920, 120.960],
+    "aspect":                    2.0,
+    "aspect_tolerance":          0.02,      # one 2.16 um row step on a 127 um core
+    "utilization_pct":           48.0,
+    "utilization_tolerance_pct": 2.0,
+}
+CORE_TOL          = 0.001         # um, the database grid
 EDGE_TOL          = 2.16          # macro to core edge: one floorplan grid step
 KEEPOUT_PIN_SIDE  = 3.0           # um, the explicit coder channel halo
 KEEPOUT_OTHER     = 2.0           # um
@@ -98,8 +105,28 @@ def macro_box(component, cell):
 FILL_PREFIXES = ("FILLER", "DECAP")
 
 
+def read_targets(path):
+    if path is None:
+        return dict(RELEASED_TARGETS)
+    try:
+        targets = tomllib.loads(path.read_text())["check"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        raise layout_db.ParseError(f"{path}: no readable [check] table ({error})") from error
+    missing = sorted(set(RELEASED_TARGETS) - set(targets))
+    unknown = sorted(set(targets) - set(RELEASED_TARGETS))
+    if missing or unknown:
+        raise layout_db.ParseError(f"{path}: [check] lacks {missing}, has unknown {unknown}")
+    core = targets["core_um"]
+    if not (isinstance(core, list) and len(core) == 2 and all(isinstance(value, (int, float)) for value in core)):
+        raise layout_db.ParseError(f"{path}: core_um is not a width and a height")
+    for key in set(targets) - {"core_um"}:
+        if not isinstance(targets[key], (int, float)):
+            raise layout_db.ParseError(f"{path}: {key} is not a number")
+    return targets
+
+
 # ---------------------------------------------------------------- checks
-def check_utilization(report, design, lef, core):
+def check_utilization(report, design, lef, core, targets):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     floorplan_area = placed_area = 0.0
     for name, component in design["components"].items():
@@ -116,14 +143,18 @@ def check_utilization(report, design, lef, core):
         if component["source"] != "TIMING" and not name.startswith("spare_"):
             floorplan_area += area
     utilization = 100 * floorplan_area / core_area
-    report.add("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOL, f"{utilization:.1f} %",
-               f"target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOL:.0f}, cells and macros at the floorplan "
+    target, tolerance = targets["utilization_pct"], targets["utilization_tolerance_pct"]
+    report.add("utilization", abs(utilization - target) <= tolerance, f"{utilization:.1f} %",
+               f"target {target:g} +/- {tolerance:g}, cells and macros at the floorplan "
                f"over {core_area:.0f} um2 ({100 * placed_area / core_area:.1f} % after placement)")
 
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
-    report.add("outline", abs(aspect - ASPECT) <= ASPECT_TOL, f"{aspect:.3f}",
-               f"core {width:.3f} x {height:.3f} um, target {ASPECT:.1f} +/- {ASPECT_TOL}")
+    target_width, target_height = targets["core_um"]
+    sized = abs(width - target_width) <= CORE_TOL and abs(height - target_height) <= CORE_TOL
+    report.add("outline", sized and abs(aspect - targets["aspect"]) <= targets["aspect_tolerance"], f"{aspect:.3f}",
+               f"core {width:.3f} x {height:.3f} um, target {target_width:.3f} x {target_height:.3f} um "
+               f"and {targets['aspect']:g} +/- {targets['aspect_tolerance']:g}")
 
 
 def find_macros(report, design):
@@ -606,6 +637,7 @@ def main():
     parser.add_argument("--spares", type=Path, default=Path("flow/spare_cells.txt"),
                         help="spare cell regions and cluster contents")
     parser.add_argument("--taken", type=Path, help="mapping of a metal-only change: the spares it wired")
+    parser.add_argument("--targets", type=Path, help="a level's floorplan settings with its [check] targets")
     options = parser.parse_args()
 
     def body(report):
@@ -622,7 +654,7 @@ def main():
         if len(core) != 4:
             raise layout_db.ParseError(f"CORE_AREA has {len(core)} values")
 
-        check_utilization(report, design, lef, core)
+        check_utilization(report, design, lef, core, read_targets(options.targets))
         macros = find_macros(report, design)
         boxes, faces = check_macros(report, design, lef, core, macros)
         check_keepouts(report, design, lef, core, boxes, faces)
