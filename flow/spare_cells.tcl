@@ -22,6 +22,7 @@ if {[info exists ::env(CCE_SPARE_TABLE)]} {
 }
 set regions {}
 set kinds   {}
+set mixes   [dict create]
 set clears  {}
 set file [open $settings]
 foreach line [split [read $file] "\n"] {
@@ -29,15 +30,21 @@ foreach line [split [read $file] "\n"] {
     switch -- [lindex $words 0] {
         region  { lappend regions [lrange $words 1 end] }
         cell    { lappend kinds [lrange $words 1 end] }
+        mix     { dict lappend mixes [lindex $words 1] [lrange $words 2 end] }
         tie     { set tie_master [lindex $words 2] }
         clear   { lappend clears [lrange $words 1 end] }
     }
 }
 close $file
 
-foreach kind [concat $kinds [list [list tie $tie_master 1]]] {
+foreach kind [concat $kinds {*}[dict values $mixes] [list [list tie $tie_master 1]]] {
     if {[$db findMaster [lindex $kind 1]] eq "NULL"} {
         error "spare_cells: no cell [lindex $kind 1] in the libraries"
+    }
+}
+foreach region [dict keys $mixes] {
+    if {$region ni [lmap entry $regions { lindex $entry 0 }]} {
+        error "spare_cells: mix of unknown region $region"
     }
 }
 
@@ -100,49 +107,60 @@ foreach clear $clears {
 # ---------------------------------------------------------------- cluster layout
 # Flops take the first row. The gates fill two rows of about equal width,
 # with the tie cell in the middle of the second, and two free sites between
-# cells leave the router room to reach every pin in an ECO.
-set gap [expr {2 * $::spare::site_width}]
-set flops {}
-set gates {}
-foreach kind $kinds {
-    lassign $kind name master count
-    for {set index 0} {$index < $count} {incr index} {
-        set entry [list $name$index $master]
-        if {$name eq "ff"} { lappend flops $entry } else { lappend gates $entry }
+# cells leave the router room to reach every pin in an ECO. The result is
+# the offset of every cell from the cluster's lower left corner, with the
+# cluster's width and rows.
+proc spare::layout {kinds tie_master} {
+    set db [ord::get_db]
+    set gap [expr {2 * $::spare::site_width}]
+    set flops {}
+    set gates {}
+    foreach kind $kinds {
+        lassign $kind name master count
+        for {set index 0} {$index < $count} {incr index} {
+            set entry [list $name$index $master]
+            if {$name eq "ff"} { lappend flops $entry } else { lappend gates $entry }
+        }
     }
-}
-set total 0
-foreach gate $gates { incr total [[$db findMaster [lindex $gate 1]] getWidth] }
-set first {}
-set second {}
-set width 0
-foreach gate $gates {
-    if {$width < $total / 2} {
-        lappend first $gate
-        incr width [[$db findMaster [lindex $gate 1]] getWidth]
-    } else {
-        lappend second $gate
+    set total 0
+    foreach gate $gates { incr total [[$db findMaster [lindex $gate 1]] getWidth] }
+    set first {}
+    set second {}
+    set width 0
+    foreach gate $gates {
+        if {$width < $total / 2} {
+            lappend first $gate
+            incr width [[$db findMaster [lindex $gate 1]] getWidth]
+        } else {
+            lappend second $gate
+        }
     }
-}
-set middle [expr {[llength $first] / 2}]
-set first [linsert $first $middle [list tie $tie_master]]
-set layout [list $flops $first $second]
+    set middle [expr {[llength $first] / 2}]
+    set first [linsert $first $middle [list tie $tie_master]]
+    set rows [list $flops $first $second]
 
-# Offsets of every cell from the cluster's lower left corner
-set ::spare::cluster_width 0
-set row_index 0
-foreach cells $layout {
-    set x 0
-    foreach cell $cells {
-        lassign $cell name master
-        set width [[$db findMaster $master] getWidth]
-        lappend ::spare::offsets [list $name $master $x [expr {$row_index * $::spare::row_height}] $width]
-        incr x [expr {$width + $gap}]
+    set offsets {}
+    set cluster_width 0
+    set row_index 0
+    foreach cells $rows {
+        set x 0
+        foreach cell $cells {
+            lassign $cell name master
+            set width [[$db findMaster $master] getWidth]
+            lappend offsets [list $name $master $x [expr {$row_index * $::spare::row_height}] $width]
+            incr x [expr {$width + $gap}]
+        }
+        set cluster_width [expr {max($cluster_width, $x - $gap)}]
+        incr row_index
     }
-    set ::spare::cluster_width [expr {max($::spare::cluster_width, $x - $gap)}]
-    incr row_index
+    return [list $offsets $cluster_width [llength $rows]]
 }
-set ::spare::cluster_rows [llength $layout]
+
+# A region with a mix of its own lays its clusters out apart.
+set layouts [dict create {} [spare::layout $kinds $tie_master]]
+dict for {region mix} $mixes {
+    dict set layouts $region [spare::layout $mix $tie_master]
+}
 
 # ---------------------------------------------------------------- procedures
 # Centres of k groups of points, started at quantiles along x so that the
@@ -254,6 +272,8 @@ puts $report [format "%-24s %-22s %-6s %7s %9s %9s" instance master region clust
 # ---------------------------------------------------------------- clusters by region
 foreach region $regions {
     set units [lassign $region name count clock]
+    set key [expr {[dict exists $layouts $name] ? $name : {}}]
+    lassign [dict get $layouts $key] ::spare::offsets ::spare::cluster_width ::spare::cluster_rows
 
     set points {}
     foreach inst [$block getInsts] {

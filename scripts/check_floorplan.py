@@ -385,7 +385,7 @@ SPARE_NAME = re.compile(r"^spare_([a-z]+)(\d+)_(\w+)$")
 
 
 def read_spare_table(path):
-    table = {"regions": {}, "cells": {}, "tie": None, "distance": None}
+    table = {"regions": {}, "cells": {}, "mixes": {}, "tie": None, "distance": None}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -394,6 +394,8 @@ def read_spare_table(path):
             table["regions"][words[1]] = {"clusters": int(words[2]), "clock": words[3], "units": words[4:]}
         elif words[0] == "cell" and len(words) == 4:
             table["cells"][words[1]] = (words[2], int(words[3]))
+        elif words[0] == "mix" and len(words) == 5:
+            table["mixes"].setdefault(words[1], {})[words[2]] = (words[3], int(words[4]))
         elif words[0] == "tie" and len(words) == 4:
             table["tie"] = words[2]
         elif words[0] == "clear" and len(words) == 3:
@@ -404,14 +406,29 @@ def read_spare_table(path):
             raise layout_db.ParseError(f"{path}:{number}: unreadable line")
     if not table["regions"] or not table["cells"] or table["tie"] is None or table["distance"] is None:
         raise layout_db.ParseError(f"{path}: regions, cells, tie or distance missing")
+    unknown = sorted(set(table["mixes"]) - set(table["regions"]))
+    if unknown:
+        raise layout_db.ParseError(f"{path}: mix of unknown region {unknown}")
     return table
+
+
+def region_cells(table, region):
+    """Kinds of a region's clusters, {kind: (master, count)}: its own mix, or the table's cells."""
+    return table["mixes"].get(region, table["cells"])
+
+
+def table_kinds(table):
+    kinds = set(table["cells"])
+    for mix in table["mixes"].values():
+        kinds |= set(mix)
+    return sorted(kinds, key=len, reverse=True)
 
 
 def spare_clusters(design, table):
     """Spare instances by (region, cluster), each as {role: name}, role being
     'tie' or a kind with its index; names that fit no kind are returned apart."""
     clusters, strays = {}, []
-    kinds = sorted(table["cells"], key=len, reverse=True)
+    kinds = table_kinds(table)
     for name in design["components"]:
         match = SPARE_NAME.match(name)
         if not name.startswith("spare_"):
@@ -432,8 +449,7 @@ def spare_clusters(design, table):
 def kind_of(role, table):
     if role == "tie":
         return "tie"
-    return next(kind for kind in sorted(table["cells"], key=len, reverse=True)
-                if role.startswith(kind) and role[len(kind):].isdigit())
+    return next(kind for kind in table_kinds(table) if role.startswith(kind) and role[len(kind):].isdigit())
 
 
 def cell_centre(design, lef, name):
@@ -486,9 +502,10 @@ def check_spares(report, design, lef, netlist, chains, table, taken):
     routed = any(design["net_layers"].values())
 
     # Count and mix by region
-    expected_mix = {kind: count for kind, (_, count) in table["cells"].items()}
-    expected_mix["tie"] = 1
     for region, entry in table["regions"].items():
+        cells = region_cells(table, region)
+        expected_mix = {kind: count for kind, (_, count) in cells.items()}
+        expected_mix["tie"] = 1
         found = sorted(cluster for (name, cluster) in clusters if name == region)
         faults = []
         if found != list(range(entry["clusters"])):
@@ -498,7 +515,7 @@ def check_spares(report, design, lef, netlist, chains, table, taken):
             mix = {}
             for role, name in members.items():
                 kind = kind_of(role, table)
-                master = table["tie"] if kind == "tie" else table["cells"][kind][0]
+                master = table["tie"] if kind == "tie" else cells.get(kind, (None,))[0]
                 if netlist.master(name) != master:
                     faults.append(f"{name} is {netlist.master(name)}, not {master}")
                 mix[kind] = mix.get(kind, 0) + 1

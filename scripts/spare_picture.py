@@ -132,14 +132,17 @@ def main():
         fill(x, y, size, tuple(channel // 2 + 40 for channel in REGION_COLORS[region]))
     congestion_map.frame(image, MARGIN, MARGIN, die_width, die_height, OUTLINE, 1)
 
-    # Clusters: a square over the cells, the name beside it
+    # Clusters: a square over the cells, the name beside it. A region with a
+    # mix of its own gets a square of area in proportion to its cells.
+    common_cells = sum(number for _, number in table["cells"].values()) + 1
     marks, centres_px = [], []
     for (region, cluster), members in sorted(clusters.items()):
         points = [check_floorplan.cell_centre(design, lef, name) for name in members.values()]
         centre_x = sum(x for x, _ in points) / len(points)
         centre_y = sum(y for _, y in points) / len(points)
         column, row = pixel(centre_x, centre_y)
-        half = int(1.6 * SCALE)
+        cells = sum(number for _, number in check_floorplan.region_cells(table, region).values()) + 1
+        half = int(1.6 * (cells / common_cells) ** 0.5 * SCALE)
         image[row - half:row + half, column - half:column + half] = REGION_COLORS[region]
         congestion_map.frame(image, column - half - 2, row - half - 2, 2 * half + 4, 2 * half + 4, CLUSTER, 2)
 
@@ -172,7 +175,9 @@ def main():
         text(image, left + 20, top, region, TEXT)
         left += 20 + 12 * len(region) + 24
     count = sum(len(members) for members in clusters.values())
-    text(image, MARGIN, top + CAPTION_ROW, f"{len(clusters)} clusters, {count} spare cells", TEXT)
+    mixes = "".join(f", {region} clusters of {sum(number for _, number in mix.values()) + 1}"
+                    for region, mix in sorted(table["mixes"].items()))
+    text(image, MARGIN, top + CAPTION_ROW, f"{len(clusters)} clusters, {count} spare cells{mixes}", TEXT)
     text(image, MARGIN, top + 2 * CAPTION_ROW, "drawn by scripts/spare_picture.py from", TEXT)
     text(image, MARGIN, top + 3 * CAPTION_ROW, options.source, TEXT)
 
