@@ -611,11 +611,13 @@ reset-xcheck-status: $(STATUS_DESIGNS)
 PLACE_INPUTS    += flow/place_skip_io_post.tcl flow/spare_cells.tcl $(SPARE_TABLE)
 FLOORPLAN_CHECK += --spares $(SPARE_TABLE)
 
+# PICTURE_RUN names the run that draws the picture in its caption.
 .PHONY: spare-picture
 spare-picture: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/spare_picture.py --def $(FINAL_RESULTS)/6_final.def --spares $(SPARE_TABLE) \
-	    --png $(PICTURE_DIR)/spares.png --source "$(FINAL_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
+	    --png $(PICTURE_DIR)/spares.png \
+	    --source "$(if $(PICTURE_RUN),run $(PICTURE_RUN) )$(FINAL_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
 # ---------------------------------------------------------------- end of spare cells
 
 # ---------------------------------------------------------------- bench, project runs
