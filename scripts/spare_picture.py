@@ -97,7 +97,8 @@ def main():
     x0, y0, x1, y1 = design["die"]
     die_width, die_height = int((x1 - x0) * SCALE) + 1, int((y1 - y0) * SCALE) + 1
     legend_rows = 4
-    width = die_width + 2 * MARGIN
+    # A narrow die widens the picture to its longest caption line (12 pixels a character).
+    width = max(die_width, 12 * len(options.source)) + 2 * MARGIN
     height = die_height + 2 * MARGIN + legend_rows * CAPTION_ROW
     image = np.zeros((height, width, 3), dtype=np.uint8)
     image[:, :] = BACKGROUND
