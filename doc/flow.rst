@@ -1015,7 +1015,8 @@ function until an ECO wires them. They stand in clusters near every unit,
 with their inputs tied low, their outputs open, and their flops on the
 clock tree and in the scan chains. flow/spare_cells.txt holds the regions,
 the cluster contents and the distance rule, and flow/spare_cells.tcl places
-the clusters after the first global placement (section 13.4).
+the clusters after the first global placement (section 13.4). The compact
+derivative has a table of its own (section 13.7).
 
 13.1 Count
 ----------
@@ -1035,9 +1036,10 @@ of release 2.1 lands (section 13.3).
 ------------
 
 Every cluster holds the cells below, all RVT, with drive strengths of x1
-and x2. The kit has no two-input multiplexer, so AO22x1 stands in for it:
-the select drives A2, its inverse (from the cluster's INVx2 or a NAND2)
-drives B2, and the two data inputs drive A1 and B1.
+and x2, unless its region has a mix of its own (section 13.7). The kit has
+no two-input multiplexer, so AO22x1 stands in for it: the select drives A2,
+its inverse (from the cluster's INVx2 or a NAND2) drives B2, and the two
+data inputs drive A1 and B1.
 
 .. table:: Cells of a cluster
 
@@ -1146,7 +1148,7 @@ chain 15, so the chains hold 7,517 flops in all.
 ----------
 
 scripts/check_floorplan.py (``make check-floorplan`` and
-``check-floorplan-final``) holds the spares to flow/spare_cells.txt with the
+``check-floorplan-final``) holds the spares to the level's table with the
 items below. The distance of a unit is taken from its farthest register,
 not from its centroid, because the scan unit, tile control and the coder
 spread over 80 to 130 um, and a centroid would pass a unit whose far end
@@ -1157,7 +1159,7 @@ has no spares.
    ==============================  ====================================================================
    Item                            Holds
    ==============================  ====================================================================
-   spares.count.REGION             Clusters 0 to n-1 of the region, each with the table's cells
+   spares.count.REGION             Clusters 0 to n-1 of the region, each with its region's mix
    spares.names                    Every ``spare_*`` instance named by region, cluster and kind
    spares.distance.UNIT            Every register of the unit within 25 um of a cluster's centre
    spares.ties                     Every gate input and flop D on its cluster's tie net and tie cell
@@ -1174,5 +1176,95 @@ The utilization item counts the cells at the floorplan, so it leaves the
 spares out, as it leaves out the cells of the placement's repair. With them
 the 1.25 GHz grade would read 50.1% against 49.9%.
 ``make spare-picture`` draws the clusters over the macros and the unit
-registers into doc/images/spares.png, and into
-doc/images/grade_1250/spares.png at the 1.25 GHz grade.
+registers into doc/images/spares.png, into
+doc/images/grade_1250/spares.png at the 1.25 GHz grade and into
+doc/images/compact/spares.png for the compact derivative. ``PICTURE_RUN``
+names the run in the caption.
+
+13.7 Compact Derivative
+-----------------------
+
+The compact derivative places its spares with the same script and rules
+from a table of its own, flow/spare_cells_compact.txt, which flow/compact.mk
+names in ``CCE_SPARE_TABLE``. Its clusters are counted again for its core,
+and its APB clusters carry a mix of their own.
+
+A region takes its own mix from ``mix`` lines in the table, one for each
+kind with its master and count, in place of the ``cell`` lines that the
+other regions take. Names, the tie cell and the layout of a cluster are
+those of sections 13.2 and 13.4, and the gates are split into two rows of
+about equal width however many there are. The released table has no
+``mix`` line, and both grades place exactly as in release 2.1 with the
+scripts that read it (run compact_spares).
+
+The status change of release 2.1 took far more gates on the APB side than
+the plan's 13. Its cones on the APB side, which feed the sticky bit, its
+read flop, the set pulse flop and ``apb_prdata[3]``, hold the gates below,
+counted by the master of the cone's cell, so that an inverter mapped onto a
+spare NAND2 or NOR2 counts as an inverter. At 1.0 GHz they filled every
+NAND2 and NOR2 of the four APB clusters and 23 of their 40 gates, and the
+other 15 went to the crossing, coder and scan clusters, as far as 47.5 um
+from their connections. The derivative's APB clusters hold twice the larger
+count of each master, so that a change of that size takes at most half of
+them and stays in the APB area.
+
+.. table:: APB-side gates of the 2.1 change and the derivative's APB clusters
+
+   ==========  =======  ========  ================  ===========  ===========
+   Master      1.0 GHz  1.25 GHz  Twice the larger  Per cluster  4 clusters
+   ==========  =======  ========  ================  ===========  ===========
+   NAND2x1     11       12        24                6            24
+   NOR2x1      14       12        28                7            28
+   INVx2       10       12        24                6            24
+   XOR2x1      1        1         2                 1            4
+   OAI22x1     1        1         2                 1            4
+   AO22x1      1        1         2                 1            4
+   BUFx2       0        0         0                 1            4
+   AOI22x1     0        0         0                 1            4
+   Gates       38       39        82                24           96
+   SDFHx1      3        3         6                 2            8
+   ==========  =======  ========  ================  ===========  ===========
+
+An APB cluster therefore holds 27 cells with its tie cell, 5.78 um wide on
+three rows. The change of release 2.1 would take 39 of the four clusters'
+96 gates and 3 of their 8 flops, and at most half of each master.
+
+The derivative places about as many cells as the 1.0 GHz grade (34,977 in
+the routed block of run compact_spares, 355 of them spares), so about 350
+spares make 1%. The four APB clusters take 108 cells, which leaves about
+245, or 19 clusters of 13, for the other regions. The distance rule asks
+for fewer, because the core less the macros is 21,477 - 9,460 = 12,017 um2
+and 10 clusters of 1,250 um2 cover it. Tile control and the crossing keep
+two clusters each for the core side of the change (16 and 17 gates in
+release 2.1). The other 15 follow the spread of each region's registers,
+with fewer than on the released core where the region is narrower, as the
+table below gives. The derivative has 23 clusters and 355 spare cells,
+1.01% of its routed cells.
+
+.. table:: Clusters by region, compact derivative
+
+   ======  =========  ========  ==========  ==========================
+   Region  Registers  Released  Derivative  Farthest register (um)
+   ======  =========  ========  ==========  ==========================
+   frag    905        2         2           14.8 (u_frag_in)
+   scan    537        4         3           15.5 (u_scan)
+   tile    338        2         2           16.2 (u_tile_ctrl)
+   coder   1,266      2         2           17.0 (u_ptr_coder)
+   pack    2,978      9         6           19.3 (u_packer)
+   wb      1,102      3         2           18.0 (u_wb_out)
+   cdc     80         2         2           15.3 (u_rst_apb)
+   apb     347        4         4           11.9 (u_apb_regs)
+   ======  =========  ========  ==========  ==========================
+
+The farthest register of every unit lies within 19.3 um of a cluster
+centre, so about 5 um of the rule is kept for a later change of the
+derivative's floorplan. The clusters are placed by query at the centres of
+their region's placed registers, so they follow such a change. Placed on
+the released core, which is 36% larger, the same table still keeps every
+register within 24.9 um.
+
+.. figure:: images/compact/spares.png
+   :width: 100%
+
+   Spare clusters of the compact derivative over its unit registers, run
+   compact_spares.

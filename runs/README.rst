@@ -62,6 +62,7 @@ this folder under the run's name.
    status_eco       09feb8e  sign-off PASS, 1.25    +36.5   0        +12.1       --          0    5,692       status_eco.rst
    release_2.1      19738aa  sign-off PASS, 1.0     +64.8   0        +12.1       17 gcells   0    5,621       release_2.1.rst
    release_2.1      19738aa  sign-off PASS, 1.25    +36.5   0        +12.1       25 gcells   0    5,692       release_2.1.rst
+   compact_spares   da2f1fa  hold ECO, compact      +34.9   0        +11.9       --          0    5,560       compact_spares.rst
    ===============  =======  =====================  ======  =======  ==========  ==========  ===  ==========  ===================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
@@ -76,6 +77,8 @@ the rows of ECO'd blocks give the base layout's.
 The status_route row is the metal-only route of a test change on the
 1.0 GHz block, judged by sign-off's placement, routing and frozen checks
 only, so it has no timing figures.
+The compact_spares row is the compact derivative's hold ECO'd block, with
+the flow's own timing and no overflow count.
 Area is the
 standard-cell area after routing (at synthesis for synth_lanes, after the
 clock tree for clock_gating).
