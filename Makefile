@@ -578,8 +578,12 @@ include tools/equiv.mk
 test-model:
 	$(PYTHON) -m pytest -q tests/
 
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) $(if $(LEVEL_SUFFIX),$(LAYOUT_CONFIG)) \
-                  --floorplan $(LAYOUT_DIR)/floorplan.mk --chains $(REPORTS)/scan_chains.txt
+# A level with an outline of its own takes the check's targets from the
+# [check] table of its floorplan settings.
+FLOORPLAN_TARGETS ?= $(FLOORPLAN_SETTINGS)
+FLOORPLAN_CHECK    = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(wildcard flow/grade$(GRADE_SUFFIX).mk) $(if $(LEVEL_SUFFIX),$(LAYOUT_CONFIG)) \
+                     --floorplan $(LAYOUT_DIR)/floorplan.mk --chains $(REPORTS)/scan_chains.txt \
+                     $(if $(FLOORPLAN_TARGETS),--targets $(FLOORPLAN_TARGETS))
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_place.def
@@ -611,11 +615,13 @@ reset-xcheck-status: $(STATUS_DESIGNS)
 PLACE_INPUTS    += flow/place_skip_io_post.tcl flow/spare_cells.tcl $(SPARE_TABLE)
 FLOORPLAN_CHECK += --spares $(SPARE_TABLE)
 
+# PICTURE_RUN names the run that draws the picture in its caption.
 .PHONY: spare-picture
 spare-picture: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/spare_picture.py --def $(FINAL_RESULTS)/6_final.def --spares $(SPARE_TABLE) \
-	    --png $(PICTURE_DIR)/spares.png --source "$(FINAL_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
+	    --png $(PICTURE_DIR)/spares.png \
+	    --source "$(if $(PICTURE_RUN),run $(PICTURE_RUN) )$(FINAL_RESULTS:$(PROJECT_DIR)/%=%)/6_final.def of commit $(BUILD_COMMIT)"
 # ---------------------------------------------------------------- end of spare cells
 
 # ---------------------------------------------------------------- bench, project runs

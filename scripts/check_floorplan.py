@@ -9,20 +9,27 @@ sys.dont_write_bytecode = True
 
 import argparse
 import re
+import tomllib
 from pathlib import Path
 
 import check_report
 import layout_db
 
 # ---------------------------------------------------------------- targets
-UTILIZATION_PCT   = 48.0
+# Outline targets of the released block. A level with an outline of its own
+# gives all of them in the [check] table of its floorplan settings.
 # The outline snaps to a 2.16 x 0.432 um grid (about 0.5 point), tap and end
 # cells add about 0.3 point, and scan flops are 0.07 um2 larger than plain
 # ones, about 1 point at the planned flop count. Beyond 2 points the outline
 # no longer follows the netlist and must be derived again.
-UTILIZATION_TOL   = 2.0
-ASPECT            = 2.0
-ASPECT_TOL        = 0.02          # one 2.16 um row step on a 127 um core
+RELEASED_TARGETS = {
+    "core_um":                   [241.920, 120.960],
+    "aspect":                    2.0,
+    "aspect_tolerance":          0.02,      # one 2.16 um row step on a 127 um core
+    "utilization_pct":           48.0,
+    "utilization_tolerance_pct": 2.0,
+}
+CORE_TOL          = 0.001         # um, the database grid
 EDGE_TOL          = 2.16          # macro to core edge: one floorplan grid step
 KEEPOUT_PIN_SIDE  = 3.0           # um, the explicit coder channel halo
 KEEPOUT_OTHER     = 2.0           # um
@@ -98,8 +105,28 @@ def macro_box(component, cell):
 FILL_PREFIXES = ("FILLER", "DECAP")
 
 
+def read_targets(path):
+    if path is None:
+        return dict(RELEASED_TARGETS)
+    try:
+        targets = tomllib.loads(path.read_text())["check"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        raise layout_db.ParseError(f"{path}: no readable [check] table ({error})") from error
+    missing = sorted(set(RELEASED_TARGETS) - set(targets))
+    unknown = sorted(set(targets) - set(RELEASED_TARGETS))
+    if missing or unknown:
+        raise layout_db.ParseError(f"{path}: [check] lacks {missing}, has unknown {unknown}")
+    core = targets["core_um"]
+    if not (isinstance(core, list) and len(core) == 2 and all(isinstance(value, (int, float)) for value in core)):
+        raise layout_db.ParseError(f"{path}: core_um is not a width and a height")
+    for key in set(targets) - {"core_um"}:
+        if not isinstance(targets[key], (int, float)):
+            raise layout_db.ParseError(f"{path}: {key} is not a number")
+    return targets
+
+
 # ---------------------------------------------------------------- checks
-def check_utilization(report, design, lef, core):
+def check_utilization(report, design, lef, core, targets):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     floorplan_area = placed_area = 0.0
     for name, component in design["components"].items():
@@ -116,14 +143,18 @@ def check_utilization(report, design, lef, core):
         if component["source"] != "TIMING" and not name.startswith("spare_"):
             floorplan_area += area
     utilization = 100 * floorplan_area / core_area
-    report.add("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOL, f"{utilization:.1f} %",
-               f"target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOL:.0f}, cells and macros at the floorplan "
+    target, tolerance = targets["utilization_pct"], targets["utilization_tolerance_pct"]
+    report.add("utilization", abs(utilization - target) <= tolerance, f"{utilization:.1f} %",
+               f"target {target:g} +/- {tolerance:g}, cells and macros at the floorplan "
                f"over {core_area:.0f} um2 ({100 * placed_area / core_area:.1f} % after placement)")
 
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
-    report.add("outline", abs(aspect - ASPECT) <= ASPECT_TOL, f"{aspect:.3f}",
-               f"core {width:.3f} x {height:.3f} um, target {ASPECT:.1f} +/- {ASPECT_TOL}")
+    target_width, target_height = targets["core_um"]
+    sized = abs(width - target_width) <= CORE_TOL and abs(height - target_height) <= CORE_TOL
+    report.add("outline", sized and abs(aspect - targets["aspect"]) <= targets["aspect_tolerance"], f"{aspect:.3f}",
+               f"core {width:.3f} x {height:.3f} um, target {target_width:.3f} x {target_height:.3f} um "
+               f"and {targets['aspect']:g} +/- {targets['aspect_tolerance']:g}")
 
 
 def find_macros(report, design):
@@ -354,7 +385,7 @@ SPARE_NAME = re.compile(r"^spare_([a-z]+)(\d+)_(\w+)$")
 
 
 def read_spare_table(path):
-    table = {"regions": {}, "cells": {}, "tie": None, "distance": None}
+    table = {"regions": {}, "cells": {}, "mixes": {}, "tie": None, "distance": None}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -363,6 +394,8 @@ def read_spare_table(path):
             table["regions"][words[1]] = {"clusters": int(words[2]), "clock": words[3], "units": words[4:]}
         elif words[0] == "cell" and len(words) == 4:
             table["cells"][words[1]] = (words[2], int(words[3]))
+        elif words[0] == "mix" and len(words) == 5:
+            table["mixes"].setdefault(words[1], {})[words[2]] = (words[3], int(words[4]))
         elif words[0] == "tie" and len(words) == 4:
             table["tie"] = words[2]
         elif words[0] == "clear" and len(words) == 3:
@@ -373,14 +406,29 @@ def read_spare_table(path):
             raise layout_db.ParseError(f"{path}:{number}: unreadable line")
     if not table["regions"] or not table["cells"] or table["tie"] is None or table["distance"] is None:
         raise layout_db.ParseError(f"{path}: regions, cells, tie or distance missing")
+    unknown = sorted(set(table["mixes"]) - set(table["regions"]))
+    if unknown:
+        raise layout_db.ParseError(f"{path}: mix of unknown region {unknown}")
     return table
+
+
+def region_cells(table, region):
+    """Kinds of a region's clusters, {kind: (master, count)}: its own mix, or the table's cells."""
+    return table["mixes"].get(region, table["cells"])
+
+
+def table_kinds(table):
+    kinds = set(table["cells"])
+    for mix in table["mixes"].values():
+        kinds |= set(mix)
+    return sorted(kinds, key=len, reverse=True)
 
 
 def spare_clusters(design, table):
     """Spare instances by (region, cluster), each as {role: name}, role being
     'tie' or a kind with its index; names that fit no kind are returned apart."""
     clusters, strays = {}, []
-    kinds = sorted(table["cells"], key=len, reverse=True)
+    kinds = table_kinds(table)
     for name in design["components"]:
         match = SPARE_NAME.match(name)
         if not name.startswith("spare_"):
@@ -401,8 +449,7 @@ def spare_clusters(design, table):
 def kind_of(role, table):
     if role == "tie":
         return "tie"
-    return next(kind for kind in sorted(table["cells"], key=len, reverse=True)
-                if role.startswith(kind) and role[len(kind):].isdigit())
+    return next(kind for kind in table_kinds(table) if role.startswith(kind) and role[len(kind):].isdigit())
 
 
 def cell_centre(design, lef, name):
@@ -455,9 +502,10 @@ def check_spares(report, design, lef, netlist, chains, table, taken):
     routed = any(design["net_layers"].values())
 
     # Count and mix by region
-    expected_mix = {kind: count for kind, (_, count) in table["cells"].items()}
-    expected_mix["tie"] = 1
     for region, entry in table["regions"].items():
+        cells = region_cells(table, region)
+        expected_mix = {kind: count for kind, (_, count) in cells.items()}
+        expected_mix["tie"] = 1
         found = sorted(cluster for (name, cluster) in clusters if name == region)
         faults = []
         if found != list(range(entry["clusters"])):
@@ -467,7 +515,7 @@ def check_spares(report, design, lef, netlist, chains, table, taken):
             mix = {}
             for role, name in members.items():
                 kind = kind_of(role, table)
-                master = table["tie"] if kind == "tie" else table["cells"][kind][0]
+                master = table["tie"] if kind == "tie" else cells.get(kind, (None,))[0]
                 if netlist.master(name) != master:
                     faults.append(f"{name} is {netlist.master(name)}, not {master}")
                 mix[kind] = mix.get(kind, 0) + 1
@@ -606,6 +654,7 @@ def main():
     parser.add_argument("--spares", type=Path, default=Path("flow/spare_cells.txt"),
                         help="spare cell regions and cluster contents")
     parser.add_argument("--taken", type=Path, help="mapping of a metal-only change: the spares it wired")
+    parser.add_argument("--targets", type=Path, help="a level's floorplan settings with its [check] targets")
     options = parser.parse_args()
 
     def body(report):
@@ -622,7 +671,7 @@ def main():
         if len(core) != 4:
             raise layout_db.ParseError(f"CORE_AREA has {len(core)} values")
 
-        check_utilization(report, design, lef, core)
+        check_utilization(report, design, lef, core, read_targets(options.targets))
         macros = find_macros(report, design)
         boxes, faces = check_macros(report, design, lef, core, macros)
         check_keepouts(report, design, lef, core, boxes, faces)
