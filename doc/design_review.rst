@@ -301,7 +301,87 @@ plan and the specification carry its fix.
      - The patched bench's ``directed`` run: tiles of one-bit codes at
        14,848 and 14,550 set the bit, one at 14,539 does not.
 
-4. Notes
+4. Review of the Compact Derivative
+===================================
+
+The plan for the compact derivative of release 3.0 was reviewed before its
+design work by a reader with only the requirements, the plan and the
+released design's records, scripts and sign-off configurations. Three
+faults and one slip were shown. Each was checked against the flow document
+and the scripts, and the plan carries its fix.
+
+.. list-table:: Findings on the compact derivative
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan had the derivative pass correlation on the released layer
+       table, with a new fit allowed only if every configuration was
+       rebuilt. The released 1.0 GHz base already read 4.65% at FF on its
+       own table, and the derivative nearly doubles the local density, so
+       a miss is likely. rcx/layer_rc.tcl is read by every stage of both
+       grades, so any refit moves the released DEFs, the hold ECO goals
+       set from them and the status ECO's spare flop name in its crossing
+       entry.
+     - High
+     - The derivative is routed once on the released table and margins and
+       that correlation is recorded. It then gets its own table,
+       correlation record and stage margins by the procedure for later
+       blocks (Piautos-CCE Implementation Flow, section 9.2). The released
+       table is not touched.
+     - Runs compact_first_route (released table, M7 capacitance 5.3% over
+       its fit) and compact_fit (own table, every layer and the 200 worst
+       endpoints within 5%), rcx/correlation_compact.rst, and the six
+       released DEFs equal to those of run spare_freeze in the release run.
+   * - C2
+     - The floorplan check held utilization at 48 +/- 2% and the aspect at
+       2.0 +/- 0.02. The derivative's aspect is 1.468, and the check's own
+       count, after the scan swap and tap cells, reads about 67.6% on its
+       core. The locked die area leaves no wider core.
+     - Medium
+     - The check takes its outline, aspect and utilization targets per
+       level, the derivative's from the ``[check]`` table of its floorplan
+       settings. The specification (Piautos-CCE Encoder Specification,
+       section 11.1) states that the derivative departs from the 48% and
+       2:1 targets on purpose.
+     - The floorplan check on the derivative in CI (``ci-compact``) and in
+       the release run, and the planted fault
+       ``floorplan_released_targets.py``, which plants the released targets
+       on the derivative and fails the check.
+   * - C3
+     - The grid's feed points were written into the common sign-off file of
+       both grades. Their 55 points east of x = 187.76 um lie beyond the
+       derivative's 181.872 um die, so the drop check fails, and rewritten
+       for the derivative the released blocks lose the feed points of 11
+       M9 straps. The same file lists four held status bits exactly, while
+       ``u_cfg_cdc.hold_overflow`` is ordinary logic in the derivative, and
+       one spare table served both released grades.
+     - Medium
+     - Whatever follows the outline or the layout is a file of each level:
+       feed points and crossings in signoff/piautos_cce_compact.common.toml,
+       the spare table, the floorplan targets, the layer table and the
+       margins. The derivative's crossing entry lists ``hold_overflow``
+       with the other held bits.
+     - The derivative's ``ir`` and ``crossings`` checks in its sign-off,
+       and the released configurations' sign-off figures equal to those of
+       release 2.1 in the release run.
+   * - C4
+     - The plan gave 27.4 um between the stacked macros. The north macros
+       snap down to y = 75.60 um, so the gap and the pin span are 26.64 um.
+     - Low
+     - The plan says 26.64 um.
+     - None needed. The pin spans are unchanged.
+
+The reviewer found the outline arithmetic, the code table channel, the pin
+counts and spans, the local density, the drop margin, the limits against
+the 1.0 GHz limits, the spare count and the hold ECO goals sound.
+
+5. Notes
 ========
 
 The budget notes of the review are carried by the specification and the

@@ -1268,3 +1268,138 @@ register within 24.9 um.
 
    Spare clusters of the compact derivative over its unit registers, run
    compact_spares.
+
+14. Compact Derivative
+======================
+
+The compact derivative, ``piautos_cce_compact``, is the released function
+of the 1.0 GHz grade on a core of 177.552 x 120.960 um, sized for 65%
+utilization (Piautos-CCE Encoder Specification, section 11.1). It is the
+first later block on the released technology set-up, so it takes the items
+of section 9.1 as they are and redoes those of section 9.2 from its own
+runs. ``make LEVEL=piautos_cce_compact`` selects it for every target, and
+it builds in build/compact from the patched copy of the sources that
+``make status-src`` writes.
+
+14.1 Files of Each Level
+------------------------
+
+Whatever follows the outline or the layout is a file of the level, so that
+building the derivative changes nothing that a released block reads. The
+files are listed below.
+
+.. table:: Files of each level
+
+   ======================  =================================  ==========================================
+   Item                    Released block                     Derivative
+   ======================  =================================  ==========================================
+   Layout settings         flow/config.mk                     flow/compact.mk, which includes the former
+   Floorplan settings      flow/floorplan.py                  flow/floorplan_compact.toml ``[floorplan]``
+   Floorplan targets       scripts/check_floorplan.py         flow/floorplan_compact.toml ``[check]``
+   Layer table             rcx/layer_rc.tcl                   rcx/layer_rc_compact.tcl
+   Correlation record      rcx/correlation.rst                rcx/correlation_compact.rst
+   Stage margins           flow/config.mk                     flow/compact.mk
+   Spare table             flow/spare_cells.txt               flow/spare_cells_compact.txt
+   Feed points, crossings  signoff/piautos_cce.common.toml    signoff/piautos_cce_compact.common.toml
+   Sign-off                signoff/piautos_cce{,_eco}.toml    signoff/piautos_cce_compact{,_eco}.toml
+   ======================  =================================  ==========================================
+
+The derivative includes the released modes file and status faults as they
+are. Its crossing list names ``u_cfg_cdc.hold_overflow`` with the other held
+bits of the status word, because the status bit is ordinary logic here.
+
+14.2 Floorplan
+--------------
+
+The floorplan script places the derivative from its settings with the
+released rules. The core keeps the released height and takes its width
+from the area, snapped up to the 0.432 um grid: (4,486 + 9,460) um2 / 0.65
+/ 120.96 um = 177.38 um, so 177.552 um. The corner macros and their halos
+keep their places against the core's edges, and the pin regions between
+the stacked macros keep their 26.64 um spans.
+
+Between the 6 um halos of the corner columns (x = 41.41 to 140.45 um) 99.0
+um remain for the two code tables, 66.5 um wide, and their halos of 2 um
+outside and 3 um inside. A 30 um channel would put the west table's halo
+0.9 um into that of the color buffer above the fragment pins, so the tables
+close up to a channel of 28 um, which snaps to 28.09 um between their
+facing edges and leaves 0.22 um to each column's halo. The map buffers
+keep their places 25 um east of the color buffers, at the height of the
+input channel, next to the scan unit. The centre and the coder channel then
+hold the scan, residual, packer and control logic at about 58% local
+density.
+
+The table below gives the derivative's macro places.
+
+.. table:: Macro places of the derivative (um, lower left corner)
+
+   ============  ==========  ========  ======  ===================
+   Macro         x           y         Orient  Halo (W S E N)
+   ============  ==========  ========  ======  ===================
+   color_buf0    2.160       2.160     MY      0 0 6 2
+   color_buf1    2.160       75.600    MY      0 2 6 0
+   code_tab0     43.632      75.600    MY      2 2 3 0
+   code_tab1     104.976     75.600    R0      3 2 2 0
+   map_buf0      60.480      56.160    R0      4 2 2 2
+   map_buf1      72.144      56.160    R0      4 2 2 2
+   stage_buf0    146.448     2.160     R0      6 0 0 2
+   stage_buf1    146.448     75.600    R0      6 2 0 0
+   ============  ==========  ========  ======  ===================
+
+Placement reads about 69% utilization, so the placer's target density is
+0.74 (flow/compact.mk) against the released 0.60. The released floorplan
+settings give the released files byte for byte.
+
+14.3 Layer Table and Stage Margins
+----------------------------------
+
+The derivative was routed first with the released table and margins (run
+compact_first_route). Every figure but M7 capacitance stood within 5%: the
+derivative's crowded centre raises M2 to M4 by 2 to 3%, and M7 read 5.3%
+under the released value. The fit of that route was written into
+rcx/layer_rc_compact.tcl, and the next route on it (run compact_fit) read
+every layer within 3.0% and the 200 worst endpoints within 2.7% at SS and
+4.3% at FF, so one fit was enough. The released table is not touched.
+
+The stage margins were derived from the four full runs of the derivative,
+by the worst slack at each stage against the extracted block and by each
+endpoint's loss from global route to extraction. The table below gives the
+figures at SS in ps.
+
+.. table:: Slack by stage and loss to extraction, derivative runs (ps)
+
+   ===================  =====  =====  ======  =====  =========  ===========  ===========
+   Run                  Place  Tree   Global  Final  Extracted  Loss under   Share above
+                                      route                     100 ps       100 ps
+   ===================  =====  =====  ======  =====  =========  ===========  ===========
+   compact_first_route  54.3   38.0   45.9    47.6   57.4       9.9          14.5%
+   compact_fit          29.8   44.0   54.6    48.1   59.9       2.5          10.1%
+   compact_scan_fix     36.5   40.8   63.5    57.5   62.2       7.3          10.7%
+   compact_spares_main  12.5   35.4   38.9    38.4   47.1       5.3          11.3%
+   ===================  =====  =====  ======  =====  =========  ===========  ===========
+
+The extracted worst slack stood above the global route's in every run, and
+above the tree's. Endpoints under 100 ps of global-route slack lost at most
+9.9 ps to extraction, and those above it at most 14.5% of their slack, so
+the band rule of section 4.1 holds with the released margins. The margins
+of the derivative are therefore those below, set in flow/compact.mk.
+
+.. table:: Stage margins of the derivative
+
+   ============  ===========  ==========================================================
+   Stage         Margin       Reason
+   ============  ===========  ==========================================================
+   Placement     -50 ps       5% of the period. The derivative placed at 12.5 ps or more.
+   Clock tree    30 ps setup  The same repair margin as global route. Global route read
+                 12 ps hold   3.5 to 22.7 ps more setup slack than the tree in every run.
+   Global route  30 ps setup  The largest loss under 100 ps was 9.9 ps, which the band
+                 12 ps hold   rule's 25 ps covers. The repair never acted on setup here,
+                              because global route stood at 38.9 ps or more, so the
+                              margin costs no area. Hold lost at most 1.7 ps at FF from
+                              global route to the final report.
+   Final         0 ps         The sign-off limit, on extracted parasitics.
+   ============  ===========  ==========================================================
+
+The RC correlation holds the derivative to the same band rule: an endpoint
+under 100 ps must lose at least 5 ps less than the global-route margin, and
+one above it at most half its slack.

@@ -779,6 +779,44 @@ to M5 without moving a cell (Piautos-CCE Implementation Flow, section 13).
 The change of release 2.1 (section 4.9) took 60 of them at 1.0 GHz and 62
 at 1.25 GHz.
 
+11.1 Compact derivative
+-----------------------
+
+From release 3.0 the block has a derivative, ``piautos_cce_compact``, for a
+render backend row that keeps its height and gives up width. It has the
+function of release 2.1 with ``STATUS.OVERFLOW`` (section 4.9), the ports,
+clocks, modes and constraints of the 1.0 GHz grade, and the same macro
+places relative to the core's edges. It departs from the 48% and 2:1 rule
+of this section on purpose. Sized at 65% utilization with the 2:1 outline,
+the core would be 103.68 um high and leave 10 um between the stacked 64x256
+macros, too little for the 307 fragment or 298 writeback pins and the buses
+behind them. The derivative therefore keeps the core height of 120.96 um,
+which leaves 26.64 um between the stacked macros as in the released block,
+and takes its width from the area.
+
+The derivative's outline is compared with the released block's below.
+
+.. table:: Outline of the derivative
+
+   ==========================  ==========================  ==========================
+   Quantity                    Released block              Derivative
+   ==========================  ==========================  ==========================
+   Core (um)                   241.920 x 120.960           177.552 x 120.960
+   Die (um)                    246.240 x 125.280           181.872 x 125.280
+   Die area (um2)              30,849                      22,785
+   Utilization at sizing       47.7%                       64.9%
+   Core aspect ratio           2.00                        1.47
+   Code table channel (um)     30                          28
+   Spare cells                 364 in 28 clusters          355 in 23 clusters
+   ==========================  ==========================  ==========================
+
+Utilization at sizing counts the frozen 4,486 um2 of cells and the 9,460 um2
+of macros over the core. The code tables close up to a 28 um channel so
+that their halos clear those of the corner macros on the narrower core. The
+derivative's spare clusters near the APB registers carry more gates than
+the released ones, because the change of release 2.1 took 38 to 39 gates on
+the APB side.
+
 12. Power
 =========
 

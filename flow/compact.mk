@@ -15,3 +15,9 @@ export CCE_SPARE_TABLE       = $(PROJECT_DIR)/flow/spare_cells_compact.txt
 # Cells and macros fill 65% of the core at sizing, so the placer's target
 # density must stand above the released 0.60.
 export PLACE_DENSITY         = 0.74
+
+# ---------------------------------------------------------------- repair margins
+# Derived again from the derivative's own runs (Piautos-CCE Implementation
+# Flow, section 14.3). They come out at the released values.
+export SETUP_SLACK_MARGIN    = 30
+export HOLD_SLACK_MARGIN     = 12
