@@ -19,3 +19,24 @@ gds   = "build/compact/eco/flow/results/asap7/piautos_cce/eco/6_final.gds"
 start  = "build/compact/flow/results/asap7/piautos_cce/base/6_final.def"
 keep   = ["ports", "pins", "outline", "logic", "placement", "clock_tree"]
 reason = "hold ECO on the routed base block: delay cells at load pins, every other cell in place and of the same size"
+
+# ---------------------------------------------------------------- goals
+# Hold at the fast corner must reach the ECO margin in both modes, setup at
+# the slow corner may lose at most 5 ps against the derivative's own base
+# block (50.1 ps, run compact_signoff), and the delay cells stay within 1%
+# of the synthesized cells (29,156).
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.012
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.012
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.0451
+
+[[goal]]
+figure = "cells_added"
+max    = 291
