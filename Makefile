@@ -36,6 +36,9 @@ endif
 LEVEL_SUFFIX  := _compact
 BUILD_DIR     := $(CURDIR)/build/compact
 LAYOUT_CONFIG := flow/compact.mk
+# The hold ECO's endpoint lists are timed one corner a session
+# (flow/eco.mk)
+ECO_ONE_CORNER := 1
 else
 $(error LEVEL is piautos_cce or piautos_cce_compact, not $(LEVEL))
 endif
@@ -296,7 +299,8 @@ LAYOUT_ECO   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # on a routed database and its extraction
 define eco_session
 	CORNERS="slow fast" SLOW_LIB_FILES="$(TECH_LIB_SS)" FAST_LIB_FILES="$(TECH_LIB_FF)" \
-	ECO_ODB=$(2) ECO_SPEF=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TIMER_GAP=$(ECO_TIMER_GAP) $(5) \
+	ECO_ODB=$(2) ECO_SPEF=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_TIMER_GAP=$(ECO_TIMER_GAP) \
+	ECO_ONE_CORNER=$(ECO_ONE_CORNER) $(5) \
 	$(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
@@ -308,10 +312,21 @@ define eco_extract
 endef
 
 # $(call eco_endpoints,ROUND_DIR): endpoints under the margin in both modes
+# With ECO_ONE_CORNER the fast corner's session lists the endpoints and a
+# slow corner's session adds their setup slack.
 define eco_endpoints
 	for mode in func shift; do \
-	    $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$$mode.log,\
-	        ECO_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	    if [ "$(ECO_ONE_CORNER)" = 1 ]; then \
+	        $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$$mode.log,\
+	            CORNERS=fast ECO_PASS=hold ECO_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
+	            ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	        $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$${mode}_setup.log,\
+	            CORNERS=slow ECO_PASS=setup ECO_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc ECO_MODE=$$mode \
+	            ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	    else \
+	        $(call eco_session,flow/eco_endpoints.tcl,$(1)/eco.odb,$(1)/$(TOP).spef,$(1)/endpoints_$$mode.log,\
+	            ECO_SDC=constraints/$${mode}$(GRADE_SUFFIX).sdc ECO_MODE=$$mode ECO_ENDPOINTS=$(1)/endpoints_$$mode.tsv); \
+	    fi; \
 	    grep "eco_endpoints:" $(1)/endpoints_$$mode.log; \
 	done
 endef

@@ -12,7 +12,12 @@ ECO_TIMER_GAP   = 0.1
 ECO_HOLD_GUARD  = 3
 ECO_SETUP_FLOOR = 100
 
-# ---------------------------------------------------------------- rounds
-# A round that leaves endpoints under the margin is followed by another on
-# its own routed database, up to this many.
-ECO_ROUNDS      = 3
+# ---------------------------------------------------------------- timer
+# 1 times the endpoint lists one corner a session with the extraction read
+# ahead of the constraints, so that the port delays count from the same
+# reference register as sign-off's: with both corners loaded and the
+# extraction read after the constraints, the router's timer read an input's
+# hold at FF 0.8 ps above sign-off on the compact derivative. The derivative
+# sets it; the released grades keep 0, which built their frozen layouts
+# (Piautos-CCE Implementation Flow, section 14.4).
+ECO_ONE_CORNER ?= 0
