@@ -544,11 +544,24 @@ define handoff_constraints
 	HANDOFF_FIGURES=$(HANDOFF_WORK)/session_$(1).tsv HANDOFF_STANDALONE=$(HANDOFF_DIR)/sdc/$(TOP)_$(1).sdc \
 	openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/session_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/session_$(1).log; exit 1; }
+	$(call handoff_readback,$(1))
+endef
+
+# $(call handoff_readback,MODE): the mode's stand-alone SDC read alone by a
+# fresh session in the work folder
+define handoff_readback
 	cd $(HANDOFF_WORK) && $(HANDOFF_BLOCK) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/sdc/$(TOP)_$(1).sdc \
 	HANDOFF_RECORD=readback_$(1).sdc HANDOFF_FIGURES=readback_$(1).tsv \
 	openroad -no_init -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/flow/handoff_sdc.tcl > readback_$(1).log 2>&1 \
 	    || { tail -20 readback_$(1).log; exit 1; }
 endef
+
+.PHONY: handoff-readback
+HANDOFF_MODE ?= shift
+
+# One mode's file read back again, for a planted copy of the views
+handoff-readback:
+	$(call handoff_readback,$(HANDOFF_MODE))
 
 handoff: $(HANDOFF_EXTRACTED)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)

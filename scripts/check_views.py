@@ -711,8 +711,32 @@ def check_standalone(report, mode, path, statements, units):
                f"units as the kit Liberty's ({units['time']}, {units['capacitance']})")
 
 
+CASE_ON = re.compile(r"set_case_analysis ([01]) \[(get_ports|get_pins) \{([^}]*)\}\]$")
+
+
+def moved_constants(statements, session):
+    """The statements of each side less the case analysis that the writing
+    session moves from a port to the pins of its buffer tree, so that no clock
+    gate input is held (OpenSTA passes no rising edge through such a gate),
+    and the count of ports and pins moved. That the move keeps every other
+    constant is judged from the figures read back."""
+    ours, theirs = canonical(statements), canonical(session)
+    only_ours = {text for text in ours if text not in theirs}
+    only_theirs = {text for text in theirs if text not in ours}
+    pins = [text for text in only_ours if (match := CASE_ON.match(text)) and match.group(2) == "get_pins"]
+    ports = [text for text in only_theirs if (match := CASE_ON.match(text)) and match.group(2) == "get_ports"]
+    if not pins or not ports:
+        return statements, session, 0, 0
+    moved = set(pins) | set(ports)
+    kept = [(number, text) for number, text in statements if text not in moved]
+    kept_session = [(number, text) for number, text in session if text not in moved]
+    count = sum(len(CASE_ON.match(text).group(3).split()) for text in pins)
+    return kept, kept_session, len(ports), count
+
+
 def check_signoff_constraints(report, mode, statements, session, ports, config_clocks, config_ports):
-    faults = compare_statements(statements, session, "the session's constraints")
+    kept, kept_session, moved_ports, moved_pins = moved_constants(statements, session)
+    faults = compare_statements(kept, kept_session, "the session's constraints")
 
     clocks = clock_settings(statements)
     if not clocks:
@@ -755,9 +779,12 @@ def check_signoff_constraints(report, mode, statements, session, ports, config_c
             if (bound == "min" and value > least + 0.001) or (bound == "max" and value < most - 0.001):
                 faults.append(f"{port} {key[:-3]} -{bound} {value:g}, the specification's {least:g} to {most:g}")
     count = sum(len(settings) for settings in delays.values())
+    moved = (f"; the constant of {moved_ports} port held on {moved_pins} pins of its buffer tree instead, "
+             f"clock gate inputs left free" if moved_ports else "")
     report.add(f"sdc.{mode}.signoff", not faults, f"{count} port delays",
                listed(faults) or f"{len(clocks)} clocks and every constraint as a session read {mode}.sdc "
-               f"the way sign-off does; periods, uncertainty, port budgets, drivers and loads as specified")
+               f"the way sign-off does; periods, uncertainty, port budgets, drivers and loads as specified"
+               f"{moved}")
 
 
 def check_readback(report, mode, statements, readback, figures, reread):
@@ -770,9 +797,31 @@ def check_readback(report, mode, statements, readback, figures, reread):
     faults += [f"{' '.join(key)} only read back" for key in sorted(set(reread) - set(figures))]
     worst = {side: min((value for (corner, kind, scope), value in figures.items()
                         if kind == side and value is not None), default=float("nan")) for side in ("max", "min")}
+    corners = {key[0] for key in figures if key[1] in ("max", "min")}
     report.add(f"sdc.{mode}.readback", not faults, f"{worst['max']:+.1f} / {worst['min']:+.1f} ps",
-               listed(faults) or f"a fresh session read the file alone: the same constraints, and the same "
-               f"worst setup and hold slack, in and out, at {len({key[0] for key in figures})} corners")
+               listed(faults) or f"a fresh session read the file alone: the same constraints, the same "
+               f"worst setup and hold slack, in and out, at {len(corners)} corners, and the same "
+               f"constants on every cell other than buffers, inverters and clock gates")
+
+
+def check_clocked(report, mode, reread):
+    """Every register clocked when the file is read alone in OpenSTA."""
+    values = {}
+    for scope in ("registers", "unclocked", "gate_inputs_held"):
+        value = reread.get(("all", "clock", scope))
+        if value is None:
+            raise ParseError(f"the {mode} file read back gives no count of {scope.replace('_', ' ')}")
+        values[scope] = int(value)
+    faults = []
+    if values["registers"] <= 0:
+        faults.append("no register found")
+    if values["unclocked"]:
+        faults.append(f"{values['unclocked']} of {values['registers']} registers unclocked")
+    if values["gate_inputs_held"]:
+        faults.append(f"{values['gate_inputs_held']} clock gate inputs held constant")
+    report.add(f"sdc.{mode}.clocked", not faults, f"{values['unclocked']} of {values['registers']} unclocked",
+               listed(faults) or f"read alone in OpenSTA, the file clocks every one of {values['registers']} "
+               f"registers and holds no clock gate input constant")
 
 
 def check_supplies(report, corner, view, supplies, kit):
@@ -984,6 +1033,7 @@ def main():
                 check_readback(report, mode, statements, sdc_statements(options.session / f"readback_{mode}.sdc"),
                                read_figures(options.session / f"session_{mode}.tsv"),
                                read_figures(options.session / f"readback_{mode}.tsv"))
+                check_clocked(report, mode, read_figures(options.session / f"readback_{mode}.tsv"))
             except (OSError, ParseError) as error:
                 report.error(f"sdc.{mode}", f"{type(error).__name__}: {error}")
 
