@@ -67,6 +67,40 @@ piautos_cce_1250_status_eco,setup_slack_ns,0.036515
 piautos_cce_1250_status_eco,synth_cells,30081
 piautos_cce_1250_status_eco,timed_endpoints,34122
 piautos_cce_1250_status_eco,wire_length_um,314540
+piautos_cce_compact,bench_rate_excess_cycles,0
+piautos_cce_compact,bench_tile_allowed_cycles,12890
+piautos_cce_compact,bench_tile_cycles,12890
+piautos_cce_compact,cell_area_um2,5546.83
+piautos_cce_compact,core_area_um2,21476.7
+piautos_cce_compact,die_area_um2,22784.9
+piautos_cce_compact,excepted_endpoints,2228
+piautos_cce_compact,exceptions,8
+piautos_cce_compact,hold_slack_ns,0.010261
+piautos_cce_compact,max_delays_ns,1
+piautos_cce_compact,period_ns,1
+piautos_cce_compact,power_mw,58.7857
+piautos_cce_compact,rate_margin_cycles,0
+piautos_cce_compact,setup_slack_ns,0.050069
+piautos_cce_compact,synth_cells,29156
+piautos_cce_compact,timed_endpoints,34114
+piautos_cce_compact,wire_length_um,297716
+piautos_cce_compact_eco,bench_rate_excess_cycles,0
+piautos_cce_compact_eco,bench_tile_allowed_cycles,12890
+piautos_cce_compact_eco,bench_tile_cycles,12890
+piautos_cce_compact_eco,cell_area_um2,5548.94
+piautos_cce_compact_eco,core_area_um2,21476.7
+piautos_cce_compact_eco,die_area_um2,22784.9
+piautos_cce_compact_eco,excepted_endpoints,2228
+piautos_cce_compact_eco,exceptions,8
+piautos_cce_compact_eco,hold_slack_ns,0.012094
+piautos_cce_compact_eco,max_delays_ns,1
+piautos_cce_compact_eco,period_ns,1
+piautos_cce_compact_eco,power_mw,58.787
+piautos_cce_compact_eco,rate_margin_cycles,0
+piautos_cce_compact_eco,setup_slack_ns,0.050068
+piautos_cce_compact_eco,synth_cells,29156
+piautos_cce_compact_eco,timed_endpoints,34114
+piautos_cce_compact_eco,wire_length_um,297742
 piautos_cce_eco,bench_rate_excess_cycles,0
 piautos_cce_eco,bench_tile_allowed_cycles,12890
 piautos_cce_eco,bench_tile_cycles,12890
