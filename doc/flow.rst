@@ -706,6 +706,11 @@ each block, from its own runs.
                                                                stage's worst slack with the extracted
                                                                routed block, and set each margin to
                                                                cover the largest move, with its reason.
+   Hold ECO endpoint timing    flow/eco.mk ``ECO_ONE_CORNER``  Set it to 1, so that the endpoint lists
+                                                               count port delays from sign-off's
+                                                               reference register (section 14.4), and
+                                                               check the first ECO'd block's hold at FF
+                                                               in sign-off against the router's figure.
    ==========================  ==============================  ==========================================
 
 The fitted values of ``piautos_cce`` describe its wire mix, its via mix,
@@ -1403,3 +1408,37 @@ of the derivative are therefore those below, set in flow/compact.mk.
 The RC correlation holds the derivative to the same band rule: an endpoint
 under 100 ps must lose at least 5 ps less than the global-route margin, and
 one above it at most half its slack.
+
+14.4 Hold ECO
+-------------
+
+The derivative's hold ECO follows section 10 with the released settings,
+and its goals come from its own base block: setup at SS at least the
+base's +50.1 ps less 5, hold at FF at least 12 ps in both modes, and at
+most 291 cells added, 1% of its 29,156 synthesized cells
+(signoff/piautos_cce_compact_eco.toml).
+
+With the released session, which holds both corners and reads the
+extraction after the constraints, the ECO took 28 endpoints and sign-off
+read +11.94 ps of hold at FF on the result, 0.06 ps short of the goal, at
+``u_apb_regs.escape_prefix[0]``, whose data comes from ``apb_pwdata[0]``.
+The router's timer read that endpoint at +12.75 ps. The input's delay
+counts from the register nearest the mean clock arrival when the
+constraints are read: without the extraction the arrivals carry no wire,
+and with both corners loaded the register is the one nearest the mean at
+both. The router's session took ``spare_apb0_ff0`` as the reference and
+sign-off, which times one corner at a time with the extraction read first,
+took ``u_apb_regs.g_data_byte[20].data_byte[1]``, 0.75 ps earlier at FF.
+Read with the fast corner alone and the extraction first, the router's
+timer took a register 0.03 ps from sign-off's and read +12.03 ps.
+
+The derivative therefore sets ``ECO_ONE_CORNER`` (flow/eco.mk): its
+endpoint lists are written by a session of the fast corner alone, with the
+extraction read ahead of the constraints, and a session of the slow corner
+alone adds their setup slack. The ECO session itself still holds both
+corners, since it judges each delay cell by the change it makes at the
+endpoint, which does not depend on the reference register. The ECO then
+took 29 endpoints, ``escape_prefix[0]`` among them, in one round, and
+sign-off read +12.09 ps of hold and +50.1 ps of setup (run
+compact_signoff). The released grades keep the released session, which
+built their frozen layouts and whose sign-off reads +12.1 ps.

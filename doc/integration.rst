@@ -13,7 +13,8 @@ Piautos-CCE Integration Notes
 copy per render backend, in two grades from one RTL: 1.0 GHz for the
 standard part and 1.25 GHz for the performance part. The function, the
 macros, the outline, the pins and the APB and scan clocks are the same in
-both, and their layouts differ. Each grade's block handed over is its
+both, and their layouts differ. From release 3.0 a compact derivative of
+the 1.0 GHz grade for a cost-reduced part has its own outline (section 8). Each grade's block handed over is its
 routed base block after two ECOs: the hold ECO, which added delay cells at
 fast-corner hold endpoints and left every other cell in place (29 at 1.0
 GHz and 15 at 1.25 GHz, Piautos-CCE Implementation Flow, section 10), and
@@ -190,17 +191,31 @@ the writing session held, and the repeats are equal. ``make handoff`` reads
 each file alone in a fresh session, which must hold the same constraints and
 give the same worst setup and hold slack at every corner.
 
-Note that OpenSTA passes no clock edge through an ICG cell whose test
-enable is held at 1, and the shift SDC holds ``scan_en`` at 1 by case
-analysis. Read in OpenSTA, the shift SDC therefore leaves the registers
-behind the core clock gates without checks. The scan inputs of those
-registers keep their hold checks in ``func``, with the same slack, so a
-parent that times in OpenSTA covers them in that mode. The port delays of
-the files count from one reference register, while sign-off counts them
-from the mean arrival at each corner, so an input's hold at FF reads a few
-ps apart. The worst hold of the shift SDC at FF reads +15.0 ps at 1.0 GHz
-and +9.6 ps at 1.25 GHz, the latter at an input port, where sign-off reads
-+12.1 ps at both grades.
+OpenSTA passes no rising clock edge through an ICG cell whose enable or
+test enable a case analysis holds at 1: the held pin makes one of the cell's
+conditional arcs true, and OpenSTA then drops the unconditional arc that
+carries the rising edge. The ``shift`` mode holds ``scan_en`` at 1, which
+reaches the test enable of every clock gate. From release 3.0 the shift SDC
+of each block handed over therefore holds ``scan_en``'s constant not on the
+port but on the pins of its buffer tree: on each buffer output below which
+no clock gate lies, and on each other load on its own, every clock gate's
+test enable left free. Every other pin keeps the constant that the
+committed constraints give it, which the hand-off check proves by
+comparing the constants on every cell other than buffers, inverters and
+clock gates, and with its test enable free each clock gate passes the
+clock as it does in ``shift`` mode, where it is open. The functional SDC
+holds no clock gate input and is written as before. Read alone in OpenSTA,
+each file clocks every register, which the hand-off check counts
+(``views.sdc.shift.clocked``). Written as release 2.1 wrote it, the shift SDC of
+the compact derivative's block left 7,205 of its 7,529 registers without a
+clock in OpenSTA, and the check fails on it (run compact_signoff); those
+registers' scan paths were then timed in ``func`` only.
+
+The port delays of the files count from one reference register, while
+sign-off counts them from the mean arrival at each corner, so an input's
+hold at FF reads a few ps apart. The worst hold of the release 2.1 shift
+SDC at FF read +15.0 ps at 1.0 GHz and +9.6 ps at 1.25 GHz, the latter at
+an input port, where sign-off reads +12.1 ps at both grades.
 
 5. Power
 ========
@@ -262,10 +277,70 @@ early and late, in place of the 5% on the cells. Their hold needs at the
 fast corner and their power are therefore estimates, and the block must be
 timed again when views of the real memories exist.
 
-8. Open Items and Known Limits
+8. Compact Derivative
+=====================
+
+From release 3.0, ``piautos_cce_compact`` is a compact derivative of the
+1.0 GHz grade for a cost-reduced part. It has the same top module, ports,
+clocks, modes, function and macros as the 1.0 GHz block handed over,
+``STATUS.OVERFLOW`` included, and differs in its outline and layout
+(Piautos-CCE Encoder Specification, section 11.1). Its block handed over
+is its routed base block after its hold ECO, which added 29 delay cells and
+left every other cell in place. It carries 355 spare cells in 23 clusters
+(Piautos-CCE Implementation Flow, sections 13.7 and 14). The function
+change is ordinary logic in it, not a metal-only change. The views are
+built by ``make LEVEL=piautos_cce_compact handoff`` in build/compact/handoff,
+with the same contents and the same check as the grades' views (section 1).
+
+.. table:: Derivative against the 1.0 GHz block
+
+   ==========================  ============================  ============================
+   Item                        1.0 GHz grade                 Compact derivative
+   ==========================  ============================  ============================
+   Outline (die)               246.240 x 125.280 um          181.872 x 125.280 um
+   Core                        241.920 x 120.960 um          177.552 x 120.960 um
+   Pins, edges                 West 307, east 298, north     The same pins on the same
+                               125, on M4 to M7              edges and layers
+   Macros                      Eight, corners and north      Eight, the same corners; the
+                               edge                          code tables 28.1 um apart
+   Supplies                    M9 straps, 1.6 um, 21.6 um    The same straps and pitch
+                               pitch per net
+   ==========================  ============================  ============================
+
+The pins keep their edges and layers, and the fragment and writeback pins
+their 26.64 um spans between the stacked macros. The APB, scan, clock and
+reset pins may take the whole north edge, and the pin placer chose their
+places anew along the narrower edge, so a parent must take every pin place
+from the derivative's own LEF. The hand-off check holds the LEF's outline and pins
+to the derivative's routed DEF.
+
+Its clock insertion at the port registers, from its sign-off (run
+compact_signoff), is given below. Skew over all ``clk`` registers is 27.9
+ps and at the port registers 14.5 ps at SS.
+
+.. table:: Mean clock insertion delay at the port registers, derivative (ps)
+
+   =========================  =====  =====  =====
+   Clock                      SS     TT     FF
+   =========================  =====  =====  =====
+   ``clk``                    225.7  167.5  135.0
+   ``apb_clk``                104.9   76.6   61.0
+   =========================  =====  =====  =====
+
+The port budgets, drivers and loads are those of the 1.0 GHz grade
+(section 4). Its static drop read 0.80% on VDD and 1.06% on VSS with the
+1.0 GHz macro power and feed points at 40 um on every M9 strap of its own
+grid (``power.sources`` in signoff/piautos_cce_compact.common.toml).
+Power on the workload at TT is 58.79 mW, of which 44.56 mW are the
+macros', 3.50 mW the clock trees' and 1.05 mW leakage. Scan has the same
+16 chains: chains 0 to 14 on ``clk`` hold 477 or 478 flops (twelve of 477,
+three of 478) and chain 15 on ``apb_clk`` 355, in the order that
+build/compact/flow/reports/asap7/piautos_cce/base/scan_chains.txt gives.
+
+9. Open Items and Known Limits
 ==============================
 
-The items below are open at release 2.1. Each is listed in the README
+The items below are open at release 3.0. Each is listed in the README
 with the run that measured it.
 
 .. table:: Open items
@@ -274,7 +349,6 @@ with the run that measured it.
    Item                                             Figure and limit
    ===============================================  ==================================================================
    Macro views                                      Typical only, 10% derate (section 7)
-   Shift SDC in OpenSTA                             Registers behind clock gates untimed in ``shift`` (section 4)
    Parent clocks registers at the block's pin       Writeback outputs fall short of their budget (section 4)
    Port budgets at 1.25 GHz                         45% and 65% of 0.800 ns, a requirement on the parent (section 4)
    ===============================================  ==================================================================
