@@ -625,7 +625,11 @@ sign-off time both modes. From release 2.1, at eight threads, each grade
 runs from synthesis to the status ECO's GDS in about five minutes (run
 spare_freeze), of which the metal-only change's two syntheses, mapping and
 route take about two. ``make signoff`` of both grades, with six sign-off
-runs, took 74 minutes (run release_2.1).
+runs, took 74 minutes (run release_2.1). From release 3.0 it also builds
+and signs off the compact derivative, which runs from synthesis to its
+hold ECO'd GDS in about five minutes, and the eight sign-off runs with the
+checks and hand-off views of three blocks took 115 minutes (run
+release_3.0).
 
 9. Technology Set-up for Later Blocks
 =====================================

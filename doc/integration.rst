@@ -213,9 +213,12 @@ registers' scan paths were then timed in ``func`` only.
 
 The port delays of the files count from one reference register, while
 sign-off counts them from the mean arrival at each corner, so an input's
-hold at FF reads a few ps apart. The worst hold of the release 2.1 shift
-SDC at FF read +15.0 ps at 1.0 GHz and +9.6 ps at 1.25 GHz, the latter at
-an input port, where sign-off reads +12.1 ps at both grades.
+hold at FF can read a few ps apart. The release 2.1 shift SDC read +15.0
+ps of hold at FF at 1.0 GHz and +9.6 ps at 1.25 GHz, where sign-off reads
++12.1 ps at both grades. Read alone in OpenSTA, the release 3.0 files read
+the worst setup and hold in ``shift`` that sign-off reads: +645.4 and
++12.1 ps at 1.0 GHz, +395.0 and +12.1 ps at 1.25 GHz and +643.5 and +12.1
+ps on the derivative (run release_3.0).
 
 5. Power
 ========

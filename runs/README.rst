@@ -67,6 +67,9 @@ this folder under the run's name.
    compact_scan_fix     8b9d3f4  GDS, correlation            +57.5   0        --         --          --   --     compact_fit.rst
    compact_spares       da2f1fa  hold ECO, compact           +34.9   0        +11.9      --          0    5,560  compact_spares.rst
    compact_signoff      14553d4  sign-off PASS, compact      +50.1   0        +12.1      9 gcells    0    5,549  compact_signoff.rst
+   release_3.0          815ca0d  sign-off PASS, 1.0          +64.8   0        +12.1      17 gcells   0    5,621  release_3.0.rst
+   release_3.0          815ca0d  sign-off PASS, 1.25         +36.5   0        +12.1      25 gcells   0    5,692  release_3.0.rst
+   release_3.0          815ca0d  sign-off PASS, compact      +50.1   0        +12.1      9 gcells    0    5,549  release_3.0.rst
    ===================  =======  ==========================  ======  =======  =========  ==========  ===  =====  =======================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
