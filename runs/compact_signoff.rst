@@ -130,6 +130,15 @@ The release 2.1 form of the shift file, planted on the same views
     FAIL  views.sdc.shift.clocked     7205 of 7529 unclocked 7205 of 7529 registers unclocked; 78 clock gate inputs held constant
     views: 27 passed, 2 failed, 0 open
 
+A copy of the new file that drops the constant of one buffer of the
+``scan_en`` tree (tests/faults/views_dropped_case.py, run after the release
+run at commit 39a6a2e with the check's message reworded) failed on the
+constants read back::
+
+    FAIL  views.sdc.shift.readback    +643.5 / +12.1 ps  all case constants count 8420.0, read back 8396.0;
+                                                         all case digest count 1900271909.0, read back 1529096863.0
+    views: 28 passed, 1 failed, 0 open
+
 4. Not Checked
 ==============
 

@@ -793,7 +793,9 @@ def check_readback(report, mode, statements, readback, figures, reread):
         other = reread.get(key, "missing")
         if other == "missing" or (value is None) != (other is None) or \
                 (value is not None and abs(value - other) > 0.01):
-            faults.append(f"{' '.join(key)} slack {value} ps, read back {other}")
+            what = "slack" if key[1] in ("max", "min") else "count"
+            unit = " ps" if key[1] in ("max", "min") else ""
+            faults.append(f"{' '.join(key)} {what} {value}{unit}, read back {other}")
     faults += [f"{' '.join(key)} only read back" for key in sorted(set(reread) - set(figures))]
     worst = {side: min((value for (corner, kind, scope), value in figures.items()
                         if kind == side and value is not None), default=float("nan")) for side in ("max", "min")}
