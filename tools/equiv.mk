@@ -7,6 +7,8 @@ EQUIV_DIR      := $(BUILD_DIR)/equiv
 PLACED_NETLIST := $(RESULTS)/3_place.v
 EQUIV_WALL_S   ?= 1200
 comma          := ,
+empty          :=
+space          := $(empty) $(empty)
 
 # Simulator command of the project's check scripts, which put in the top
 # and the file list.
@@ -47,11 +49,11 @@ equiv: $(PLACED_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(TECH_LIB_SS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(TECH_LIB_SS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))]"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages', 'in/hints']"; \
