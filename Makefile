@@ -123,7 +123,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(TOP) $(RESIDUAL_LANES) $(RTL_FILES) $(notdir $(SYNTH_LIB_FILES)),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(GRADE_SDC) $(STAMPS)/tech.sha)
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha $(BUILD_DIR)/tech/tech.mk
-	$(call synthesize,$(SYNTH_DIR),$(RESIDUAL_LANES))
+	$(call synthesize,$(SYNTH_DIR),$(RESIDUAL_LANES),0)
 	$(PYTHON) flow/count_cells.py $@ --lef $(TECH_LEF_CELLS) --label "RESIDUAL_LANES=$(RESIDUAL_LANES)" \
 	    --json $(SYNTH_DIR)/$(TOP).counts.json > $(SYNTH_DIR)/$(TOP).cell_report.txt
 	@head -12 $(SYNTH_DIR)/$(TOP).cell_report.txt
@@ -142,8 +142,11 @@ synth-counts: $(BUILD_DIR)/tech/tech.mk
 	    $(SYNTH_DIR)/lanes_$$lanes/$(TOP).counts.json $$lanes; \
 	done
 
+# LANES is the value that synth-lanes synthesizes; synth-counts sets it.
+LANES ?= $(RESIDUAL_LANES)
+
 synth-lanes:
-	$(call synthesize,$(SYNTH_DIR)/lanes_$(LANES),$(LANES))
+	$(call synthesize,$(SYNTH_DIR)/lanes_$(LANES),$(LANES),0)
 	$(PYTHON) flow/count_cells.py $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).v --lef $(TECH_LEF_CELLS) \
 	    --label "RESIDUAL_LANES=$(LANES)" --json $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).counts.json \
 	    > $(SYNTH_DIR)/lanes_$(LANES)/$(TOP).cell_report.txt
@@ -330,6 +333,9 @@ $(STAMPS)/eco.sha: FORCE
 	$(call content_stamp,eco,$(ECO_SCRIPTS) $(RESULTS)/6_final.def)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha
+	@case "$(ECO_ROUNDS)" in ''|*[!0-9]*|0*) \
+	    echo "eco: ECO_ROUNDS is '$(ECO_ROUNDS)', not a whole number of at least 1; no round run"; exit 1;; \
+	esac
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)/round_0 $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_DIR)/round_0/eco.odb
@@ -449,7 +455,11 @@ RCX_DIR := $(BUILD_DIR)/rcx
 RCX_PROBES := $(RCX_DIR)/probes
 
 # The estimate and extraction probes give each net's vias and capacitance
-# shares, for the net comparison and the fit.
+# shares, for the net comparison and the fit. RC_FIT passes options to the
+# correlation, such as --write, which writes the fit into the level's table;
+# by default it passes none.
+RC_FIT ?=
+
 rc-correlation: $(RESULTS)/6_final.gds
 	$(call extract_routed,$(RESULTS),$(RCX_DIR))
 	$(call probe_estimates,$(RESULTS),$(RCX_PROBES))
@@ -587,6 +597,34 @@ clock-report-faults: $(RESULTS)/4_cts.odb
 	        || { echo "clock-report-faults: $$fault stopped elsewhere"; tail -5 $(CLOCK_FAULT_DIR)/$$fault.log; exit 1; }; \
 	done
 
+# ---------------------------------------------------------------- settings
+# No recipe of the level, and no reading of its flow settings by the layout
+# flow or the ECO's variant, may take a variable that nothing assigns: make
+# would expand it to nothing and carry on. Every recipe is expanded with
+# none run, and make's undefined-variable warnings fail the check.
+.PHONY: check-settings
+check-settings: $(BUILD_DIR)/tech/tech.mk $(LAYOUT_DIR)/floorplan.mk
+	@$(PYTHON) scripts/check_settings.py --project $(PROJECT_DIR) \
+	    --level "GRADE=$(GRADE) LEVEL=$(LEVEL)" \
+	    --layout '$(LAYOUT)' --layout-targets "do-floorplan do-place do-cts do-route do-finish" \
+	    --layout '$(LAYOUT_ECO)' --layout-targets "do-6_final.sdc do-6_report do-gds"
+
+# ---------------------------------------------------------------- SLVT of the block handed over
+# Cells by flavour of the final netlist of the block handed over: SLVT above
+# 32% of its standard cells fails (flow/count_cells.py). Repair after
+# synthesis adds SLVT cells, so the synthesized netlist's count does not
+# bound it.
+CELL_COUNT_DIR     := $(BUILD_DIR)/cell_count_final
+CELL_COUNT_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+
+.PHONY: cell-count-final
+cell-count-final: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
+	@mkdir -p $(CELL_COUNT_DIR)
+	$(PYTHON) flow/count_cells.py $(CELL_COUNT_NETLIST) --lef $(TECH_LEF_CELLS) \
+	    --label "$(FINAL_CONFIG), block handed over" --json $(CELL_COUNT_DIR)/$(TOP).counts.json \
+	    > $(CELL_COUNT_DIR)/$(TOP).cell_report.txt; status=$$?; \
+	    sed -n '1,/SLVT share/p' $(CELL_COUNT_DIR)/$(TOP).cell_report.txt; exit $$status
+
 # ---------------------------------------------------------------- sign-off inputs
 # The parent grid's feed points on the M9 straps, written into the sign-off
 # configuration from the placed grid.
@@ -637,7 +675,9 @@ reset-xcheck:
 PLACE_INPUTS    += flow/place_skip_io_post.tcl flow/spare_cells.tcl flow/macro_gate_place.tcl $(SPARE_TABLE)
 FLOORPLAN_CHECK += --spares $(SPARE_TABLE)
 
-# PICTURE_RUN names the run that draws the picture in its caption.
+# PICTURE_RUN names the run that draws the picture in its caption; by
+# default the caption names no run.
+PICTURE_RUN ?=
 .PHONY: spare-picture
 spare-picture: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(PICTURE_DIR)
@@ -724,13 +764,16 @@ signoff:
 # The whole sign-off of the level's routed block and of the block after its
 # hold ECO, which is handed over, one after the other at the release bars,
 # which allow nothing open. Then the project's own checks on the block
-# handed over, its power figures, its hand-off views and the records.
+# handed over (its settings, its cells by flavour, scan, reset, floorplan
+# and spares), its RC correlation, its power figures, its hand-off views
+# and the records.
 signoff-grade: $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
 	@status=0; \
 	signoff run signoff/$(CONFIG).toml --release --out $(BUILD_DIR)/signoff/$(CONFIG) || status=1; \
 	signoff run signoff/$(FINAL_CONFIG).toml --release --out $(FINAL_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift-final reset-xcheck check-floorplan-final rc-correlation \
-	    rc-correlation-eco handoff power-figures clock-report-faults records || status=1; \
+	$(MAKE) --no-print-directory -k check-settings cell-count-final scan-shift-final reset-xcheck \
+	    check-floorplan-final rc-correlation rc-correlation-eco handoff power-figures clock-report-faults \
+	    records || status=1; \
 	exit $$status
 
 # A sign-off run of every configuration that renews runs/signoff.csv, after
@@ -778,7 +821,7 @@ ci-early: ci-place
 	$(MAKE) --no-print-directory early
 
 ci-floorplan: ci-place
-	$(MAKE) --no-print-directory check-floorplan scan-shift
+	$(MAKE) --no-print-directory check-floorplan scan-shift check-settings
 
 ci-reset:
 	$(MAKE) --no-print-directory reset-xcheck
@@ -788,7 +831,7 @@ ci-reset:
 ci-grade:
 	signoff run signoff/piautos_cce_1250.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_1250
 	$(MAKE) --no-print-directory GRADE=1250 place
-	$(MAKE) --no-print-directory GRADE=1250 early check-floorplan
+	$(MAKE) --no-print-directory GRADE=1250 early check-floorplan check-settings
 
 # The compact derivative: its flow through placement with the early
 # sign-off and the floorplan check. Its RTL and bench are the 1.0 GHz
@@ -796,7 +839,7 @@ ci-grade:
 .PHONY: ci-compact
 ci-compact:
 	$(MAKE) --no-print-directory LEVEL=piautos_cce_compact place
-	$(MAKE) --no-print-directory LEVEL=piautos_cce_compact early check-floorplan
+	$(MAKE) --no-print-directory LEVEL=piautos_cce_compact early check-floorplan check-settings
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha \

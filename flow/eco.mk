@@ -12,6 +12,13 @@ ECO_TIMER_GAP   = 0.1
 ECO_HOLD_GUARD  = 3
 ECO_SETUP_FLOOR = 100
 
+# ---------------------------------------------------------------- rounds
+# A round that leaves endpoints under the margin is followed by another on
+# its own routed database, up to this many (Piautos-CCE Implementation
+# Flow, sections 10.1 and 10.3). The ECO stops before its first round
+# unless this is a whole number of at least 1.
+ECO_ROUNDS      = 3
+
 # ---------------------------------------------------------------- timer
 # The endpoint lists are timed one corner a session with the extraction
 # read ahead of the constraints, so that the port delays count from the
