@@ -70,12 +70,16 @@ and its bits [4:0] should be 0. A well-formed tile is 64 beats with
                                                 beat after it is beat 0 of a new tile.
    ===========================================  ===================================================
 
-Each dropped tile sets ``STATUS.MALFORMED``. A dropped tile produces no
-writeback words and does not change the order or content of the tiles
+Each dropped tile sets ``STATUS.MALFORMED`` about 30 ns after the scan unit
+takes the beat that ends it (``frag_last``, or beat 63 of a long tile). The
+scan unit takes a tile's first beat only when a color buffer is free, so
+behind a stalled writeback this can be long after the beat was accepted. A
+dropped tile produces no writeback words and does not change the order or content of the tiles
 around it.
 
 ``frag_ready`` is low while ``CTRL.ENABLE`` (as the core holds it) is 0 and
-no tile is part-way in, while the core is in reset, and while the input has
+no tile is part-way in (a long tile is part-way in until the beat with
+``frag_last`` that ends its discard), while the core is in reset, and while the input has
 no room. Because ``frag_ready`` comes from a flop, it follows the core's
 enable one cycle late, so a beat 0 can still be accepted in the cycle after
 the enable clears. A tile whose beat 0 was accepted is accepted to its end even when
@@ -99,7 +103,8 @@ modulo 2^32. ``wb_size`` is the same on every word of a tile.
 ============
 
 The registers are 32 bits wide on ``apb_clk``. Unlisted addresses read as 0
-and ignore writes, with ``apb_pslverr`` low. ``apb_pstrb`` selects the bytes
+and ignore writes, with ``apb_pslverr`` low. Bits outside the listed fields
+read as 0 and ignore writes. ``apb_pstrb`` selects the bytes
 written, except on ``TABLE_ROW``.
 
 .. table:: Register map
@@ -123,7 +128,13 @@ drain, or while a configuration transfer to the core is pending. A tile is
 in drain until its last word has been taken on ``wb_*``, words waiting in
 the output queue included. After a
 transfer it stays set until two status words have come back from the core,
-so ``STATUS.CORE_ENABLED`` is current once ``STATUS.BUSY`` reads 0.
+so ``STATUS.CORE_ENABLED`` is current once ``STATUS.BUSY`` reads 0. Every
+``CTRL`` write with ``apb_pstrb[0]`` high and every ``ESCAPE`` write that is
+not refused is a configuration transfer, even when the value is unchanged,
+and ``STATUS.BUSY`` reads 1 from the edge at which it takes effect. At the
+clocks of the specification's section 10, ``STATUS.BUSY`` reads 0 within
+100 ns after the later of the last word being taken and the last such
+write.
 ``STATUS.MALFORMED`` is sticky and cleared by writing 1 to bit 2.
 
 ``STATUS.OVERFLOW`` exists from release 2.1, and release 2.0 reads bit 3
@@ -143,9 +154,10 @@ A write to ``ESCAPE`` whose resulting LENGTH is 0 or above 8 ends with
 
 Every transfer ends in its first access cycle, except a write to
 ``TABLE_ROW`` that passes rules 1 and 2 below, which holds ``apb_pready``
-low until the core has answered (about three wait states), and the first
+low until the core has answered (three or four wait states), and the first
 transfer after an APB reset whose setup phase fell while the slave was
-still in reset (up to two wait states). The slave answers at the
+still in reset, which the slave answers at the fourth rising edge of
+``apb_clk`` after ``apb_rst_n`` rises (up to three wait states). The slave answers at the
 ``apb_clk`` edge before the transfer ends. A read returns the register as
 it stood before that edge, and a write takes effect at it.
 
@@ -158,7 +170,8 @@ low, only when all of the following hold, and then both tables hold the row
 when the transfer ends.
 
 1. No entry of the holding register has a length field above 12.
-2. ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0 at the access phase.
+2. ``CTRL.ENABLE`` and ``STATUS.BUSY`` read 0 at the edge that samples the
+   setup phase.
 3. In the core, the enable is clear and no tile is in scan or encode when
    the request arrives.
 4. Neither reset is asserted before the core's answer returns.
@@ -183,8 +196,8 @@ resource.
    ===================================================  ==========================================================
    Table commit while the core has a tile in scan or    Refused with PSLVERR. No row changes. The tile is coded
    encode, or its enable set                            with the rows that were there at its beat 0.
-   ``CTRL.ENABLE`` set, then a commit before the        Refused with PSLVERR by rule 3 if the core has accepted
-   core's status returns                                beat 0 by the time the request arrives, else written.
+   ``CTRL.ENABLE`` set, then a commit before the        Refused with PSLVERR by rule 2. No row changes.
+   core's status returns
    ``CTRL`` or ``ESCAPE`` written with tiles in flight  Tiles already started keep the settings sampled with their
                                                         beat 0. The first tile whose beat 0 the core accepts after
                                                         it has taken the change uses the new setting. A tile sets
@@ -193,7 +206,8 @@ resource.
    ``CTRL.ENABLE`` cleared during a tile's scan         That tile is accepted to its end and written back. No
                                                         further beat 0 is accepted.
    Two register writes in a row                         Both take effect in order. The core takes the last value
-                                                        within 12 ``apb_clk`` cycles after the last write.
+                                                        within 12 ``apb_clk`` cycles after the edge at which the
+                                                        last write takes effect.
    ``STATUS.OVERFLOW`` set in the ``apb_clk`` cycle in  The bit stays set. A set before the write's edge is
    which a write clears it                              cleared, and one after it sets the bit again.
    ``rst_n`` asserted with traffic on every port        ``frag_ready`` and ``wb_valid`` fall with ``rst_n``. No
@@ -211,14 +225,21 @@ resource.
                                                         after the tile's last beat. An event still in the core
                                                         is cleared and never sets the bit.
    ``apb_rst_n`` asserted with traffic on every port    ``apb_pready`` falls with ``apb_rst_n`` and no transfer
-                                                        ends until after release. The registers take their reset
-                                                        values. Tiles in flight are finished under their own
-                                                        settings. No new tile is accepted once the core has the
-                                                        reset values. ``STATUS.OVERFLOW`` reads 0. An event in
-                                                        the core at the reset, or of a tile whose last beat is
+                                                        ends until after release. A master reset with the slave
+                                                        abandons a transfer under way, as AMBA APB does. One
+                                                        that the master holds through the reset is served after
+                                                        release as a transfer whose setup phase fell in reset.
+                                                        The registers take their reset values. Tiles in flight
+                                                        are finished under their own settings. No new tile is
+                                                        accepted once the core has the reset values.
+                                                        ``STATUS.OVERFLOW`` reads 0. An overflow event in the
+                                                        core at the reset, or of a tile whose last beat is
                                                         accepted during the reset or up to about 12 ``clk``
                                                         cycles after release, while the status link is still
-                                                        down, is lost.
+                                                        down, is lost. A drop is lost if the scan unit takes its
+                                                        ending beat while the status link is down, and sets the
+                                                        bit if it takes it later, even when the tile's beats
+                                                        were accepted before the reset.
    Access in the first cycle after a reset ends         Served normally: a beat may be accepted, or an APB
                                                         transfer end, in the first cycle in which ``frag_ready``
                                                         or ``apb_pready`` is high again. A ``STATUS`` read then

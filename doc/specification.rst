@@ -225,7 +225,8 @@ of the next pair's lane 0.
 ----------------
 
 An entry of length 0 is an escape. Its code is formed arithmetically from the
-tile's escape setting, a prefix of P bits (1 to 8) followed by the 4-bit
+tile's escape setting, a prefix of P bits, the low P bits of
+``ESCAPE.PREFIX`` with P = ``ESCAPE.LENGTH`` (1 to 8), followed by the 4-bit
 pattern index, so the emitted length is P + 4 and the emitted value is
 ``(pattern << P) | prefix``. No emitted code is longer than 12 bits.
 
@@ -740,7 +741,9 @@ with the rest of the domain, before it reaches a macro or the other domain.
                         stays low until release. The core finishes the tiles in flight under their own
                         settings and then stops taking tiles. ``STATUS.OVERFLOW`` is cleared, and an
                         overflow event in the core at the reset, or taken before the status link is up
-                        again, is lost.
+                        again, is lost. A drop is lost if the scan unit takes its ending beat while the
+                        status link is down, and sets the bit if it takes it later, even when the tile's
+                        beats were accepted before the reset.
    ===================  ===============================================================================
 
 Both ends of every handshake in ``cce_cfg_cdc`` are held clear while either
@@ -765,9 +768,9 @@ released in the core (about 18 cycles after ``apb_rst_n`` rises). An event
 that falls in that time is lost. After a core reset no tile reaches its
 size decision before the link is up, because the core's copy of the
 configuration stays disabled until the APB side sends it again. After an
-APB reset a tile that was part-way in finishes, and its event is lost if
-its last beat is accepted during the reset or up to about 12 cycles after
-release.
+APB reset a tile that was part-way in finishes, and its overflow event is
+lost if its last beat is accepted during the reset or up to about 12 cycles
+after release.
 
 11. Floorplan
 =============
