@@ -43,6 +43,8 @@ decide a rebuild.
    ``early``                the placed DEF                          signoff/early: early sign-off run
    ``clock-report-faults``  4_cts.odb, flow/clock_report.tcl        clock_report_faults/: a log per fault
    ``power-figures``        the block handed over, the bench        power_figures/: tile and idle figures
+   ``cell-count-final``     the block handed over                   cell_count_final/: cells by flavour
+   ``check-settings``       the makefiles, the level's settings     printed: variables read unassigned
    =======================  ======================================  ==========================================
 
 ``finish`` is the default target, and ``gds`` is another name for it. A
@@ -50,6 +52,14 @@ stage clears the results of every later stage before it runs, so a change
 restarts the chain at the first stage whose inputs changed.
 
 ``RESIDUAL_LANES`` (6, 7 or 8, default 8) is a make variable of ``synth``.
+Every variable that a recipe reads is assigned in a makefile, with an
+explicit default where it is left empty, such as ``RC_FIT`` and
+``PICTURE_RUN``. ``make check-settings`` expands every recipe of the level
+with none run (make's ``-n -B`` with a shell that does nothing), and the
+layout flow's reading of the level's settings in both variants, and fails
+on any of make's undefined-variable warnings that points into the
+project's files or names a variable that they read
+(scripts/check_settings.py). CI runs it on all three levels.
 ``FLOORPLAN_CELL_AREA`` freezes the outline at RTL freeze (section 5).
 
 2. Technology Set-up
@@ -105,7 +115,9 @@ so that the RTL checks and the equivalence checker pair them one to one.
 The stages and hints for the equivalence checker are written beside the
 netlist. flow/count_cells.py counts cells, flops and macros by flavour from
 the netlist and the LEF, and fails when SLVT exceeds 32% of the standard
-cells. Flops are mapped to DFFHQN, because DFFHQx4 is barred.
+cells. Flops are mapped to DFFHQN, because DFFHQx4 is barred. Repair after
+synthesis adds SLVT cells, so ``make cell-count-final`` counts the final
+netlist of the block handed over as well, with the same cap.
 
 3.2 Floorplan
 -------------
@@ -714,6 +726,9 @@ level it runs the sign-off command on the routed base block and on the
 hold ECO'd block at the release bars, which allow nothing open, and then
 the steps below on the block handed over:
 
+- ``check-settings``, no recipe or setting of the level read unassigned
+- ``cell-count-final``, the final netlist's cells by flavour, failing
+  above 32% SLVT
 - ``scan-shift-final``, a shift through every chain of the final netlist
 - ``reset-xcheck``, the four-state reset simulation of the RTL
 - ``check-floorplan-final``, the floorplan, scan and spare cell targets
@@ -866,7 +881,9 @@ of the chain and two are APB register data inputs (run rc_derived). In
    Setup floor         100 ps   A delay cell is taken only if its endpoint keeps this much
                                 setup slack at SS. No endpoint of the base layout under the
                                 margin has less than 600 ps.
-   Rounds              3        At most, as in section 10.3.
+   Rounds              3        At most, as in section 10.3 (``ECO_ROUNDS``). The ECO
+                                stops before its first round unless this is a whole
+                                number of at least 1.
    ==================  =======  ===========================================================
 
 10.2 Round

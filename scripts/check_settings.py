@@ -131,8 +131,12 @@ def main():
         variant = next((word for word in command if word.startswith("FLOW_VARIANT=")), "FLOW_VARIANT=?")
         print(f"check_settings: the layout flow ({variant}) expanded through '{layout_targets}'")
 
+    places = {}
     for path, line, name in sorted(set(found)):
-        failures.append(f"{path}:{line} reads '{name}', which nothing assigns")
+        places.setdefault(name, []).append(f"{path}:{line}")
+    for name, where in sorted(places.items()):
+        more = f" and {len(where) - 1} more places" if len(where) > 1 else ""
+        failures.append(f"'{name}' is read and nothing assigns it: {where[0]}{more}")
     for line in unread:
         failures.append(f"unread warning: {line}")
 
