@@ -950,9 +950,10 @@ takes that change into the RTL as ordinary logic. The spares stay as the
 released rules place them, and this section is the procedure for the next
 such change.
 
-The scripts and make steps of the 2.1 change served that change alone and
-were removed with it. They stand at commit 595c4a7, the commit of release
-3.0, which still builds them, and the next change takes them from there.
+The patch, scripts and sign-off configurations of the 2.1 change are kept
+in eco/status/, outside the build and CI. They run at commit 595c4a7, the
+commit of release 3.0, whose make steps build them, and the next change
+takes them from there (eco/README.rst).
 The change's sign-off configuration keeps the ports, pins, outline, base
 layers and clock tree of the hold ECO'd block, and holds M6 to M9 with
 their vias from V5 up, so only shapes on M1 to M5 and V1 to V4 may move. Its

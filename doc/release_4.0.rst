@@ -61,7 +61,10 @@ The table below lists what changed since 3.0.
                                     enable startpoints of each macro; ``make clock-report-faults``
    Power figures                    ``make power-figures`` (power.mk, scripts/power_figures.py,
                                     tb/cce_idle_tb.sv)
-   Hold ECO                         Endpoint lists one corner a session on every level
+   Hold ECO                         Endpoint lists one corner a session on every level; up to
+                                    three rounds (``ECO_ROUNDS``), none on a bad round count
+   Settings and SLVT                ``make check-settings`` and ``make cell-count-final`` on every
+                                    level in ``make signoff``
    Sign-off                         Limits of revision B (whole macro estimate, power goal), own
                                     power goals, signoff/piautos_cce.faults.toml
    Project bench runs               Listed misses (``BENCH_MISSES``), ``make bench-survivors``
@@ -72,10 +75,12 @@ The table below lists what changed since 3.0.
 3. Sign-Off
 ===========
 
-The release run built commit 997b8c0 from a clean clone with an empty
-home (runs/release_4.0_feed.rst).
+The release run built commit a3e5736 from a clean clone with an empty
+home (runs/release_4.0_rounds.rst). Each hold ECO closed in one round, and
+the three blocks handed over are the DEFs of run release_4.0_feed, byte
+for byte, with 1.07%, 9.01% and 2.16% SLVT in their final netlists.
 
-.. table:: Release run of commit 997b8c0
+.. table:: Release run of commit a3e5736
 
    ==========================  ===============  =====================================
    Configuration               Verdict          Items

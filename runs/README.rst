@@ -86,6 +86,7 @@ this folder under the run's name.
    revb_feed            ccd9586  sign-off PASS, compact      +65.3   0        +12.1      --          0    5,554  revb_feed.rst
    ci_time              a1e5c93  CI, 434 s                   --      --       --         --          --   --     ci_time.rst
    release_4.0_feed     997b8c0  sign-off PASS, all six      --      --       --         --          --   --     release_4.0_feed.rst
+   release_4.0_rounds   a3e5736  sign-off PASS, all six      --      --       --         --          --   --     release_4.0_rounds.rst
    ===================  =======  ==========================  ======  =======  =========  ==========  ===  =====  =======================
 
 WNS is the setup slack at SS in ``func`` and hold the hold slack at FF, from
