@@ -99,6 +99,7 @@ released table (limit 5%). The first release run, of commit 3a86c61,
 failed two more, the 1.0 GHz grade's endpoint correlation and the
 derivative's spare distance (runs/release_4.0.rst); the macro gate feeds
 and the spare placement's distance pass closed both (run revb_feed).
-Continuous integration passed on a clean clone of commit a1e5c93 in 434 s
-(run ci_time).
+Continuous integration passed on a clean clone of commit f3355ca, with the
+settings check of every level, in 689 s (run ci_rounds), and on commit
+a1e5c93 in 434 s (run ci_time).
 

@@ -85,6 +85,7 @@ this folder under the run's name.
    revb_feed            ccd9586  sign-off PASS, 1.25         +33.3   0        +12.2      --          0    5,718  revb_feed.rst
    revb_feed            ccd9586  sign-off PASS, compact      +65.3   0        +12.1      --          0    5,554  revb_feed.rst
    ci_time              a1e5c93  CI, 434 s                   --      --       --         --          --   --     ci_time.rst
+   ci_rounds            f3355ca  CI, 689 s                   --      --       --         --          --   --     release_4.0_rounds.rst
    release_4.0_feed     997b8c0  sign-off PASS, all six      --      --       --         --          --   --     release_4.0_feed.rst
    release_4.0_rounds   a3e5736  sign-off PASS, all six      --      --       --         --          --   --     release_4.0_rounds.rst
    ===================  =======  ==========================  ======  =======  =========  ==========  ===  =====  =======================

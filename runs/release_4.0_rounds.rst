@@ -112,3 +112,14 @@ runs eco_hold, grade_freeze and release 2.0, would have stopped at the ECO.
 The SLVT cap was counted only on synthesized netlists, which at 1.25 GHz
 hold no SLVT, while that grade's final netlist holds 9.01%, all from
 repair after synthesis.
+
+Continuous integration
+======================
+
+Run ci_rounds: ``.ci/run`` on a clean clone of commit f3355ca, which holds
+the settings check in the CI steps of all three levels, with an empty home
+and an empty environment but for ``PATH``, at the default four jobs of
+four threads, with no other run on the machine. It passed in 689 s,
+package installation included (run ci_time, on commit a1e5c93: 434 s).
+The time of each step was not logged, so the difference is not broken
+down.
